@@ -228,6 +228,8 @@ module rxeq_lane_tb;
   int core_edges_since_rise = 1000;
   int core_edges_since_lane_fall = 1000;
   bit lane_reset_reported = 1'b1;
+  bit lane_judged = 1'b0;
+  bit core_judged = 1'b0;
 
   always @(negedge rst_lane_n) begin
     lane_edges_since_fall = 0;
@@ -366,79 +368,84 @@ module rxeq_lane_tb;
     if (rst_lane_n && lane_edges_since_rise < 1000)
       lane_edges_since_rise++;
 
-    // handshake inside the lane reset
-    if (dec_valid && in_window(lane_edges_since_fall, lane_edges_since_rise, rst_lane_n))
-      fail($sformatf("dec_valid high at lane edge %0d inside the lane reset", lane_edge));
+    // outputs are judged once the reset has acted on them
+    if (lane_edges_since_fall >= 3)
+      lane_judged = 1'b1;
+    if (lane_judged) begin
+      // handshake inside the lane reset
+      if (dec_valid && in_window(lane_edges_since_fall, lane_edges_since_rise, rst_lane_n))
+        fail($sformatf("dec_valid high at lane edge %0d inside the lane reset", lane_edge));
 
-    // decisions registered at the previous edge, S5 of their word
-    capture = lane_edge - 1 - decision_stage();
-    if (capture > 0) begin
-      slot = int'(capture % RECORDS);
-      seen_decisions[slot] = dec_data;
-      seen_valid[slot] = dec_valid;
-      if (dec_valid) begin
-        if (first_valid_edge < 0)
-          first_valid_edge = lane_edge;
-        valid_edges++;
-        if (prbs_check) begin
-          prbs_words++;
-          if (dec_data != channel.record_sent[slot]) begin
-            prbs_errors++;
-            if (prbs_errors <= 5)
-              $display("note: decision word %06h, sent %06h, captured at lane edge %0d",
-                       dec_data, channel.record_sent[slot], capture);
+      // decisions registered at the previous edge, S5 of their word
+      capture = lane_edge - 1 - decision_stage();
+      if (capture > 0) begin
+        slot = int'(capture % RECORDS);
+        seen_decisions[slot] = dec_data;
+        seen_valid[slot] = dec_valid;
+        if (dec_valid) begin
+          if (first_valid_edge < 0)
+            first_valid_edge = lane_edge;
+          valid_edges++;
+          if (prbs_check) begin
+            prbs_words++;
+            if (dec_data != channel.record_sent[slot]) begin
+              prbs_errors++;
+              if (prbs_errors <= 5)
+                $display("note: decision word %06h, sent %06h, captured at lane edge %0d",
+                         dec_data, channel.record_sent[slot], capture);
+            end
+          end
+          if (recurrence_check) begin
+            expected = serial_decisions(channel.record_data[slot], previous_decisions(capture),
+                                        known_h1, known_h2, known_h3);
+            recurrence_words++;
+            if (dec_data != expected)
+              fail($sformatf("decisions %06h of the word captured at lane edge %0d, serial recurrence gives %06h",
+                             dec_data, capture, expected));
+          end
+        end else if (watch_drops && first_valid_edge >= 0) begin
+          drops++;
+          if (drops <= 3)
+            fail($sformatf("dec_valid dropped at lane edge %0d", lane_edge - 1));
+        end
+      end
+
+      if (rst_lane_n && lane_edges_since_rise == 16 && !dec_valid)
+        fail("dec_valid not back 16 lane edges after the lane reset");
+
+      if (loop_check && lane_edge - 1 - latency_cycles() >= loop_start_edge)
+        loop_model_edge(lane_edge - 1 - latency_cycles());
+
+      // the LMS model's word, whose decisions were seen four edges ago
+      capture = lane_edge - 1 - latency_cycles();
+      if (lms_check && capture > 0) begin
+        expected = lms_word(capture, channel.record_data[int'(capture % RECORDS)]);
+        if (lms_first < 0)
+          lms_first = capture + 4;
+        if (capture >= lms_first) begin
+          lms_words++;
+          if (seen_decisions[int'(capture % RECORDS)] != expected) begin
+            lms_wrong++;
+            if (lms_wrong <= 3)
+              fail($sformatf("decisions %06h of the word captured at lane edge %0d with LMS running, the model gives %06h",
+                             seen_decisions[int'(capture % RECORDS)], capture, expected));
           end
         end
-        if (recurrence_check) begin
-          expected = serial_decisions(channel.record_data[slot], previous_decisions(capture),
-                                      known_h1, known_h2, known_h3);
-          recurrence_words++;
-          if (dec_data != expected)
-            fail($sformatf("decisions %06h of the word captured at lane edge %0d, serial recurrence gives %06h",
-                           dec_data, capture, expected));
-        end
-      end else if (watch_drops && first_valid_edge >= 0) begin
-        drops++;
-        if (drops <= 3)
-          fail($sformatf("dec_valid dropped at lane edge %0d", lane_edge - 1));
       end
-    end
 
-    if (rst_lane_n && lane_edges_since_rise == 16 && !dec_valid)
-      fail("dec_valid not back 16 lane edges after the lane reset");
+      // codes registered at the previous edge
+      if (phy_phase != seen_code)
+        code_change_edge = lane_edge - 1;
+      seen_code = phy_phase;
+      seen_mon_code = phy_mon_phase;
 
-    if (loop_check && lane_edge - 1 - latency_cycles() >= loop_start_edge)
-      loop_model_edge(lane_edge - 1 - latency_cycles());
-
-    // the LMS model's word, whose decisions were seen four edges ago
-    capture = lane_edge - 1 - latency_cycles();
-    if (lms_check && capture > 0) begin
-      expected = lms_word(capture, channel.record_data[int'(capture % RECORDS)]);
-      if (lms_first < 0)
-        lms_first = capture + 4;
-      if (capture >= lms_first) begin
-        lms_words++;
-        if (seen_decisions[int'(capture % RECORDS)] != expected) begin
-          lms_wrong++;
-          if (lms_wrong <= 3)
-            fail($sformatf("decisions %06h of the word captured at lane edge %0d with LMS running, the model gives %06h",
-                           seen_decisions[int'(capture % RECORDS)], capture, expected));
-        end
+      if (phase_watch) begin
+        phase_error_sum += circular(channel.record_phase[int'(lane_edge % RECORDS)] - channel.lock_point);
+        phase_error_count++;
       end
+
+      eye_watch_edge();
     end
-
-    // codes registered at the previous edge
-    if (phy_phase != seen_code)
-      code_change_edge = lane_edge - 1;
-    seen_code = phy_phase;
-    seen_mon_code = phy_mon_phase;
-
-    if (phase_watch) begin
-      phase_error_sum += circular(channel.record_phase[int'(lane_edge % RECORDS)] - channel.lock_point);
-      phase_error_count++;
-    end
-
-    eye_watch_edge();
   end
 
   // LMS model: the tap and level accumulators, with their integer values after
@@ -627,108 +634,112 @@ module rxeq_lane_tb;
       core_edges_since_lane_fall++;
     forbidden = in_window(core_edges_since_fall, core_edges_since_rise, rst_core_n);
 
-    // responses
-    if (link_rsp_valid) begin
-      if (forbidden)
-        fail("link_rsp_valid inside the core reset");
-      if (!outstanding)
-        fail("response with no request outstanding");
-      else if (outstanding_dead)
-        fail("response to a request that a lane reset dropped");
-      else if (!outstanding_core_reset) begin
-        response_token = accepted_token;
-        response_edge = core_edge;
-        response_error = link_rsp_error;
-        response_rdata = link_rsp_rdata;
-        responses++;
-        if ((outstanding_write || link_rsp_error) && link_rsp_rdata != 0)
-          fail($sformatf("read data %08h with a write or an error", link_rsp_rdata));
+    if (core_edges_since_fall >= 3)
+      core_judged = 1'b1;
+    if (core_judged) begin
+      // responses
+      if (link_rsp_valid) begin
+        if (forbidden)
+          fail("link_rsp_valid inside the core reset");
+        if (!outstanding)
+          fail("response with no request outstanding");
+        else if (outstanding_dead)
+          fail("response to a request that a lane reset dropped");
+        else if (!outstanding_core_reset) begin
+          response_token = accepted_token;
+          response_edge = core_edge;
+          response_error = link_rsp_error;
+          response_rdata = link_rsp_rdata;
+          responses++;
+          if ((outstanding_write || link_rsp_error) && link_rsp_rdata != 0)
+            fail($sformatf("read data %08h with a write or an error", link_rsp_rdata));
+        end
+        outstanding = 1'b0;
+        outstanding_dead = 1'b0;
+        outstanding_core_reset = 1'b0;
       end
-      outstanding = 1'b0;
-      outstanding_dead = 1'b0;
-      outstanding_core_reset = 1'b0;
-    end
 
-    if (link_rsp_valid && link_pipelined) begin
-      link_expect_t expected;
-      if (link_expected.size() == 0)
-        fail("response with no access expecting it");
-      else begin
-        expected = link_expected.pop_front();
-        link_checked++;
-        if (link_rsp_error != expected.error || link_rsp_rdata != expected.rdata)
-          fail($sformatf("%s of %02h answered with error %b and %08h, expected %b and %08h",
-                         expected.write ? "write" : "read", expected.address, link_rsp_error, link_rsp_rdata,
-                         expected.error, expected.rdata));
+      if (link_rsp_valid && link_pipelined) begin
+        link_expect_t expected;
+        if (link_expected.size() == 0)
+          fail("response with no access expecting it");
+        else begin
+          expected = link_expected.pop_front();
+          link_checked++;
+          if (link_rsp_error != expected.error || link_rsp_rdata != expected.rdata)
+            fail($sformatf("%s of %02h answered with error %b and %08h, expected %b and %08h",
+                           expected.write ? "write" : "read", expected.address, link_rsp_error, link_rsp_rdata,
+                           expected.error, expected.rdata));
+        end
       end
-    end
 
-    // a core reset forgets the request, a lane reset drops it
-    if (outstanding && outstanding_core_reset && core_edges_since_fall >= 3) begin
-      outstanding = 1'b0;
-      outstanding_core_reset = 1'b0;
-    end
-    if (link_lane_reset)
-      lane_reset_reported = 1'b1;
-    if (core_edges_since_lane_fall == 5 && !lane_reset_reported)
-      fail("link_lane_reset not raised within four core edges of the lane reset");
-    if (link_req_ready && link_lane_reset)
-      fail("link_req_ready high with link_lane_reset");
-    if (outstanding && link_lane_reset && !outstanding_dead) begin
-      outstanding_dead = 1'b1;
-      dropped_token = accepted_token;
-    end
-    if (outstanding && outstanding_dead && !link_lane_reset) begin
-      outstanding = 1'b0;
-      outstanding_dead = 1'b0;
-    end
+      // a core reset forgets the request, a lane reset drops it
+      if (outstanding && outstanding_core_reset && core_edges_since_fall >= 3) begin
+        outstanding = 1'b0;
+        outstanding_core_reset = 1'b0;
+      end
+      if (link_lane_reset)
+        lane_reset_reported = 1'b1;
+      if (core_edges_since_lane_fall == 5 && !lane_reset_reported)
+        fail("link_lane_reset not raised within four core edges of the lane reset");
+      if (link_req_ready && link_lane_reset)
+        fail("link_req_ready high with link_lane_reset");
+      if (outstanding && link_lane_reset && !outstanding_dead) begin
+        outstanding_dead = 1'b1;
+        dropped_token = accepted_token;
+      end
+      if (outstanding && outstanding_dead && !link_lane_reset) begin
+        outstanding = 1'b0;
+        outstanding_dead = 1'b0;
+      end
 
-    // requests
-    if (link_req_ready && forbidden)
-      fail("link_req_ready high inside the core reset");
-    if (link_req_ready && (outstanding || link_rsp_valid))
-      fail("link_req_ready high while a request is outstanding or returning");
-    if (link_req_valid && link_req_ready) begin
-      if (forbidden)
-        fail("request accepted inside the core reset");
-      outstanding = 1'b1;
-      outstanding_dead = 1'b0;
-      outstanding_core_reset = core_edges_since_fall <= 2;
-      outstanding_write = link_req_write;
-      accepted_token = request_token;
-      accept_edge = core_edge;
-      accept_resets = core_resets;
-    end
+      // requests
+      if (link_req_ready && forbidden)
+        fail("link_req_ready high inside the core reset");
+      if (link_req_ready && (outstanding || link_rsp_valid))
+        fail("link_req_ready high while a request is outstanding or returning");
+      if (link_req_valid && link_req_ready) begin
+        if (forbidden)
+          fail("request accepted inside the core reset");
+        outstanding = 1'b1;
+        outstanding_dead = 1'b0;
+        outstanding_core_reset = core_edges_since_fall <= 2;
+        outstanding_write = link_req_write;
+        accepted_token = request_token;
+        accept_edge = core_edge;
+        accept_resets = core_resets;
+      end
 
-    // eye stream
-    take = eye_valid && eye_ready;
-    if (eye_valid && forbidden)
-      fail("eye_valid inside the core reset");
-    if (eye_previous_valid && !eye_previous_taken && rst_core_n && core_edges_since_fall > 4) begin
-      if (!eye_valid)
-        fail("eye result withdrawn before it was taken");
-      else if ({eye_phase, eye_offset, eye_count} != eye_previous_data)
-        fail("eye result changed before it was taken");
+      // eye stream
+      take = eye_valid && eye_ready;
+      if (eye_valid && forbidden)
+        fail("eye_valid inside the core reset");
+      if (eye_previous_valid && !eye_previous_taken && rst_core_n && core_edges_since_fall > 4) begin
+        if (!eye_valid)
+          fail("eye result withdrawn before it was taken");
+        else if ({eye_phase, eye_offset, eye_count} != eye_previous_data)
+          fail("eye result changed before it was taken");
+      end
+      if (take) begin
+        point = int'(eye_phase) * 64 + int'(eye_offset);
+        eye_taken++;
+        if (point == eye_last_point && !(eye_restart && point == 0))
+          fail($sformatf("eye result (%0d, %0d) taken twice", eye_phase, eye_offset));
+        else if (point != (eye_last_point + 1) % 4096 && !(eye_restart && point == 0) && !eye_loss_allowed)
+          fail($sformatf("eye result (%0d, %0d) follows point %0d", eye_phase, eye_offset, eye_last_point));
+        if (longint'(eye_count) > 24 * (longint'(1) << eye_dwell_limit))
+          fail($sformatf("eye count %0d is more than the dwell holds", eye_count));
+        eye_last_point = point;
+        if (point == 0)
+          eye_restart = 1'b0;
+        if (rst_core_n && core_edges_since_fall > 4)
+          eye_loss_allowed = 1'b0;
+        eye_results.push_back('{int'(eye_phase), int'(eye_offset), longint'(eye_count), core_edge});
+      end
+      eye_previous_valid = eye_valid;
+      eye_previous_taken = take;
+      eye_previous_data = {eye_phase, eye_offset, eye_count};
     end
-    if (take) begin
-      point = int'(eye_phase) * 64 + int'(eye_offset);
-      eye_taken++;
-      if (point == eye_last_point && !(eye_restart && point == 0))
-        fail($sformatf("eye result (%0d, %0d) taken twice", eye_phase, eye_offset));
-      else if (point != (eye_last_point + 1) % 4096 && !(eye_restart && point == 0) && !eye_loss_allowed)
-        fail($sformatf("eye result (%0d, %0d) follows point %0d", eye_phase, eye_offset, eye_last_point));
-      if (longint'(eye_count) > 24 * (longint'(1) << eye_dwell_limit))
-        fail($sformatf("eye count %0d is more than the dwell holds", eye_count));
-      eye_last_point = point;
-      if (point == 0)
-        eye_restart = 1'b0;
-      if (rst_core_n && core_edges_since_fall > 4)
-        eye_loss_allowed = 1'b0;
-      eye_results.push_back('{int'(eye_phase), int'(eye_offset), longint'(eye_count), core_edge});
-    end
-    eye_previous_valid = eye_valid;
-    eye_previous_taken = take;
-    eye_previous_data = {eye_phase, eye_offset, eye_count};
 
     // eye back-pressure
     eye_ready_random = eye_ready_random ^ (eye_ready_random << 13);

@@ -161,6 +161,8 @@ module rxeq_top_tb;
   // failures
   int failures = 0;
   bit outputs_settled = 1'b0;
+  bit core_judged = 1'b0;
+  bit [LANES-1:0] lane_judged = '0;
 
   initial
     #0.1 outputs_settled = 1'b1;
@@ -478,73 +480,78 @@ module rxeq_top_tb;
       if (rst_lane_n[n] && lane_edges_since_rise[n] < 1000)
         lane_edges_since_rise[n]++;
 
-      if (dec_valid[n] && in_window(lane_edges_since_fall[n], lane_edges_since_rise[n], rst_lane_n[n]))
-        fail($sformatf("dec%0d_valid high inside the lane reset", n));
-      if (rst_lane_n[n] && lane_edges_since_rise[n] == 16 && !dec_valid[n])
-        fail($sformatf("dec%0d_valid not back 16 lane edges after the lane reset", n));
+      // outputs are judged once the reset has acted on them
+      if (lane_edges_since_fall[n] >= 3)
+        lane_judged[n] = 1'b1;
+      if (lane_judged[n]) begin
+        if (dec_valid[n] && in_window(lane_edges_since_fall[n], lane_edges_since_rise[n], rst_lane_n[n]))
+          fail($sformatf("dec%0d_valid high inside the lane reset", n));
+        if (rst_lane_n[n] && lane_edges_since_rise[n] == 16 && !dec_valid[n])
+          fail($sformatf("dec%0d_valid not back 16 lane edges after the lane reset", n));
 
-      capture = lane_edge[n] - 1 - decision_stage();
-      if (dec_valid[n] && capture > 0) begin
-        if (first_valid_edge[n] < 0)
-          first_valid_edge[n] = lane_edge[n];
-        valid_edges[n]++;
-        if (check_setting[n] != 0) begin
-          case (check_setting[n])
-            1: expected = channel.record_sent[int'(capture % RECORDS)];
-            2: expected = signs(channel.record_data[int'(capture % RECORDS)]);
-            default: begin
-              seen_words[n][int'(capture % 16)] = dec_data[n];
-              expected = dec_data[n];
-              if (model_first[n] < 0)
-                model_first[n] = capture;
+        capture = lane_edge[n] - 1 - decision_stage();
+        if (dec_valid[n] && capture > 0) begin
+          if (first_valid_edge[n] < 0)
+            first_valid_edge[n] = lane_edge[n];
+          valid_edges[n]++;
+          if (check_setting[n] != 0) begin
+            case (check_setting[n])
+              1: expected = channel.record_sent[int'(capture % RECORDS)];
+              2: expected = signs(channel.record_data[int'(capture % RECORDS)]);
+              default: begin
+                seen_words[n][int'(capture % 16)] = dec_data[n];
+                expected = dec_data[n];
+                if (model_first[n] < 0)
+                  model_first[n] = capture;
+              end
+            endcase
+            checked_words[n]++;
+            if (dec_data[n] != expected) begin
+              wrong_words[n]++;
+              if (wrong_words[n] <= 3)
+                $display("note: lane %0d decisions %06h, expected %06h", n, dec_data[n], expected);
             end
-          endcase
-          checked_words[n]++;
-          if (dec_data[n] != expected) begin
+          end
+        end else if (!dec_valid[n] && watch_drops && first_valid_edge[n] >= 0) begin
+          drops[n]++;
+          if (drops[n] <= 2)
+            fail($sformatf("dec%0d_valid dropped", n));
+        end
+
+        // the model's word: its decisions, seen four edges ago, and phy_phase registered at the previous edge
+        capture = lane_edge[n] - 1 - latency_cycles();
+        if (check_setting[n] == 3 && capture > 0) begin
+          expected = model_word(n, capture, channel.record_data[int'(capture % RECORDS)]);
+          if (model_first[n] >= 0 && capture >= model_first[n] && seen_words[n][int'(capture % 16)] != expected) begin
             wrong_words[n]++;
-            if (wrong_words[n] <= 3)
-              $display("note: lane %0d decisions %06h, expected %06h", n, dec_data[n], expected);
+            if (wrong_words[n] <= 2)
+              fail($sformatf("lane %0d decisions %06h of the word captured at lane edge %0d, the model gives %06h",
+                             n, seen_words[n][int'(capture % 16)], capture, expected));
+          end
+          if (model_loop_on[n] && int'(phy_phase[n]) != model_code[n]) begin
+            loop_misses[n]++;
+            if (loop_misses[n] <= 2)
+              fail($sformatf("phy%0d_phase %0d after the word captured at lane edge %0d, the model gives %0d",
+                             n, phy_phase[n], capture, model_code[n]));
           end
         end
-      end else if (!dec_valid[n] && watch_drops && first_valid_edge[n] >= 0) begin
-        drops[n]++;
-        if (drops[n] <= 2)
-          fail($sformatf("dec%0d_valid dropped", n));
-      end
 
-      // the model's word: its decisions, seen four edges ago, and phy_phase registered at the previous edge
-      capture = lane_edge[n] - 1 - latency_cycles();
-      if (check_setting[n] == 3 && capture > 0) begin
-        expected = model_word(n, capture, channel.record_data[int'(capture % RECORDS)]);
-        if (model_first[n] >= 0 && capture >= model_first[n] && seen_words[n][int'(capture % 16)] != expected) begin
-          wrong_words[n]++;
-          if (wrong_words[n] <= 2)
-            fail($sformatf("lane %0d decisions %06h of the word captured at lane edge %0d, the model gives %06h",
-                           n, seen_words[n][int'(capture % 16)], capture, expected));
+        if (phase_watch) begin
+          phase_error_sum[n] += circular(channel.record_phase[int'(lane_edge[n] % RECORDS)] - channel.lock_point);
+          phase_error_count[n]++;
         end
-        if (model_loop_on[n] && int'(phy_phase[n]) != model_code[n]) begin
-          loop_misses[n]++;
-          if (loop_misses[n] <= 2)
-            fail($sformatf("phy%0d_phase %0d after the word captured at lane edge %0d, the model gives %0d",
-                           n, phy_phase[n], capture, model_code[n]));
+
+        // the monitor code sits 2*(eye_phase - 32) from the data code, and moves on
+        // by one phase at a time or back to the data code
+        relative = (int'(phy_mon_phase[n]) - int'(phy_phase[n]) + 128) % 128;
+        if (rst_lane_n[n] && lane_edges_since_rise[n] > 8 && relative != monitor_relative[n]) begin
+          if (relative % 2 != 0 || relative != 0 && !(relative == 64 && monitor_relative[n] == 0) &&
+              relative != (monitor_relative[n] + 2) % 128)
+            fail($sformatf("phy%0d_mon_phase moved from %0d to %0d codes off phy%0d_phase", n,
+                           monitor_relative[n], relative, n));
         end
+        monitor_relative[n] = relative;
       end
-
-      if (phase_watch) begin
-        phase_error_sum[n] += circular(channel.record_phase[int'(lane_edge[n] % RECORDS)] - channel.lock_point);
-        phase_error_count[n]++;
-      end
-
-      // the monitor code sits 2*(eye_phase - 32) from the data code, and moves on
-      // by one phase at a time or back to the data code
-      relative = (int'(phy_mon_phase[n]) - int'(phy_phase[n]) + 128) % 128;
-      if (rst_lane_n[n] && lane_edges_since_rise[n] > 8 && relative != monitor_relative[n]) begin
-        if (relative % 2 != 0 || relative != 0 && !(relative == 64 && monitor_relative[n] == 0) &&
-            relative != (monitor_relative[n] + 2) % 128)
-          fail($sformatf("phy%0d_mon_phase moved from %0d to %0d codes off phy%0d_phase", n,
-                         monitor_relative[n], relative, n));
-      end
-      monitor_relative[n] = relative;
     end
   end
 
@@ -609,38 +616,43 @@ module rxeq_top_tb;
                $realtime, rst_core_n, mgmt_in_valid, mgmt_in_ready, mgmt_in_data, mgmt_in_last,
                mgmt_out_valid, mgmt_out_ready, mgmt_out_data, mgmt_out_last);
 
-    // input stream
-    if (mgmt_in_ready && forbidden)
-      fail("mgmt_in_ready high inside the core reset");
-    if (mgmt_in_valid && mgmt_in_ready) begin
-      if (forbidden)
-        fail("mgmt input word taken inside the core reset");
-      input_taken_edge = core_edge;
-      if (mgmt_in_last && core_edges_since_fall >= 3)
-        discard_pending = 1'b0;
-    end
-    if (mgmt_out_valid && !mgmt_out_ready && mgmt_in_ready)
-      fail("mgmt_in_ready high while the output holds a word");
+    take = 1'b0;
+    if (core_edges_since_fall >= 3)
+      core_judged = 1'b1;
+    if (core_judged) begin
+      // input stream
+      if (mgmt_in_ready && forbidden)
+        fail("mgmt_in_ready high inside the core reset");
+      if (mgmt_in_valid && mgmt_in_ready) begin
+        if (forbidden)
+          fail("mgmt input word taken inside the core reset");
+        input_taken_edge = core_edge;
+        if (mgmt_in_last && core_edges_since_fall >= 3)
+          discard_pending = 1'b0;
+      end
+      if (mgmt_out_valid && !mgmt_out_ready && mgmt_in_ready)
+        fail("mgmt_in_ready high while the output holds a word");
 
-    // output stream
-    take = mgmt_out_valid && mgmt_out_ready;
-    if (mgmt_out_valid && forbidden)
-      fail("mgmt_out_valid inside the core reset");
-    if (output_previous_valid && !output_previous_taken && rst_core_n && core_edges_since_fall > 4) begin
-      if (!mgmt_out_valid)
-        fail("mgmt output word withdrawn before it was taken");
-      else if ({mgmt_out_last, mgmt_out_data} != output_previous)
-        fail("mgmt output word changed before it was taken");
+      // output stream
+      take = mgmt_out_valid && mgmt_out_ready;
+      if (mgmt_out_valid && forbidden)
+        fail("mgmt_out_valid inside the core reset");
+      if (output_previous_valid && !output_previous_taken && rst_core_n && core_edges_since_fall > 4) begin
+        if (!mgmt_out_valid)
+          fail("mgmt output word withdrawn before it was taken");
+        else if ({mgmt_out_last, mgmt_out_data} != output_previous)
+          fail("mgmt output word changed before it was taken");
+      end
+      if (take) begin
+        output_words.push_back('{mgmt_out_data, mgmt_out_last, core_edge});
+        output_taken++;
+        if (output_allowance > 0)
+          output_allowance--;
+      end
+      output_previous_valid = mgmt_out_valid;
+      output_previous_taken = take;
+      output_previous = {mgmt_out_last, mgmt_out_data};
     end
-    if (take) begin
-      output_words.push_back('{mgmt_out_data, mgmt_out_last, core_edge});
-      output_taken++;
-      if (output_allowance > 0)
-        output_allowance--;
-    end
-    output_previous_valid = mgmt_out_valid;
-    output_previous_taken = take;
-    output_previous = {mgmt_out_last, mgmt_out_data};
 
     output_random = output_random ^ (output_random << 13);
     output_random = output_random ^ (output_random >> 17);
@@ -1880,11 +1892,13 @@ module rxeq_top_tb;
     write_one(TARGET_TOP, HIST_CONTROL, 32'h1);
     read_raw(1, ADDR_EYE_POINT, point);
     points = point_index(point) + 8;
+    if (points > 256)
+      points = 256;
     read_histogram(0, points);
     check_sweep(11, 0, points, visited);
-    $display("note: lane 1 swept %0d points under back-pressure, point 0 holds %0d", points - 8, hist_read[0]);
+    $display("note: lane 1 swept to EYE_POINT %08h under back-pressure, point 0 holds %0d", point, hist_read[0]);
     if (hist_read[0] == 0 || points < 100)
-      fail($sformatf("lane 1 swept %0d points under back-pressure, point 0 holds %0d", points - 8, hist_read[0]));
+      fail($sformatf("lane 1 swept to EYE_POINT %08h under back-pressure, point 0 holds %0d", point, hist_read[0]));
   endtask
 
   // finding 5 at the top: every register away from its reset value, each reset
