@@ -529,7 +529,9 @@ update first.
    * - register write to a lane in reset
      - fails at once and is not carried out
 
-Clear writes 0 to every word of the four SRAMs in 256 cycles. BIST runs March
+The SRAMs hold any value after power-up, and no reset clears them, so a
+clear or BIST must end before the first accumulation. Clear writes 0 to every
+word of the four SRAMs in 256 cycles. BIST runs March
 C- on all four SRAMs at once with all-zero and all-one words, records for
 each SRAM whether it failed and the first failing word, sets BIST done, and
 leaves every word at 0.

@@ -1189,6 +1189,10 @@ module rxeq_top_tb;
       phase_free_setting[n] = 1'b0;
     watch_drops = 1'b1;
     write_one(TARGET_ALL, ADDR_EYE_CONFIG, 32'h0000_1002);
+
+    // the SRAMs power up with any content, so the histogram is cleared first
+    write_one(TARGET_TOP, HIST_COMMAND, 32'h1);
+    wait_hist_idle(50);
     write_one(TARGET_TOP, HIST_CONTROL, 32'h10);
     write_one(TARGET_ALL, ADDR_CONTROL, 32'h7);
     round = 0;
