@@ -16,6 +16,9 @@ all: lane-place top-place
 -include flow/rxeq_top.mk
 -include flow/lane_views.mk
 -include flow/own_checks.mk
+-include flow/release.mk
+-include flow/flat_timing.mk
+-include flow/flat_ir.mk
 
 # function checks of both levels
 lint:

@@ -9,7 +9,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/rxeq_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rxeq_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rxeq_top/eco
 TOP_KEYS = $(TOP_WORK)/keys
-TOP_LANE_GDS ?= build/rxeq_lane/results/asap7/rxeq_lane/base/6_final.gds
+TOP_LANE_GDS ?= build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin.

@@ -2,10 +2,10 @@ include = ["signoff/rxeq_top.limits.toml", "flow/rxeq_top/bump_sources.toml"]
 design = "designs/rxeq_top.json"
 patience = 4
 
-# the database judged; -D variant=eco takes the repaired one, and
-# -D stage=4_cts an earlier one while working
+# the database judged: the routed top after its repair round (flow variant
+# eco); -D variant=base -D stage=4_cts an earlier one while working
 [vars]
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 [files]
@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_fault_pkg.sv", "tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "rxeq_lane"
 lef = "build/rxeq_lane/views/rxeq_lane.lef"
-gds = "build/rxeq_lane/results/asap7/rxeq_lane/base/6_final.gds"
+gds = "build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.gds"
 lib = { slow = "build/rxeq_lane/views/rxeq_lane_slow.lib", typical = "build/rxeq_lane/views/rxeq_lane_typical.lib", fast = "build/rxeq_lane/views/rxeq_lane_fast.lib" }
 
 # Port budgets beside the specification's (Port budgets in the

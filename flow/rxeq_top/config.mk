@@ -91,6 +91,9 @@ export SKIP_REPORT_METRICS = 1
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+# The routed top read hold up to 11 ps worse than the global route at the
+# management inputs, so hold is repaired to a wider margin here (ps).
+export TOP_GRT_HOLD_MARGIN = 20
 # The shared link bus runs 100 um and more, and sign-off's extraction gave
 # such nets up to 10% more slew than the global route's estimate, while a
 # second global route gave them 10% more again. The repair keeps a margin (%).

@@ -77,6 +77,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router can then find no access to a pin beside a new cell on a net
+# that kept its wires (DRT-1231), so the nets of every cell within a few
+# microns of a new or moved one are routed again too.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed [$inst getBBox]
+  }
+}
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach near $changed {
+    if {[$box xMax] + $reach < [$near xMin] || [$near xMax] + $reach < [$box xMin]
+        || [$box yMax] + $reach < [$near yMin] || [$near yMax] + $reach < [$box yMin]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
