@@ -26,8 +26,8 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module rxeq_top -f rtl/files_top.f tb/models/fakeram_fault_pkg.sv tb/models/fakeram_256x128.v
 
 bench:
-	$(SIGNOFF) run signoff/rxeq_lane.toml --only lock,design,bench --out build/checks/rxeq_lane.bench -j $(THREADS)
-	$(SIGNOFF) run signoff/rxeq_top.toml --only lock,design,bench --out build/checks/rxeq_top.bench -j $(THREADS)
+	$(SIGNOFF) run signoff/rxeq_lane.toml --only lock,design,bench,coverage --out build/checks/rxeq_lane.bench -j $(THREADS)
+	$(SIGNOFF) run signoff/rxeq_top.toml --only lock,design,bench,coverage --out build/checks/rxeq_top.bench -j $(THREADS)
 
 mutants:
 	$(SIGNOFF) run signoff/rxeq_lane.toml --only mutants --out build/checks/rxeq_lane.mutants -j $(THREADS)
