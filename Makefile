@@ -19,6 +19,7 @@ all: lane-place top-place
 -include flow/release.mk
 -include flow/flat_timing.mk
 -include flow/flat_ir.mk
+-include flow/wells.mk
 
 # function checks of both levels
 lint:

@@ -42,7 +42,7 @@ signoff-top: handoff
 # the end if any did
 signoff:
 	@failed=""; \
-	for step in signoff-lane signoff-top flat-timing flat-ir scan-shift reset-xprop lane-check; do \
+	for step in signoff-lane signoff-top flat-timing flat-ir wells-check scan-shift reset-xprop lane-check; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
