@@ -187,6 +187,13 @@ $(TOP_WORK)/top_place.png: $(TOP_RESULTS)/3_place.odb flow/rxeq_top/image.tcl
 	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$@ IMAGE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads $(TOP_THREADS) -exit flow/rxeq_top/image.tcl
 
+# layout picture of the routed top
+top-route-image: $(TOP_WORK)/top_route.png
+
+$(TOP_WORK)/top_route.png: $(TOP_ECO_RESULTS)/6_final.odb flow/rxeq_top/image.tcl
+	IMAGE_DB=$(TOP_ECO_RESULTS)/6_final.odb IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads $(TOP_THREADS) -exit flow/rxeq_top/image.tcl
+
 # bump feed points for sign-off's IR analysis, from the floorplan's grid
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	openroad -python -exit flow/rxeq_top/bumps.py $(TOP_RESULTS)/2_floorplan.odb \

@@ -135,8 +135,10 @@ def top_powers(arguments, macro_mw):
     rows = read_instance_power(arguments.top_signoff / "power" / "instances.tsv")
     target = figure(arguments.top_signoff / "report.json", "power_mw") / 1e3
     tiles = sorted(name for name, (cell, _) in rows.items() if cell == TILE_MASTER)
-    in_figure = sum(watts for cell, watts in rows.values() if cell == TILE_MASTER)
-    macros = {name: watts + macro_mw[cell] / 1e3 for name, (cell, watts) in rows.items() if cell in macro_mw}
+    # the tiles' share of the top's figure, from Liberty and the configuration
+    in_figure = sum(watts + macro_mw.get(cell, 0.0) / 1e3 for cell, watts in rows.values() if cell == TILE_MASTER)
+    macros = {name: watts + macro_mw[cell] / 1e3 for name, (cell, watts) in rows.items()
+              if cell in macro_mw and cell != TILE_MASTER}
     cells = {name: watts for name, (cell, watts) in rows.items() if cell != TILE_MASTER and cell not in macro_mw}
     own = target - in_figure - sum(macros.values())
     listed = sum(cells.values())
@@ -309,6 +311,7 @@ def main():
     parser.add_argument("--tile-signoff", type=pathlib.Path, default=ROOT / "build/signoff/rxeq_lane")
     parser.add_argument("--top-signoff", type=pathlib.Path, default=ROOT / "build/signoff/rxeq_top")
     parser.add_argument("--limits", type=pathlib.Path, default=ROOT / "signoff/rxeq_top.limits.toml")
+    parser.add_argument("--configuration", type=pathlib.Path, default=ROOT / "signoff/rxeq_top.toml")
     parser.add_argument("--platform", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")))
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/flat_ir")
@@ -365,9 +368,11 @@ def run(arguments, scales):
     need(arguments.tile_odb, "tile database")
     sources = read_sources(arguments.sources)
     limits = tomllib.loads(need(arguments.limits, "top limits").read_text())
-    macro_mw = limits.get("power", {}).get("macro_mw", {})
+    macro_mw = dict(limits.get("power", {}).get("macro_mw", {}))
     if not macro_mw:
         raise Failure(f"{arguments.limits} gives no [power] macro_mw")
+    configuration = tomllib.loads(need(arguments.configuration, "top configuration").read_text())
+    macro_mw.update(configuration.get("power", {}).get("macro_mw", {}))
     lefs = [need(arguments.platform / "lef" / name, "cell LEF") for name in CELL_LEFS]
     for net in SUPPLIES:
         need(arguments.top_signoff / "ir" / f"{net}.voltage.csv", "top sign-off voltages")

@@ -8,6 +8,11 @@ patience = 4
 variant = "eco"
 stage = "6_final"
 
+# Each tile counts with the power of its own sign-off run at the workload
+# (12.14 mW at SS), since its Liberty view carries none.
+[power]
+macro_mw.rxeq_lane = 12.14
+
 [files]
 synth = "build/rxeq_top/results/asap7/rxeq_top/base/1_2_yosys.v"
 odb = "build/rxeq_top/results/asap7/rxeq_top/$variant/$stage.odb"

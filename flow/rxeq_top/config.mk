@@ -109,8 +109,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
 
 # gds
 # The tile's layout comes from its own flow. The kit's SRAM has no layout.
-TOP_LANE_GDS ?= $(TOP_ROOT)/build/rxeq_lane/results/asap7/rxeq_lane/base/6_final.gds
+TOP_LANE_GDS ?= $(TOP_ROOT)/build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.gds
 export ADDITIONAL_GDS = $(TOP_LANE_GDS)
 export GDS_ALLOW_EMPTY = fakeram_256x128
 
 # eco
+# Sign-off's clock pin limit is 60 ps at TT, which reads about 65 ps at SS;
+# the repair round splits leaf nets with a sink over this at SS (ps).
+export TOP_CLOCK_SLEW_PS = 55

@@ -24,8 +24,75 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < 0}]
 }
 
+# clock leaf nets with slow sinks
+# Sign-off holds every clock pin to 60 ps at TT, where this platform's slews
+# read about 8% below those at SS. A leaf net with a sink over
+# TOP_CLOCK_SLEW_PS at SS gets a second driver for its farther half, in
+# parallel with the first, so that the sinks' latency stays balanced.
+proc slow_clock_nets {} {
+  set nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(TOP_CLOCK_SLEW_PS)} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc split_clock_net {block name} {
+  set net [$block findNet $name]
+  set driver_term {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_term $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set driver [$driver_term getInst]
+  lassign [$driver getLocation] x0 y0
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  set branch [odb::dbNet_create $block "${name}_split"]
+  $branch setSigType CLOCK
+  foreach mterm [[$driver getMaster] getMTerms] {
+    set iterm [$driver findITerm [$mterm getName]]
+    if {[$iterm isInputSignal]} {
+      [$clone findITerm [$mterm getName]] connect [$iterm getNet]
+      lappend ::split_nets [$iterm getNet]
+    }
+  }
+  [$clone findITerm [[$driver_term getMTerm] getName]] connect $branch
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  lappend ::split_nets $net $branch
+  puts "eco: $name split, [llength $far] of [llength $sinks] sinks to [$clone getName]"
+}
+
 set results $::env(RESULTS_DIR)
-if {![violations]} {
+set slow_clocks [slow_clock_nets]
+puts "eco: [llength $slow_clocks] clock nets with a sink over $::env(TOP_CLOCK_SLEW_PS) ps"
+if {![violations] && ![llength $slow_clocks]} {
   puts "eco: nothing to repair, the routed database is kept"
   write_db $results/6_1_fill.odb
   write_sdc -no_timestamp $results/6_1_fill.sdc
@@ -43,6 +110,10 @@ foreach inst [$block getInsts] {
 # the legalizer and placed again after it.
 remove_fillers
 global_route -start_incremental
+set split_nets {}
+foreach name $slow_clocks {
+  split_clock_net $block $name
+}
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -verbose
 set hold_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
@@ -104,6 +175,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+foreach net $split_nets {
+  dict set touched [$net getName] $net
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -134,3 +208,4 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
 }
 violations
+puts "eco: [llength [slow_clock_nets]] clock nets with a sink over $::env(TOP_CLOCK_SLEW_PS) ps after the repair"

@@ -8,12 +8,13 @@ if {![gui::enabled]} {
   gui::clear_selections
   gui::fit
 
-  # cells, macros and signal pins, without the grid's straps
+  # cells, macros and signal pins, without the grid's straps, and the
+  # signal wiring once routed
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(IMAGE_ROUTING)]
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
