@@ -254,6 +254,13 @@ module rxeq_top_tb;
   int drops [LANES];
   bit watch_drops = 1'b0;
 
+  // marked words for the latency measurement, each sent at its lane's clock
+  logic [143:0] mark_word [LANES];
+  bit mark_request [LANES];
+  longint marked_edge [LANES];
+  logic [6:0] seen_code [LANES];
+  longint code_change_edge [LANES];
+
   function automatic bit in_window(int since_fall, int since_rise, logic raw_n);
     return since_fall >= 3 && (!raw_n || since_rise <= 3);
   endfunction
@@ -410,6 +417,10 @@ module rxeq_top_tb;
       checked_words[n] = 0;
       wrong_words[n] = 0;
       drops[n] = 0;
+      mark_request[n] = 1'b0;
+      marked_edge[n] = -1;
+      seen_code[n] = '0;
+      code_change_edge[n] = -1;
     end
 
   for (genvar n = 0; n < LANES; n++) begin : lane
@@ -472,6 +483,11 @@ module rxeq_top_tb;
       channel.direct_idle_mon = idle_setting[n];
       channel.phase_free = phase_free_setting[n];
       channel.direct_random = random_setting[n];
+      if (mark_request[n]) begin
+        channel.push_direct(mark_word[n], idle_setting[n], 1'b1);
+        mark_request[n] = 1'b0;
+      end
+      marked_edge[n] = channel.marked_edge;
 
       step_errors[n] = channel.step_errors;
       lane_edge[n]++;
@@ -535,6 +551,11 @@ module rxeq_top_tb;
                              n, phy_phase[n], capture, model_code[n]));
           end
         end
+
+        // codes registered at the previous edge
+        if (phy_phase[n] != seen_code[n])
+          code_change_edge[n] = lane_edge[n] - 1;
+        seen_code[n] = phy_phase[n];
 
         if (phase_watch) begin
           phase_error_sum[n] += circular(channel.record_phase[int'(lane_edge[n] % RECORDS)] - channel.lock_point);
@@ -1388,6 +1409,98 @@ module rxeq_top_tb;
     end
   endtask
 
+  // Sample word to phase code on every lane (Equalizer arithmetic, Pipeline).
+  // After words of +20 with zero taps and level 16, the marked word gives
+  // P = 44, so kp = 7 steps the code up once. The model follows the loop
+  // throughout, and with ki = 0 freq ends at a value that it checks.
+  task automatic measure_latency(logic [143:0] quiet);
+    logic [143:0] pulse;
+    logic [31:0] value;
+    logic [6:0] code_before [LANES];
+    longint capture [LANES];
+    int values [4] = '{8, 20, -8, -20};
+    int latency;
+    int first;
+    int worst;
+    int waited;
+    bit pending;
+    for (int i = 0; i < 24; i++)
+      pulse[6*i +: 6] = 6'(values[i % 4]);
+    zero_taps();
+    write_one(TARGET_ALL, ADDR_CDR_GAIN, 32'h07);
+    write_one(TARGET_ALL, ADDR_PHASE, 32'h0);
+    for (int n = 0; n < LANES; n++) begin
+      idle_setting[n] = quiet;
+      model_start(n, 0, 0, 16);
+      model_kp[n] = 7;
+      model_ki[n] = 0;
+      model_freq[n] = 0;
+      model_code[n] = 0;
+      model_loop_on[n] = 1'b1;
+      model_lms_on[n] = 1'b0;
+      model_first[n] = -1;
+      check_setting[n] = 3;
+    end
+    write_one(TARGET_ALL, ADDR_CONTROL, 32'h1);
+    lane_cycles(30);
+
+    first = -1;
+    worst = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int n = 0; n < LANES; n++) begin
+        code_before[n] = seen_code[n];
+        capture[n] = marked_edge[n];
+        mark_word[n] = pulse;
+        mark_request[n] = 1'b1;
+      end
+      waited = 0;
+      do begin
+        lane_cycles(1);
+        waited++;
+        pending = 1'b0;
+        for (int n = 0; n < LANES; n++)
+          pending |= marked_edge[n] == capture[n];
+      end while (pending && waited < 10);
+      lane_cycles(3 * latency_cycles());
+
+      for (int n = 0; n < LANES; n++) begin
+        if (marked_edge[n] == capture[n]) begin
+          fail($sformatf("lane %0d sent no marked word", n));
+          continue;
+        end
+        capture[n] = marked_edge[n];
+        if (code_change_edge[n] <= capture[n]) begin
+          fail($sformatf("phy%0d_phase did not move after the word captured at lane edge %0d", n, capture[n]));
+          continue;
+        end
+        if (seen_code[n] != 7'(code_before[n] + 1))
+          fail($sformatf("phy%0d_phase went from %0d to %0d, expected one step up", n, code_before[n], seen_code[n]));
+        latency = int'(code_change_edge[n] - capture[n]);
+        if (latency != latency_cycles())
+          fail($sformatf("lane %0d: the word captured at lane edge %0d first moves phy%0d_phase at lane edge %0d, %0d cycles, not %0d",
+                         n, capture[n], n, code_change_edge[n], latency, latency_cycles()));
+        if (first < 0)
+          first = latency;
+        else if (latency != first)
+          fail($sformatf("lane %0d: latency %0d differs from the first measurement %0d", n, latency, first));
+        if (latency > worst)
+          worst = latency;
+      end
+      lane_cycles(20);
+    end
+    $display("FIGURE cdr_latency_cycles %0d", worst);
+
+    for (int n = 0; n < LANES; n++)
+      check_setting[n] = 0;
+    write_one(TARGET_ALL, ADDR_CONTROL, 32'h0);
+    for (int n = 0; n < LANES; n++) begin
+      read_raw(n, ADDR_FREQ, value);
+      if (int'(value) != model_freq[n])
+        fail($sformatf("lane %0d FREQ reads %0d after the marked words, the model gives %0d", n, int'(value),
+                       model_freq[n]));
+    end
+  endtask
+
   task automatic test_datapath();
     logic [31:0] response [$];
     logic [31:0] value;
@@ -1408,6 +1521,9 @@ module rxeq_top_tb;
     end
     start_all();
     freeze_and_learn();
+    measure_latency(quiet);
+
+    // freq keeps what the marked words left, and the model goes on from there
     for (int n = 0; n < LANES; n++) begin
       model_kp[n] = (n + 1) % 8;
       model_ki[n] = 3 + n % 5;
@@ -1417,7 +1533,6 @@ module rxeq_top_tb;
                                        32'(model_level_step[n] << 4 | model_tap_step[n])});
       write_one(n, ADDR_PHASE, 32'(16 * n + 5));
       model_code[n] = 16 * n + 5;
-      model_freq[n] = 0;
     end
 
     // three tap sets on random words, the first with the loop and the others with LMS
