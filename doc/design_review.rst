@@ -57,7 +57,11 @@ First review
      - The flat timing run at SS and FF on every path from ``phy*`` and to
        ``dec*``, then ``signoff run --only timing`` on ``rxeq_top``. Placed
        timing of both levels under ``runs/``.
-     - open: placed and routed tile close their budgets; the flat timing run is not built yet
+     - closed: the flat timing run (``make flat-timing``, both levels' final
+       netlists and parasitics) meets setup and hold on every ``phy*`` and
+       ``dec*`` path at SS and FF in both modes, least setup 52.3 ps and
+       least ``phy*`` hold 34.7 ps (run Flat timing of the top with the
+       routed tiles)
    * - 3
      - The link had no reset status and its only reset synchronizer ran on
        the lane clock. A broadcast write reached lane 5 with ``clk_lane5``

@@ -209,9 +209,9 @@ Hand-off views
 --------------
 
 Each level is built by OpenROAD-flow-scripts from the repository's
-``Makefile``, in ``build/rxeq_lane/`` and ``build/rxeq_top/``. ``make views``
-builds both levels to their final stage and collects the views below in
-``build/views/``.
+``Makefile``, in ``build/rxeq_lane/`` and ``build/rxeq_top/``. ``make handoff``
+builds both levels to their repaired final stage (flow variant ``eco``) and
+collects the views below in ``build/handoff/``, with a ``SHA256SUMS`` list.
 
 .. list-table::
    :header-rows: 1
@@ -220,27 +220,31 @@ builds both levels to their final stage and collects the views below in
      - files
      - notes
    * - GDS
-     - ``rxeq_top.gds``
-     - the tiles and SRAMs merged in
+     - ``rxeq_top/rxeq_top.gds``, ``rxeq_lane/rxeq_lane.gds``
+     - the top with the tiles merged in; the SRAM has no layout in the kit
    * - abstract
-     - ``rxeq_top.lef``, and ``rxeq_lane.lef`` for reference
-     - pins, obstructions and supply pins
+     - ``rxeq_lane/rxeq_lane.lef``
+     - the tile's pins, obstructions and supply pins
    * - Liberty
-     - ``rxeq_top_slow.lib``, ``rxeq_top_fast.lib``
-     - one a corner, SS and FF
+     - ``rxeq_lane/rxeq_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the tile, one a corner
    * - netlist
-     - ``rxeq_top.v``, ``rxeq_lane.v``
+     - ``rxeq_top/rxeq_top.v``, ``rxeq_lane/rxeq_lane.v``
      - final netlists with scan, the tiles as instances of ``rxeq_lane``
    * - parasitics
-     - ``rxeq_top.spef``, ``rxeq_lane.spef``
+     - ``rxeq_top/rxeq_top.spef``, ``rxeq_lane/rxeq_lane.spef``
      - one extraction, since the kit has one set of RC rules
    * - constraints
-     - ``rxeq_top.sdc``, ``rxeq_top_shift.sdc``
+     - ``rxeq_top.sdc``, ``rxeq_top_shift.sdc``, ``rxeq_lane.sdc``,
+       ``rxeq_lane_shift.sdc``
      - modes ``func`` and ``shift``, as in ``constraints/``
+
+An abstract and Liberty views of the whole top are not built. Until they
+are, the chip reads the top from its netlist and parasitics with the tile's
+views.
 
 Each Liberty view is written in a session with only its own corner loaded
 and from constraints without a driving cell on the clock ports. With
 several corners loaded, the fast view takes the slow clock-to-output and
 hides hold misses at the chip, and a driving cell on the clock port is
-counted into every arc. The SRAM has only a typical model, so its figures
-in the views are estimates.
+counted into every arc.

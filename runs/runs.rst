@@ -91,3 +91,39 @@ cell area in um2 with taps.
      - 0
      - 0
      - 2,774.7
+   * - Third and fourth whole sign-off runs of the tile
+     - 247a656 flow, 49932d5 benches
+     - sign-off, SIGNOFF PASS
+     - +31.6 (SS, outputs)
+     - 0.0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 2,774.7
+   * - Top routed with the tile's repaired layout
+     - 751f8bb
+     - GDS, ECO stage (nothing to repair)
+     - +57.5 / +54.0
+     - 0.0 / 0.0
+     - +32.9 / +4.3
+     - 0
+     - 0 (router)
+     - 1,042.0 (top's own cells)
+   * - First whole sign-off run of the top
+     - 751f8bb
+     - sign-off, SIGNOFF FAIL (clock slew, levels, goals, wells)
+     - +57.5 / +54.0
+     - 0.0 / 0.0
+     - +32.9 / +4.3
+     - 0
+     - 0
+     - 1,042.0
+   * - Top repair round with a split clock leaf
+     - 8cb4b65
+     - GDS, ECO stage
+     - +57.5 / +54.4
+     - 0.0 / 0.0
+     - +32.9 / +11.2
+     - 0
+     - 0 (router)
+     - 1,042.4
