@@ -36,5 +36,33 @@ better test::
   rxeq_top   rtl/lane_link.sv:224   accessing set value inverted (control)
   rxeq_top   rtl/lane_link.sv:212   lane_reset stuck at 0 for refuse (control)
 
+The same six survive in the sign-off runs of both levels on commit
+e617b99. Each was read against the interface chapter and run in a
+differential simulation against the unchanged tile, with random link
+traffic, random ``eye_ready``, resets of either domain and stopped lane
+clocks (about 2.4 ms of simulated time, 14,000 lane resets, 2,400 core
+resets and 45,000 eye results). No port differed, except that the
+``refuse`` mutant raises ``link_req_ready`` one core edge later when a lane
+clock restarts after a reset taken while it was stopped.
+
+- ``lane_awake``: the result flush then ends one or two lane edges after
+  the reset, on the synchronizer's reset value. The cut request reaches the
+  core through synchronizers of the same depth, and a new eye result needs
+  ``eye_run`` written after the reset and a whole dwell, so both versions
+  agree by then.
+- ``last_tag``: a stale tag matters only if ``eye_run`` goes 1, 0, 1 within
+  five lane edges, which two register writes a link round trip apart cannot
+  do.
+- ``accessing``: an access starts up to one lane edge later, and the
+  response follows one core cycle later, within the 64-cycle timeout that
+  bounds it.
+- ``refuse``: it is still set at the second edge of the internal reset, and
+  ``link_lane_reset`` masks the one-edge difference while the clock runs.
+
+No test was added for them, because each would have to fix a timing that
+the documents leave free. The reasoning is not a proof, and the tool's
+bounded proof did not decide them, so they stay listed as weaknesses of the
+benches.
+
 The scan shift simulation of the top needs a placed top, which CI does not
 build, so CI checks the tile's chains only.

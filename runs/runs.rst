@@ -127,3 +127,21 @@ cell area in um2 with taps.
      - 0
      - 0 (router)
      - 1,042.4
+   * - Second whole sign-off run of the top
+     - 8cb4b65, e617b99 bench
+     - sign-off, SIGNOFF OPEN (sdc and lvs pending)
+     - +57.5 / +54.4
+     - 0.0 / 0.0
+     - +32.9 / +11.2
+     - 0
+     - 0
+     - 1,042.5
+   * - Flat timing of the top with the routed tiles
+     - 8cb4b65
+     - flat sta, SS and FF, both modes
+     - +52.3 (lanes, SS)
+     - 0.0
+     - +7.8 (in the tiles, FF)
+     -
+     -
+     -

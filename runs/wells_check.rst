@@ -31,6 +31,7 @@ layout           date          n-well     regions      tap       result  time
 ===============  ============  =========  ===========  ========  ======  ======
 tile, ``eco``    20 Dec 22:25  40,226     252          1,261     PASS    2 s
 top, ``eco``     21 Dec 03:01  740,454    2,744        15,517    PASS    14-21 s
+top, ``eco``     21 Dec 04:23  740,463    2,744        15,517    PASS    25 s
 ===============  ============  =========  ===========  ========  ======  ======
 
 .. code-block:: text
@@ -38,6 +39,9 @@ top, ``eco``     21 Dec 03:01  740,454    2,744        15,517    PASS    14-21 s
    tap cells: 15517 placed (TAPCELL_ASAP7_75t_L 10088, TAPCELL_ASAP7_75t_R 5429), 15517 n-well contacts
    n-well 1/0: 740454 shapes, 2744 merged regions in the layout
    PASS: all 2744 n-well regions reach a tap cell (13.7 s)
+
+The second top row is the layout after the repair round that split a clock
+leaf (commit 8cb4b65), which the top's second whole sign-off run judged.
 
 Each tile outline holds exactly 252 regions, every one of them inside the
 outline, so no tile n-well merges with a top row. The remaining 728 regions
