@@ -188,7 +188,11 @@ First review
        1.0 times the power. The top's own limit is tightened if its share
        proves understated.
      - The flat IR run, compared with the summed map at every instance.
-     - open: the flat IR run is not built yet
+     - met, with the limit change still open: the flat run (``make
+       flat-ir``) reads at most 0.956% at 1.0 times and 1.195% at 1.25 times
+       (``u_lane0``, VDD), and up to 1.46 times the summed map (``u_lane6``,
+       VSS), so the top's share should be 0.84%, not the locked 1.6%; the top
+       reads 0.69% (run Flat static IR drop of the top with the routed tiles)
    * - 12
      - About eight cycles pass after reset before the first ``dec_valid``, so
        a 20,000-cycle run read 23.990 symbols per cycle against the minimum

@@ -603,25 +603,39 @@ Estimates and the runs that replace them
    * - figure
      - estimate
      - replaced by
+     - measured
    * - tile cell area, outline
      - 2,600 um2, 34 um by 136 um
      - tile synthesis and floorplan (``make lane-synth``, ``make
        lane-floorplan``)
+     - 2,774.7 um2 routed in 34.56 um by 137.16 um, 61.3% (sign-off runs
+       of the tile)
    * - round-trip area and region boundary
      - 970 to 1,110 um2, 48 to 68 um
      - region report after global placement of the tile (``make lane-place``)
+     - 1,848.4 um2 of cells in a region reaching 99.9 um, 55.2% (run Tile
+       placement)
    * - signals across the middle of the strip
      - about 300
      - global routing of the tile
+     - not counted
    * - merge stages for ``TAPS`` = 3
      - 3
      - placed timing of the tile, if ``TAPS`` = 3 is chosen
+     - not needed, ``TAPS`` = 2
    * - top's data and clock paths to the tile
      - 30, 40 and 10 to 50 ps
      - placement of the top (``make top-place``) and the flat timing run
+     - at SS, samples 44 ps to the first cell in the tile and the clock
+       40 to 42 ps to the tile's pin, within the tile's budgets (runs Flat
+       timing of the top with the routed tiles, Top repair round with a
+       split clock leaf)
    * - SRAM read and setup
      - 218 ps and 50 ps
      - none, the kit has only a typical model
+     - as estimated
    * - IR drop at each tile instance
      - within the shares above
      - the flat IR run, on the routed levels with the workload's power
+     - at most 0.956% at 1.0 times the power (run Flat static IR drop of
+       the top with the routed tiles)

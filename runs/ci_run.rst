@@ -1,22 +1,23 @@
 CI run
 ======
 
-``bash .ci/run`` on a clean clone of commit 914f25c, with an empty HOME and
-the machine shared with flow runs, exited 0 after 35.1 minutes (wall). The
-same run on commit 247a656 had passed in 32.5 minutes with the top's mutants
-at 28 of 30.
+``bash .ci/run`` on a clean clone of commit e13c800, with an empty HOME and
+the machine shared with a sign-off run of the top, exited 0 after 30.3
+minutes (wall). Earlier runs passed on commits 914f25c (35.1 minutes) and
+247a656 (32.5 minutes). From RTL freeze on, the bench steps also measure
+coverage.
 
 =========================================  ==================================
 step                                       result
 =========================================  ==================================
-document check, model tests                passed (17 tests)
+document check, model tests                passed
 model-to-RTL comparison                    0 mismatching edges on every output
-bench, ``rxeq_lane``                       7 runs pass, 24 symbols per cycle,
-                                           latency 9 cycles
-bench, ``rxeq_top``                        7 runs pass, 24 symbols per cycle
-mutants, ``rxeq_lane``                     29 of 30, control 19 of 20
-mutants, ``rxeq_top``                      29 of 30, control 17 of 20
-                                           (1178 s)
+bench and coverage, ``rxeq_lane``          7 runs pass, 24 symbols per cycle,
+                                           latency 9 cycles, coverage passes
+bench and coverage, ``rxeq_top``           8 runs pass, 24 symbols per cycle,
+                                           latency 9 cycles, coverage passes
+mutants, ``rxeq_lane``                     pass (140 s)
+mutants, ``rxeq_top``                      pass (973 s)
 four-state reset simulation                both levels pass
 tile flow through placement                ``check_floorplan`` passed
 ``signoff run --early``, placed tile       SIGNOFF PARTIAL
@@ -26,8 +27,8 @@ scan shift simulation, placed tile         5 chains pass
 own checks on bad inputs                   9 tests pass
 =========================================  ==================================
 
-Surviving mutants, each a weakness of the benches still to be answered by a
-better test::
+Surviving mutants in the sign-off runs and in CI, each listed as a weakness
+of the benches::
 
   rxeq_lane  rtl/lane_link.sv:283   u_link.lane_awake[1] stuck at 1
   rxeq_lane  rtl/lane_link.sv:284   constant bit inverted in the lane_awake reset branch (control)

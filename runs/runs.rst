@@ -145,3 +145,12 @@ cell area in um2 with taps.
      -
      -
      -
+   * - Flat static IR drop of the top with the routed tiles
+     - 8cb4b65
+     - flat IR, 1.0 and 1.25 times the power
+     -
+     -
+     -
+     -
+     -
+     - 0.956% at 1.0 times

@@ -1,12 +1,16 @@
-Third whole sign-off run of the tile
-====================================
+Third and fourth whole sign-off runs of the tile
+================================================
 
 ``signoff run signoff/rxeq_lane.toml --record`` (20.5 minutes, five
 threads, on a machine shared with the top's routing) judged the same routed
 tile as the second run (flow of commit 247a656, ``eco`` variant), with the
 benches of commit 49932d5. Every check passed except ``record``, which
 failed only because its pending row was still listed; the row was removed
-with the recorded figures in commit 5486c07.
+with the recorded figures in commit 5486c07. The fourth run, on a checkout
+of commit 751f8bb with the same layout and benches (16.8 minutes, five
+threads), gave SIGNOFF PASS: 28 checks pass, among them ``record`` against
+the recorded figures, and none fails. The top's ``levels`` check reads this
+run.
 
 The benches now judge a domain's outputs only from the third edge of its
 clock after its reset port falls, and count the power-up reset from the

@@ -51,7 +51,11 @@ def test_power_missing_from_the_grid_fails(tmp_path):
     out = solved_copy(tmp_path)
     log = (SOLVED / "solve.log").read_text()
     (out / "solve.log").unlink()
-    (out / "solve.log").write_text(log.replace("Total power      : 1.11e-01 W", "Total power      : 1.05e-01 W", 1))
+    watts = float(re.search(r"Total power +: ([0-9.e+-]+) W", log).group(1))
+    short = re.sub(r"(Total power +: )[0-9.e+-]+( W)", lambda match: f"{match.group(1)}{0.9 * watts:.2e}{match.group(2)}",
+                   log, count=1)
+    assert short != log
+    (out / "solve.log").write_text(short)
     code, output = flat_ir("--out", out, "--map-only")
     assert code == 1, output
     assert "some instances are not on the grid" in output

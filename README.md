@@ -10,97 +10,139 @@ and an eye histogram of 64 x 64 32-bit counts in four `fakeram_256x128` SRAMs
 with BIST. The lane clocks run at 1.074 GHz (931 ps), the core clock at
 537 MHz (1.862 ns).
 
-![placed top](runs/rxeq_top_place.png)
+![routed top](runs/rxeq_top_route.png)
 
-The placed top: eight tiles in one row with 6.9 um channels, the SRAM column
-east of them (run Top placement).
+The routed top: eight tiles in one row with 6.9 um channels, the SRAM column
+east of them, the management and link wiring in the north strip (run Second
+whole sign-off run of the top).
 
-The design is not signed off. Both levels were built to GDS with the flow of
-commit 247a656. The tile's whole sign-off run gave SIGNOFF OPEN, with the gate
-simulation and the figure record pending; no sign-off run has judged the top
-yet.
+The tile is signed off: its fourth whole sign-off run gave SIGNOFF PASS
+(checkout of commit 751f8bb, layout of the flow of commit 247a656). The top is
+not signed off. Its whole sign-off run gave SIGNOFF OPEN, with every miss in
+`signoff/pending`: the locked limits give its scan ports and shift mode no
+port budget, and the command's well trace does not see the taps inside the
+hardened tiles. RTL freeze is declared at commit 7073028.
 
 ## Targets and results
 
 Setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and the
-specification's uncertainty. Placement figures use ideal clocks. Each row
-names the run record in `runs/` and the commit whose inputs it used.
+specification's uncertainty. Each row names the run record in `runs/` and
+the commit whose inputs it used. Placement figures use ideal clocks.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| lane clock setup at placement, tile | WNS >= -47 ps | 0.0 ps (worst path +10.8 ps) | Tile placement | da9f6ef |
-| core clock setup at placement, tile | WNS >= -93 ps | 0.0 ps | Tile placement | da9f6ef |
-| lane clock setup at placement, top | WNS >= -47 ps | +180.3 ps (tile views, estimate) | Top placement | b1a4b40 |
-| core clock setup at placement, top | WNS >= -93 ps | +233.3 ps | Top placement | b1a4b40 |
-| setup, routed tile | slack >= 0 | +31.6 ps at SS (outputs), +69.3 ps (registers) | Second whole sign-off run of the tile | 247a656 |
-| hold, routed tile | slack >= 0 | +7.8 ps at FF | Second whole sign-off run of the tile | 247a656 |
-| setup, routed top (flow report) | slack >= 0 | core +66.8 ps, lanes +38.5 ps | Top to GDS | 247a656 |
-| hold, routed top (flow report) | slack >= 0 | core -0.5 ps on 2 endpoints, lanes +35.4 ps | Top to GDS | 247a656 |
-| tile utilization | 58% | 56.7% placed, 61.3% routed | Tile placement; sign-off run | da9f6ef; 7073028 |
-| SLVT share | at most 28% | 19.9% placed, 20.6% routed (tile) | Tile placement; sign-off run | da9f6ef; 7073028 |
+| setup, tile | slack >= 0 | +31.6 ps at SS (`dec_data` outputs) | Third and fourth whole sign-off runs of the tile | 247a656 flow, 49932d5 benches |
+| hold, tile | slack >= 0 | +7.8 ps at FF | Third and fourth whole sign-off runs of the tile | same |
+| setup, top | slack >= 0 | +54.4 ps at SS (core clock), lanes +57.5 ps | Second whole sign-off run of the top | 8cb4b65, e617b99 bench |
+| hold, top | slack >= 0 | +11.2 ps at FF | Second whole sign-off run of the top | same |
+| flat timing, every `phy*` and `dec*` path, SS and FF, both modes | slack >= 0 | setup +52.3 ps, hold +7.8 ps; `phy*` hold +34.7 ps at FF | Flat timing of the top with the routed tiles | same |
+| static IR drop, tile's own share | 0.8% at 1.0 x workload | 0.40% VDD, 0.35% VSS | Third and fourth whole sign-off runs of the tile | 247a656 |
+| static IR drop, top's share | 1.6% at 1.0 x workload | 0.69% VDD, 0.57% VSS, each tile at 12.14 mW | Second whole sign-off run of the top | 8cb4b65 |
+| static IR drop at every tile instance, flat | 3% at 1.25 x peak (2.4% at 1.0 x) | 0.956% at 1.0 x, 1.195% at 1.25 x (`u_lane0`, VDD); up to 1.46 x the summed map | Flat static IR drop of the top with the routed tiles | same |
+| tile utilization | 58% | 61.3% routed (58% needs 36.504 x 137.16 um) | Tile outline at 58% utilization | 247a656 |
+| SLVT share | at most 28% | 20.6% routed (tile) | First whole sign-off run of the tile | 7073028 |
 | channels between tiles | at most 10 um | 6.9 um | Top placement | b1a4b40 |
 | tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2) | TAPS trial synthesis | 01c5bba |
-| symbols per cycle | at least 24 | 24 (both levels) | CI run, `+test=workload` | 914f25c |
-| sample to phase code | at most 11 cycles | 9 | CI run, `+test=latency` | 914f25c |
-| mutants | 26 of 30, 14 of 20 control | tile 29 / 19, top 29 / 17 | CI run | 914f25c |
-| coverage (tile) | 90% lines and branches | 99.3% / 94.4% | First whole sign-off run of the tile | 7073028 |
-| static IR drop, tile share | 0.8% at 1.0 x workload | 0.40% VDD, 0.35% VSS | Second whole sign-off run of the tile | 247a656 |
-| static IR drop, every instance | 3% per rail at 1.25 x peak | not run | | |
-| closed to GDS, signed off | SIGNOFF PASS at both levels | tile OPEN (gatesim and record pending); top GDS built, not judged | Second whole sign-off run of the tile; Top to GDS | 247a656 |
+| symbols per cycle | at least 24 | 24 (both levels) | sign-off runs of both levels | e617b99 |
+| sample to phase code | at most 11 cycles | 9 (both levels) | sign-off runs of both levels | e617b99 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 / 19, top 29 / 17 | sign-off runs of both levels | e617b99 |
+| coverage | 90% lines and branches | tile 99.3% / 94.4%, top 98.9% / 95.0% | sign-off runs of both levels | e617b99 |
+| gate simulation, synthesized and final netlists | every run passes | tile 14 of 14, top 16 of 16 | sign-off runs of both levels | e617b99 |
+| DRC, LVS | clean | tile 0 and pass; top 0 DRC, LVS fails only `wells` (a fault of the command) | sign-off runs of both levels | 8cb4b65 |
+| signed off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN | sign-off runs of both levels | 8cb4b65 |
 
 ## Status
 
 Closed:
 - Specification, interface, arithmetic, integration notes and the review
-  table with the status of every finding (doc/).
-- Reference model of the tile and the top, its studies (runs/) and the
-  model-to-RTL comparison of the tile, which matches on every edge.
-- RTL of both levels at full size with `TAPS` = 2.
-- Benches of both levels, all runs passing, with mutants over the bars (the
-  survivors are listed in the CI record).
-- Both levels placed at the specification's clocks within the limits.
+  table with the status of every finding (`doc/`).
+- Reference model of the tile and the top, its studies and the model-to-RTL
+  comparison of the tile, which matches on every edge.
+- RTL of both levels at full size with `TAPS` = 2, frozen at commit 7073028.
+- Benches of both levels, all runs passing on the RTL and on the synthesized
+  and final netlists from random start states, with mutants over the bars.
+- Both levels built to GDS with an ECO stage on the routed database; the
+  tile signed off.
+- Flat timing of the whole hierarchy (design review finding 2) and the flat
+  IR run with the per-instance map (finding 11), both passing.
 - Own checks: scan shift through every chain of both levels, four-state reset
-  simulation of both levels, the floorplan and scan check of the placed tile.
+  simulation of both levels, the floorplan and scan check of the placed tile,
+  n-well taps of the merged layout, each with cases that must fail.
 
 Open:
-- Tile: gate simulation (the bench reads `link_rsp_valid` at the first core
-  edge, before reset has acted in a netlist started from random state), and
-  `runs/signoff.csv` not yet recorded.
-- Top: its whole sign-off run, two core hold endpoints 0.5 ps short at FF in
-  the flow's report, the flat timing and flat IR runs and the per-instance IR
-  map.
-- The locked limits give the top's scan ports and its shift mode no port
-  budget, and only a locked entry may time a port against its clock pin, so
-  four `sdc` items of the top stand in `signoff/pending`.
+- Top sign-off: the rows of `signoff/pending`. The locked limits give the
+  top's scan ports and its shift mode no port budget, and only a locked entry
+  may time a port against its clock pin (four `sdc` items, reason
+  `limits:`). The command's `wells` item of the top does not see the taps
+  inside the hardened tiles (reason `tool:`); `make wells-check` stands in
+  for it and passes on the merged layout.
+- Surviving mutants, listed in the CI record: the link's `lane_awake`
+  guard (tile, and lane 7 at the top), and at the top the eye monitor's
+  `last_tag` clear and the link's `accessing` flag and `refuse` reset. None
+  is known to change a behaviour that the interface chapter defines. That
+  rests on reasoning and on a differential simulation of each against the
+  unchanged tile (about 14,000 lane resets and 45,000 eye results), not on
+  a proof. The `refuse` mutant raises `link_req_ready` one core edge later
+  when a lane clock restarts after a reset taken while it was stopped, a
+  timing the documents leave free.
+- The abstract and Liberty views of the whole top are not built; the
+  hand-off carries the tile's views and the top's netlist and parasitics.
+- The flat IR run shows the summed map understating the drop by up to 1.46
+  times, so the top's share of the IR budget should be 0.84% rather than
+  the locked 1.6%. A configuration cannot tighten a bar that the locked
+  limits set, so the figure waits for the locked limits; the top reads
+  0.69% and the flat run 0.956% against 2.4%.
+- `make signoff` has not been run from a clean checkout. The runs above
+  used the same make stages and sign-off command, stage by stage, on the
+  build of this machine.
+- The routed tile stands at 61.3% utilization against the specification's
+  58%; the outline that gives 58% is recorded and not built.
 - Acquisition at 50 ppm is slow at the reset gains (reference model: 14 of 16
   start conditions lock cleanly within 3,000 cycles).
-- RTL freeze is not declared.
 
-Open sign-off items stand in `signoff/pending`.
+## RTL freeze
+
+RTL freeze is declared at commit 7073028, the last change to `rtl/` (the
+phase monitor output from a register, called for by the tile's clock-tree
+run). Both levels' sign-off runs and the flat runs judge that RTL. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message. CI measures coverage from the freeze on.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs the Python packages that the
 model and the checks use into `build/venv`, then runs two halves side by
 side: `make ci-function` (document check, model tests, model-to-RTL
-comparison, `signoff run --only lock,design,bench` and the mutants at both
-levels, the four-state reset simulation) and `make ci-flow` (the tile flow
-through placement with `scripts/check_floorplan.py`, `signoff run --early` on
-the placed tile and on the top's synthesized netlist, the scan shift
-simulation of the placed tile and the failing cases of the own checks). On a
-clean clone of commit 914f25c with an empty HOME it passed in 35 minutes on
-this machine, while other runs shared it; the top's mutants take 20 of them.
+comparison, `signoff run --only lock,design,bench,coverage` and the mutants
+at both levels, the four-state reset simulation) and `make ci-flow` (the tile
+flow through placement with `scripts/check_floorplan.py`, `signoff run
+--early` on the placed tile and on the top's synthesized netlist, the scan
+shift simulation of the placed tile and the failing cases of the own checks).
+On a clean clone of commit e13c800 with an empty HOME it passed in 30
+minutes on this machine, while a sign-off run of the top shared it
+(run CI run).
 
-Other targets: `make lane-place`, `make lane-views top-place`, `make
-pictures`, `make bench`, `make mutants`, `make scan-shift`, `make
-reset-xprop`. The tile's later stages and the top's are in `flow/rxeq_lane.mk`
-and `flow/rxeq_top.mk`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
+included, runs `signoff run` on the tile and then on the top, and the own
+checks: `make flat-timing`, `make flat-ir`, `make wells-check`, `make
+scan-shift`, `make reset-xprop` and `make lane-check`. It takes about three
+hours on this machine and fails unless every step passes; only SIGNOFF PASS
+passes a sign-off step. `make handoff` collects the hand-off views in
+`build/handoff/` (see the integration notes, section Hand-off views).
+
+Other targets: `make lane-place`, `make lane-eco`, `make top-place`, `make
+top-eco top-eco-gds`, `make pictures`, `make top-route-image`, `make bench`,
+`make mutants`, and the failing cases of the own checks (`make
+own-checks-test`, `flat-timing-test`, `flat-ir-test`, `wells-check-test`).
+The stages of each level are in `flow/rxeq_lane.mk` and `flow/rxeq_top.mk`,
+and each stage reruns when the content of its inputs changes.
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS signs a level off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3.11 with `venv`, and GNU make.
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3.11 with
+`venv`, and GNU make.
 
 `build/` holds every generated file and is never committed. The layout
 pictures in `runs/` are written by `flow/common/picture.tcl` (`make
-pictures`) and by the top's `make top-image`.
+pictures`) and by the top's `make top-image` and `make top-route-image`.
