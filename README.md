@@ -40,7 +40,8 @@ the commit whose inputs it used. Placement figures use ideal clocks.
 | static IR drop, top's share | 1.6% at 1.0 x workload | 0.69% VDD, 0.57% VSS, each tile at 12.14 mW | Second whole sign-off run of the top | 8cb4b65 |
 | static IR drop at every tile instance, flat | 3% at 1.25 x peak (2.4% at 1.0 x) | 0.956% at 1.0 x, 1.195% at 1.25 x (`u_lane0`, VDD); up to 1.46 x the summed map | Flat static IR drop of the top with the routed tiles | same |
 | tile utilization | 58% | 61.3% routed (58% needs 36.504 x 137.16 um) | Tile outline at 58% utilization | 247a656 |
-| SLVT share | at most 28% | 20.6% routed (tile) | First whole sign-off run of the tile | 7073028 |
+| SLVT share | at most 28% | 20.7% routed (tile, `lane_6_final.rpt` of `make lane-final`) | Third and fourth whole sign-off runs of the tile | 247a656 |
+| clock insertion and skew | core port-register skew at most 93.1 ps | tile lane clock 207 ps at SS, skew 39 ps; top core clock 500 ps, port-register skew 39.9 ps | sign-off runs of both levels | 8cb4b65 |
 | channels between tiles | at most 10 um | 6.9 um | Top placement | b1a4b40 |
 | tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2) | TAPS trial synthesis | 01c5bba |
 | symbols per cycle | at least 24 | 24 (both levels) | sign-off runs of both levels | e617b99 |
