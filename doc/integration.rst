@@ -223,11 +223,12 @@ collects the views below in ``build/handoff/``, with a ``SHA256SUMS`` list.
      - ``rxeq_top/rxeq_top.gds``, ``rxeq_lane/rxeq_lane.gds``
      - the top with the tiles merged in; the SRAM has no layout in the kit
    * - abstract
-     - ``rxeq_lane/rxeq_lane.lef``
-     - the tile's pins, obstructions and supply pins
+     - ``rxeq_top/rxeq_top.lef``, ``rxeq_lane/rxeq_lane.lef``
+     - pins, obstructions and supply pins of each level
    * - Liberty
-     - ``rxeq_lane/rxeq_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - the tile, one a corner
+     - ``rxeq_top/rxeq_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, and
+       the same three of ``rxeq_lane``
+     - one a corner, SS, TT and FF
    * - netlist
      - ``rxeq_top/rxeq_top.v``, ``rxeq_lane/rxeq_lane.v``
      - final netlists with scan, the tiles as instances of ``rxeq_lane``
@@ -239,9 +240,9 @@ collects the views below in ``build/handoff/``, with a ``SHA256SUMS`` list.
        ``rxeq_lane_shift.sdc``
      - modes ``func`` and ``shift``, as in ``constraints/``
 
-An abstract and Liberty views of the whole top are not built. Until they
-are, the chip reads the top from its netlist and parasitics with the tile's
-views.
+The top's views are written from the repaired top with its parasitics and
+the tile's views of the same corner. The SRAM has only a typical model, so
+the arcs through it are estimates at every corner.
 
 Each Liberty view is written in a session with only its own corner loaded
 and from constraints without a driving cell on the clock ports. With

@@ -3,16 +3,24 @@ SIGNOFF_THREADS ?= 8
 LANE_FINAL = build/rxeq_lane/results/asap7/rxeq_lane/eco
 TOP_FINAL = build/rxeq_top/results/asap7/rxeq_top/eco
 
-.PHONY: handoff final-views signoff signoff-lane signoff-top
+.PHONY: handoff final-views top-final-views signoff signoff-lane signoff-top
 
 # tile views from the repaired, routed tile with its parasitics
+# Every stage of the top reads the tile's views, and the views' own rule
+# rebuilds them from whatever database LANE_VIEW_SOURCE names, so the top's
+# stages run in a make of their own that names the final one.
+FINAL_VIEWS = LANE_VIEW_RESULTS=$(LANE_FINAL) LANE_VIEW_SOURCE=6_final.odb
+
 final-views: lane-eco
-	$(MAKE) --no-print-directory lane-views LANE_VIEW_RESULTS=$(LANE_FINAL) LANE_VIEW_SOURCE=6_final.odb
+	$(MAKE) --no-print-directory lane-views $(FINAL_VIEWS)
+
+top-final-views: final-views
+	$(MAKE) --no-print-directory top-eco top-eco-gds top-views $(FINAL_VIEWS)
 
 # hand-off views of both levels
 # Each Liberty view was written in a session with only its own corner, from
-# the tile's constraints without input drivers.
-handoff: final-views top-eco top-eco-gds
+# its level's constraints without input drivers.
+handoff: top-final-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rxeq_lane $(HANDOFF)/rxeq_top
 	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/rxeq_lane/rxeq_lane.gds
@@ -24,6 +32,8 @@ handoff: final-views top-eco top-eco-gds
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/rxeq_top/rxeq_top.gds
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/rxeq_top/rxeq_top.v
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/rxeq_top/rxeq_top.spef
+	cp $(TOP_VIEW_DIR)/rxeq_top.lef $(HANDOFF)/rxeq_top/rxeq_top.lef
+	cp $(TOP_VIEW_DIR)/rxeq_top_slow.lib $(TOP_VIEW_DIR)/rxeq_top_typical.lib $(TOP_VIEW_DIR)/rxeq_top_fast.lib $(HANDOFF)/rxeq_top/
 	cp constraints/rxeq_top.sdc constraints/rxeq_top_shift.sdc $(HANDOFF)/rxeq_top/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 

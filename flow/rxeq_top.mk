@@ -45,7 +45,7 @@ endef
 # the settings of config.mk that come ahead of a stage's heading
 top_settings = awk '/^\# $(1)/ {exit} {print}' $(TOP_CONFIG)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final top-gds top-eco top-eco-gds top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final top-gds top-eco top-eco-gds top-views top-image \
 	top-early top-bumps top-clean top-key-force
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -179,6 +179,25 @@ $(TOP_ECO_REPORTS)/top_6_final.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rxeq_top
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
 	@test -f $(TOP_LANE_GDS) || { echo "top-eco: no tile layout $(TOP_LANE_GDS) yet"; exit 1; }
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds || { rm -f $@; exit 1; }
+
+# abstract and timing views of the repaired top, one session a corner
+TOP_VIEW_DIR = $(TOP_WORK)/views
+TOP_VIEW_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb flow/rxeq_top/views.tcl constraints/rxeq_top.sdc
+TOP_VIEW_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/rxeq_top/views.tcl) \
+	VIEW_SOURCE=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) VIEW_DIR=$(abspath $(TOP_VIEW_DIR)) \
+	TOP_VIEW_SDC=$(abspath constraints/rxeq_top.sdc) run
+
+top-views: $(TOP_VIEW_DIR)/rxeq_top.lef $(TOP_VIEW_DIR)/rxeq_top_slow.lib \
+	$(TOP_VIEW_DIR)/rxeq_top_typical.lib $(TOP_VIEW_DIR)/rxeq_top_fast.lib
+
+$(TOP_VIEW_DIR)/rxeq_top.lef $(TOP_VIEW_DIR)/rxeq_top_slow.lib &: $(TOP_VIEW_INPUTS)
+	mkdir -p $(TOP_VIEW_DIR)
+	$(TOP_VIEW_ORFS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow || \
+		{ rm -f $(TOP_VIEW_DIR)/rxeq_top.lef $(TOP_VIEW_DIR)/rxeq_top_slow.lib; exit 1; }
+
+$(TOP_VIEW_DIR)/rxeq_top_typical.lib $(TOP_VIEW_DIR)/rxeq_top_fast.lib: $(TOP_VIEW_DIR)/rxeq_top_%.lib: $(TOP_VIEW_INPUTS)
+	mkdir -p $(TOP_VIEW_DIR)
+	$(TOP_VIEW_ORFS) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$* || { rm -f $@; exit 1; }
 
 # layout picture of the placed top
 top-image: $(TOP_WORK)/top_place.png

@@ -86,8 +86,6 @@ Open:
   a proof. The `refuse` mutant raises `link_req_ready` one core edge later
   when a lane clock restarts after a reset taken while it was stopped, a
   timing the documents leave free.
-- The abstract and Liberty views of the whole top are not built; the
-  hand-off carries the tile's views and the top's netlist and parasitics.
 - The flat IR run shows the summed map understating the drop by up to 1.46
   times, so the top's share of the IR budget should be 0.84% rather than
   the locked 1.6%. A configuration cannot tighten a bar that the locked
@@ -129,7 +127,12 @@ checks: `make flat-timing`, `make flat-ir`, `make wells-check`, `make
 scan-shift`, `make reset-xprop` and `make lane-check`. It takes about three
 hours on this machine and fails unless every step passes; only SIGNOFF PASS
 passes a sign-off step. `make handoff` collects the hand-off views in
-`build/handoff/` (see the integration notes, section Hand-off views).
+`build/handoff/` (see the integration notes, section Hand-off views): both
+levels' GDS, abstracts, Liberty views for SS, TT and FF, final netlists,
+parasitics and constraints. The top's stages read the tile's views of its
+repaired, routed database, so they are run through `make handoff` or `make
+top-final-views`; a plain `make top-place` reads the placed tile's views,
+as CI does.
 
 Other targets: `make lane-place`, `make lane-eco`, `make top-place`, `make
 top-eco top-eco-gds`, `make pictures`, `make top-route-image`, `make bench`,
