@@ -107,7 +107,9 @@ First review
      - ``+test=registers`` (lane, top), on RTL and netlists. Writes every
        gated register to a value other than its reset value, resets each
        domain alone and reads them all in the first access after.
-     - passes on RTL (``+test=registers``); netlists not run yet
+     - passes on RTL and on the synthesized and final netlists of both
+       levels from random start states (``+test=registers``, gate simulation
+       of both levels' whole sign-off runs)
    * - 6
      - With a plain two-stage reset synchronizer, ``mgmt_in_ready``, the link
        handshakes, ``eye_valid`` and ``dec_valid`` stayed active for three

@@ -33,7 +33,7 @@ the commit whose inputs it used. Placement figures use ideal clocks.
 |---|---|---|---|---|
 | setup, tile | slack >= 0 | +31.6 ps at SS (`dec_data` outputs) | Third and fourth whole sign-off runs of the tile | 247a656 flow, 49932d5 benches |
 | hold, tile | slack >= 0 | +7.8 ps at FF | Third and fourth whole sign-off runs of the tile | same |
-| setup, top | slack >= 0 | +54.4 ps at SS (core clock), lanes +57.5 ps | Second whole sign-off run of the top | 8cb4b65, e617b99 bench |
+| setup, top | slack >= 0 | +54.4 ps at SS (core clock; lanes +57.5 ps in the flow's final report) | Second whole sign-off run of the top | 8cb4b65, e617b99 bench |
 | hold, top | slack >= 0 | +11.2 ps at FF | Second whole sign-off run of the top | same |
 | flat timing, every `phy*` and `dec*` path, SS and FF, both modes | slack >= 0 | setup +52.3 ps, hold +7.8 ps; `phy*` hold +34.7 ps at FF | Flat timing of the top with the routed tiles | same |
 | static IR drop, tile's own share | 0.8% at 1.0 x workload | 0.40% VDD, 0.35% VSS | Third and fourth whole sign-off runs of the tile | 247a656 |
