@@ -3,8 +3,9 @@ CI run
 
 ``bash .ci/run`` on a clean clone of commit e13c800, with an empty HOME and
 the machine shared with a sign-off run of the top, exited 0 after 30.3
-minutes (wall). Earlier runs passed on commits 914f25c (35.1 minutes) and
-247a656 (32.5 minutes). From RTL freeze on, the bench steps also measure
+minutes (wall), and on a clean clone of commit 8920563, which adds the top's
+views to the hand-off, after 31.7 minutes. Earlier runs passed on commits
+914f25c (35.1 minutes) and 247a656 (32.5 minutes). From RTL freeze on, the bench steps also measure
 coverage.
 
 =========================================  ==================================

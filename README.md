@@ -117,9 +117,8 @@ at both levels, the four-state reset simulation) and `make ci-flow` (the tile
 flow through placement with `scripts/check_floorplan.py`, `signoff run
 --early` on the placed tile and on the top's synthesized netlist, the scan
 shift simulation of the placed tile and the failing cases of the own checks).
-On a clean clone of commit e13c800 with an empty HOME it passed in 30
-minutes on this machine, while a sign-off run of the top shared it
-(run CI run).
+On a clean clone of commit 8920563 with an empty HOME it passed in 32
+minutes on this machine (run CI run).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
 included, runs `signoff run` on the tile and then on the top, and the own
