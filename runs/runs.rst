@@ -154,3 +154,13 @@ cell area in um2 with taps.
      -
      -
      - 0.956% at 1.0 times
+   * - Make signoff from a clean checkout
+     - 40abb2d
+     - both levels to GDS and sign-off, own checks; tile SIGNOFF PASS,
+       top SIGNOFF OPEN (sdc and lvs pending); 3 h 19 min
+     - tile +31.6; top +57.5 / +54.4
+     - 0.0 / 0.0
+     - tile +7.8; top +32.9 / +11.2
+     - 0
+     - 0
+     - 2,774.7 (tile); 1,042.5 (top's own cells)

@@ -21,7 +21,10 @@ The tile is signed off: its fourth whole sign-off run gave SIGNOFF PASS
 not signed off. Its whole sign-off run gave SIGNOFF OPEN, with every miss in
 `signoff/pending`: the locked limits give its scan ports and shift mode no
 port budget, and the command's well trace does not see the taps inside the
-hardened tiles. RTL freeze is declared at commit 7073028.
+hardened tiles. RTL freeze is declared at commit 7073028. `make signoff`
+from a clean checkout of commit 40abb2d rebuilt both levels to GDS and gave
+the same figures and the same layouts (run Make signoff from a clean
+checkout); it ends with exit status 2 while the top is SIGNOFF OPEN.
 
 ## Targets and results
 
@@ -51,6 +54,7 @@ the commit whose inputs it used. Placement figures use ideal clocks.
 | gate simulation, synthesized and final netlists | every run passes | tile 14 of 14, top 16 of 16 | sign-off runs of both levels | e617b99 |
 | DRC, LVS | clean | tile 0 and pass; top 0 DRC, LVS fails only `wells` (a fault of the command) | sign-off runs of both levels | 8cb4b65 |
 | signed off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN | sign-off runs of both levels | 8cb4b65 |
+| `make signoff` from a clean checkout | every step passes | every step but the top's sign-off (SIGNOFF OPEN); figures and layouts equal to the runs above; 3 h 19 min | Make signoff from a clean checkout | 40abb2d |
 
 ## Status
 
@@ -69,14 +73,23 @@ Closed:
 - Own checks: scan shift through every chain of both levels, four-state reset
   simulation of both levels, the floorplan and scan check of the placed tile,
   n-well taps of the merged layout, each with cases that must fail.
+- `make signoff` from a clean checkout (commit 40abb2d, empty HOME, empty
+  `build/`): both levels to GDS with their ECO stages, both sign-off runs and
+  every own check, in 3 h 19 min at eight threads. All 94 figures of the
+  tile's report and 95 of the top's equal those of the recorded runs (only
+  the simulation's wall time differs); the netlists, abstracts and the
+  tile's Liberty views are equal, and the GDS and SPEF differ only in their
+  date records.
 
 Open:
 - Top sign-off: the rows of `signoff/pending`. The locked limits give the
   top's scan ports and its shift mode no port budget, and only a locked entry
   may time a port against its clock pin (four `sdc` items, reason
   `limits:`). The command's `wells` item of the top does not see the taps
-  inside the hardened tiles (reason `tool:`); `make wells-check` stands in
-  for it and passes on the merged layout.
+  inside the hardened tiles (reason `tool:`; tried again with signoff 1.6d
+  in run Make signoff from a clean checkout, with the same 2,016 n-wells
+  inside the tiles); `make wells-check` stands in for it and passes on the
+  merged layout. `make signoff` fails on that step for these rows alone.
 - Surviving mutants, listed in the CI record: the link's `lane_awake`
   guard (tile, and lane 7 at the top), and at the top the eye monitor's
   `last_tag` clear and the link's `accessing` flag and `refuse` reset. None
@@ -91,9 +104,6 @@ Open:
   the locked 1.6%. A configuration cannot tighten a bar that the locked
   limits set, so the figure waits for the locked limits; the top reads
   0.69% and the flat run 0.956% against 2.4%.
-- `make signoff` has not been run from a clean checkout. The runs above
-  used the same make stages and sign-off command, stage by stage, on the
-  build of this machine.
 - The routed tile stands at 61.3% utilization against the specification's
   58%; the outline that gives 58% is recorded and not built.
 - Acquisition at 50 ppm is slow at the reset gains (reference model: 14 of 16
@@ -123,9 +133,14 @@ minutes on this machine (run CI run).
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
 included, runs `signoff run` on the tile and then on the top, and the own
 checks: `make flat-timing`, `make flat-ir`, `make wells-check`, `make
-scan-shift`, `make reset-xprop` and `make lane-check`. It takes about three
-hours on this machine and fails unless every step passes; only SIGNOFF PASS
-passes a sign-off step. `make handoff` collects the hand-off views in
+scan-shift`, `make reset-xprop` and `make lane-check`. The flat IR run needs
+the Python packages that `.ci/run` installs, so after that script (or the
+same `venv` and `pip install` lines) call it as `make signoff
+PYTHON=build/venv/bin/python LANE_THREADS=8 TOP_THREADS=8
+SIGNOFF_THREADS=8`. On a clean clone of commit 40abb2d it took 3 h 19 min on
+this machine (run Make signoff from a clean checkout). It fails unless every
+step passes, and only SIGNOFF PASS passes a sign-off step, so it fails today
+on the top's sign-off step alone. `make handoff` collects the hand-off views in
 `build/handoff/` (see the integration notes, section Hand-off views): both
 levels' GDS, abstracts, Liberty views for SS, TT and FF, final netlists,
 parasitics and constraints. The top's stages read the tile's views of its
