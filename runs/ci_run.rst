@@ -1,7 +1,9 @@
 CI run
 ======
 
-``bash .ci/run`` on a clean clone of commit e13c800, with an empty HOME and
+``bash .ci/run`` on a clean clone of commit 6ea4f70 (the record of ``make
+signoff`` from a clean checkout), with an empty HOME, exited 0 after 27.7
+minutes (wall). Before it, on a clean clone of commit e13c800, with an empty HOME and
 the machine shared with a sign-off run of the top, exited 0 after 30.3
 minutes (wall), and on a clean clone of commit 8920563, which adds the top's
 views to the hand-off, after 31.7 minutes. Earlier runs passed on commits

@@ -127,7 +127,7 @@ at both levels, the four-state reset simulation) and `make ci-flow` (the tile
 flow through placement with `scripts/check_floorplan.py`, `signoff run
 --early` on the placed tile and on the top's synthesized netlist, the scan
 shift simulation of the placed tile and the failing cases of the own checks).
-On a clean clone of commit 8920563 with an empty HOME it passed in 32
+On a clean clone of commit 6ea4f70 with an empty HOME it passed in 28
 minutes on this machine (run CI run).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
