@@ -57,9 +57,9 @@ ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 
 # the top's constraints on its synthesized netlist, with the placed tile's views
 top-early-synth: lane-place
-	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory top-synth
-	$(SIGNOFF) run signoff/rxeq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/checks/rxeq_top.early -j $(THREADS)
+	$(MAKE) --no-print-directory lane-views-placed
+	$(MAKE) --no-print-directory top-synth TOP_LANE_VIEWS=$(LANE_VIEWS_PLACED)
+	$(SIGNOFF) run signoff/rxeq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=views_placed --out build/checks/rxeq_top.early -j $(THREADS)
 
 # layout pictures of the placed levels, written into runs/
 pictures: lane-place

@@ -275,3 +275,150 @@ Second review
        of the selected lane.
      - ``+test=hist`` (top).
      - passes (``+test=hist``)
+
+Review of the closure limits
+----------------------------
+
+The limits changed at RTL freeze (budgets for the top's scan ports and its
+shift mode, IR shares split again from the flat run, and the tile's outline
+goal) were read against the requirements, the constraints and the records
+before they were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 1
+     - The top's SDC times ``scan_in[32..35]`` and ``scan_out[32..35]``
+       from the ``clk_core`` port edge. Judged against the mean clock
+       arrival instead, each input's 930 ps (2 ns in shift) loses the core
+       insertion of about 500 ps and each output's minimum gains it, so
+       eight ports fail in both modes, which only the whole run shows.
+     - high
+     - Every chain port is timed against its clock port's edge in both
+       modes.
+     - Whole sign-off run of the top, items ``sdc:input_delay`` and
+       ``sdc:output_delay`` in both modes.
+     - open
+   * - 2
+     - The outline script steps the tile's width by 0.432 um. At a height
+       of 137.16 um the nearest dies are 4,977 and 5,037 um2, both outside
+       a window of 4,982 to 5,032 um2, so no build could meet that goal.
+     - high
+     - The window is one percent each way, 4,960 to 5,060 um2.
+     - Whole sign-off run of the rebuilt tile, goal ``die_area_um2``.
+     - open
+   * - 3
+     - The tile of the last sign-off run is 4,740 um2, so its run fails
+       the new goal and the top's ``levels`` check follows it.
+     - medium
+     - The goal stands on the pending list with its figure until the
+       rebuilt tile lands.
+     - Sign-off run of the tile after the rebuild.
+     - open
+
+The IR shares were found sound: 1.46 x (0.60 + 1.04) = 2.39% at 1.0 times
+the workload, within 2.4%.
+
+Review of the wider tile's floorplan
+------------------------------------
+
+The tile's outline at 58% (36.720 x 137.16 um) and the top's floorplan
+around it were read by a reviewer who had no part in them, with the
+requirements, the plan, the locked limits, the floorplan scripts and the
+earlier databases. The fixes went into the scripts before the rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 1
+     - The committed bump map and feed points describe an older die (8 x 4
+       bumps, the first at 28.904, 14.370 um). The wider row gives a die of
+       421.632 x 180.9 um and 9 x 4 bumps from 10.816, 15.45 um. Every old
+       feed point still lands on a strap of its own net, so neither the
+       top's IR check nor the flat run would notice, and ``make signoff``
+       never regenerates the files. In the new grid the first column's VDD
+       pads also cover only two VDD M9 straps.
+     - high
+     - ``top-bumps-check`` writes the files again from the floorplan and
+       fails when the committed ones differ; the top's placement and its
+       sign-off step depend on it. ``bumps.py`` fails on a pad that covers
+       fewer than three straps of its net each way, and the M9 VDD straps
+       sit a quarter pitch east of the bump columns.
+     - ``make top-bumps-check`` on the new floorplan (failed on the old
+       files, then regenerated).
+     - open
+   * - 2
+     - With the tile's power entry removed from the top's configuration,
+       the flat IR script took the tiles' share of the top's power as zero,
+       gave about 97 mW to the top's own cells and counted the tiles again,
+       about 208 mW against 112 mW.
+     - medium
+     - Without an entry the script takes each tile's power from the tile's
+       own sign-off run, as the command does.
+     - ``tests/test_flat_ir.py``, a configured tile figure other than the
+       run's must fail; flat IR run on the rebuilt databases.
+     - open
+   * - 3
+     - The M7 pitch over the tiles is 4.8 um (75 tracks), and VSS sat half a
+       pitch from VDD, 37.5 tracks, so every VSS strap was off the M7
+       tracks.
+     - low
+     - VSS sits a whole number of tracks after VDD (37 tracks, 2.368 um).
+     - The top's placed report fails on any M7 strap off its track (failed
+       on 87 of 174 shapes with the old grid).
+     - open
+   * - 4
+     - ``pins.tcl`` kept M5 pin centres 0.064 um from a strap, a 0.070 um
+       gap against the 0.072 um wide-metal spacing, for eight pins, and the
+       nearest-free-track rule left six south pairs on adjacent tracks,
+       ``clk_lane`` beside ``phy_phase[5]`` among them.
+     - low
+     - The clearance is 0.084 um, and each layer's pins are spread evenly
+       over its free tracks (at least three free M5 tracks between pins on
+       the south edge).
+     - ``scripts/check_floorplan.py`` fails on an M5 pin within 0.072 um
+       of a strap or two pins of a layer on adjacent tracks (CI,
+       ``make lane-check``).
+     - open
+   * - 5
+     - The tile pitch is eight M5 strap pitches, so the top's M5 straps in
+       the strips fell at the same place under every tile, 144 tile M5
+       pins within 0.072 um of them, and those ports could not run straight
+       in on M5.
+     - low
+     - The top's M5 straps take their offset from the tile's own M5 columns
+       by query of the tiles' origins.
+     - The top's placed report fails on a tile M5 pin beside a top M5 strap
+       (failed on 144 pins with the old grid).
+     - open
+   * - 6
+     - The placed tile reads 55.3% against 58 +- 3%, 0.3 points from
+       failing, because the check still assumed an outline sized on the
+       synthesized cells.
+     - low
+     - The placed tile must be at most 58% and at least 53%, its outline
+       must equal the outline rule, and the routed tile, taps included,
+       must be within 58 +- 1% (``make lane-check-routed``).
+     - ``tests/test_check_floorplan.py``; ``make lane-check`` in CI and
+       ``make lane-check-routed`` in ``make signoff``.
+     - open
+
+The reviewer found sound: the outline arithmetic and the goal, the pin
+counts against the free tracks, the M5 strap reach (at most 2.54 um of rail
+to a strap), the round-trip fence, the channels (6.48 um, and 6.91 um at the
+west end), the SRAM orientations, the IR shares, the timing budgets across
+the boundary, and the shared tap master as a cell.

@@ -7,36 +7,338 @@ and VSS, fed from bumps over the block, and no analog content. The chip
 provides eight lane clocks from the lanes' CDRs, one core clock, the resets,
 the ADC samples of each lane and a management controller on a 32-bit
 stream. Ports and registers are specified in the chapter Interface and
-registers.
+registers. The lane tile, ``rxeq_lane``, is delivered with views of its own
+as well, for flat analysis of the block.
 
 Placing the block
 -----------------
 
-The block is a rectangle with the eight tiles in one row, lane 0 at the west
-end, and a column with the management logic and SRAMs east of the row. Its
-outline is set by the top's floorplan and given in its LEF. Each lane's
-ports lie on the edge next to the logic that uses them.
+Floorplan
+~~~~~~~~~
+
+The eight tiles stand in one row, lane 0 at the west end, all in
+orientation R0. A column east of the row holds the management parser, the
+histogram engine, the BIST controller and the four SRAMs. A strip along the
+south edge holds the buffers of the PHY ports. A strip along the north edge
+holds the decision port buffers, the per-lane link registers and
+multiplexers above each tile, and the shared link bus. The views describe
+the block in R0.
+
+The sizes below follow from the tile's abstract by the rules of the top's
+floorplan script (``flow/rxeq_top/floorplan.tcl``). Tile origins lie on a
+grid of 1.728 um by 4.32 um, the least common step of the sites, rows and
+signal tracks, so that every tile sees the same tracks. The core has a
+margin of 1.728 um to the die in x and 1.08 um in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - rule
+   * - tile die
+     - 36.720 um by 137.16 um
+     - core of 35.856 um by 136.08 um, margins of 0.432 um and 0.54 um
+   * - tile pitch
+     - 43.2 um
+     - tile width plus 6.0 um, rounded up to 1.728 um
+   * - channel between tiles
+     - 6.48 um
+     - pitch less the tile width, at most 10 um
+   * - origin of tile N
+     - x = 8.64 + 43.2 N um, y = 17.28 um
+     - the row starts one channel east of the core's west edge, and its
+       south edge is 16.2 um above the core's south edge, both rounded up
+       to the tile grid
+   * - lane row
+     - 8.64 um to 347.76 um in x, 17.28 um to 154.44 um in y
+     -
+   * - north strip
+     - 25.38 um
+     - from the tiles' north edge to the core's, rounded up to the
+       0.27 um rows
+   * - SRAM column
+     - west edge at 354.24 um
+     - one channel east of tile 7
+   * - die
+     - (figure from the rebuild)
+     - see below
+
+The east column holds the four ``fakeram_256x128`` (16.72 um by 84 um each)
+in two columns, which face each other across the logic of the engine, the
+parser and the BIST. The west SRAMs are mirrored (MY), so that the pins of
+all four face the logic. The logic between them is as wide as the top's
+synthesized cell area needs at 45% utilization over the core height, at
+least 20 um, rounded up to 1.728 um. A strip of 10 um for the management
+port buffers and the margin follow, and the die width is rounded up to
+1.728 um. The die height is the two margins, the south strip up to the
+tiles, the tile and the north strip.
+
+Pins
+~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layer
+     - placement
    * - south
-     - for each lane N, under tile N: ``phyN_data``, ``phyN_mon``,
-       ``phyN_phase``, ``phyN_mon_phase``, ``clk_laneN``, ``rst_laneN_n``
-       (304 pins a lane)
+     - for each lane N: ``phyN_data``, ``phyN_mon``, ``phyN_phase``,
+       ``phyN_mon_phase``, ``clk_laneN``, ``rst_laneN_n``
+     - M3 and M5
+     - 304 a lane, under tile N
    * - north
-     - for each lane N, above tile N: ``decN_data``, ``decN_valid``
+     - for each lane N: ``decN_data``, ``decN_valid``, ``scan_in`` and
+       ``scan_out`` 4N to 4N+3
+     - M3 and M5
+     - 33 a lane, above tile N
    * - east
-     - ``mgmt_*``, ``clk_core``, ``rst_core_n``
+     - ``mgmt_*``, ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in``
+       and ``scan_out`` 32 to 35
+     - M4
+     - 81 pins at a step of 0.192 um, centred on the edge
+
+Each lane port lies on the die edge straight below or above the tile pin
+that it feeds, at the same x and on the same layer, so its buffer and wire
+stay inside the strip. A lane pin is as wide as its tile pin (0.018 um on
+M3, 0.024 um on M5) and four times as long. The east pins are 0.096 um by
+0.024 um and follow in the order management input, ``clk_core``,
+``rst_core_n``, ``scan_en``, core chain inputs, management output and core
+chain outputs.
+
+The tile's pins alternate between M3 and M5 along each edge, evenly spread
+between insets of 0.5 um, and the M5 pins keep clear of the tile's M5
+straps. On the 36.720 um tile this gives an average pitch of 0.118 um for
+the 304 south pins and 0.220 um for the 162 north pins. ``clk_lane``,
+``rst_lane_n`` and the phase codes sit in the middle of the south edge.
 
 The south edge should face the lanes' ADCs and the north edge the consumer
-of the decisions. Lane N's 304 PHY pins are spread over 34 to 44 um at a
-pitch of 0.11 to 0.14 um on M3 and M5, so they are best reached by straight
-vertical routes on the same layers. The block uses M1 to M7 for signals and
-M8 and M9 for its power mesh, so no chip wiring may cross it. Where the
-ports are not given above (scan), their positions are in the LEF.
+of the decisions. The PHY pins are best reached by straight vertical routes
+on M3 and M5.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - extent
+     - reason
+   * - channel blockages
+     - hard placement blockages over the height of the lane row, from the
+       core's west edge to tile 0, between the tiles, and from tile 7 to
+       the SRAM column
+     - the channels carry routing and the power grid only
+   * - row halo
+     - 1.0 um east and west, 0.54 um north and south of every tile and
+       SRAM
+     - rows are cut around the macros
+   * - grid halo
+     - none around the tiles, 1 um around the SRAMs
+     - the top's grid reaches the tiles' edges
+
+Rows are cut back to the edges of the channel blockages, so that no tap
+cell lands in a channel. Every row piece left in a strip gets a tap at each
+end and at least one every 20 um.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - supply
+     - abstract
+   * - ``rxeq_lane``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - M1 to M6 obstructed over the whole outline, signal pins on M3 and M5
+   * - ``rxeq_top``
+     - M2 to M7, over the tiles M7 alone
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 under the bumps,
+       supply pins on M9
+     - M1 to M9 obstructed over the whole outline, signal pins on M3, M4
+       and M5
+
+No chip wiring may cross the block. The sign-off runs allow no signal or
+clock net above M6 in the tile and above M7 in the top, and no supply above
+M6 and M9.
+
+Power and bumps
+---------------
+
+Bumps
+~~~~~
+
+The block is fed from bumps on a 50 um grid centred on the die. Each bump is
+taken as a 16 um square pad. VDD and VSS alternate in both directions, with
+VDD where the column and row numbers add up to an even number, so the
+south-west bump is VDD. A die of width W and height H has
+floor((W - 16) / 50) + 1 columns and floor((H - 16) / 50) + 1 rows, and the
+first bump stands at ((W - 50 (columns - 1)) / 2, (H - 50 (rows - 1)) / 2).
+The block has (figure from the rebuild) bumps.
+
+The power grid script (``flow/rxeq_top/pdn.tcl``) and the bump script
+(``flow/rxeq_top/bumps.py``) apply the same rule. ``make top-bumps`` runs the
+bump script on the floorplan database and writes the bump map,
+``flow/rxeq_top/bump_map.txt``, with the column, row, centre, net and number
+of feed points of each bump. It also writes the feed points of the IR
+analysis, ``flow/rxeq_top/bump_sources.toml``. Each pad feeds the M9 straps
+of its own net where they cross that net's M8 straps under it, three by
+three, which gives nine feed points a bump. No other target runs
+``make top-bumps``, so it must be run again whenever the outline changes.
+
+The chip's bump map must place VDD and VSS bumps at these positions, or the
+block's IR analysis must be run again with the chip's map. Drop in the
+package and the bumps is outside the block's share.
+
+Power grid
+~~~~~~~~~~
+
+Widths, spacings within a VDD and VSS pair, and pitches are in um. M5, M7 and
+M9 run north to south, M6 and M8 east to west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width, spacing
+     - pitch
+     - use
+   * - ``rxeq_lane``
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - ``rxeq_lane``
+     - M5
+     - 0.12, 0.072
+     - 5.4
+     - seven pairs centred on the core
+   * - ``rxeq_lane``
+     - M6
+     - 0.288, 0.096
+     - 5.4
+     - 26 pairs across the tile, the tile's supply pins
+   * - ``rxeq_top``
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - ``rxeq_top``
+     - M5, M6
+     - 0.12, 0.072 and 0.288, 0.096
+     - 5.4
+     - standard-cell areas
+   * - ``rxeq_top``
+     - M5, M6 at the SRAMs
+     - 0.12, 0.072 and 0.288, 0.096
+     - 2.16 and 5.4
+     - take up the SRAMs' M4 supply bars
+   * - ``rxeq_top``
+     - M7
+     - 0.544, 1.856
+     - 4.8
+     - across the core, nine pairs to a tile pitch
+   * - ``rxeq_top``
+     - M8, M9
+     - 1.6, 1.525
+     - 6.25
+     - mesh under the bumps, eight pairs to a bump pitch
+
+The tile's supply pins are its M6 straps. The top's M7 straps stand at a
+ninth of the tile pitch, with VDD a quarter of the M7 pitch into each tile,
+on the nearest M7 track. Since the tiles' origins are a whole tile pitch
+apart, every instance sees its M7 straps at the same x. Via arrays from M6
+to M7, at a cut pitch of 0.078 um, join each of the tile's M6 pins to every
+M7 strap of its net that crosses it, at the same points in all eight tiles.
+The SRAMs' M4 bars are taken up by M5 and M6 straps of their own, which join
+the M7 straps in the same way.
+
+IR drop
+~~~~~~~
+
+The limit is a static drop of 3% of the supply per rail, from the bumps to
+every cell of every tile instance, at 1.25 times the power of the peak
+workload (all lanes with PRBS31, adaptation on and an eye sweep running).
+Sign-off runs at 1.0 times, where the limit is 2.4%. The drop is linear in
+the current, so the shares scale with the power. Percentages are of the
+0.63 V supply at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - at 1.0 times
+     - at 1.25 times
+     - checked by
+   * - whole path, bump to cell, at every tile instance
+     - 2.4% (15.1 mV)
+     - 3.0% (18.9 mV)
+     - ``make flat-ir``
+   * - top, bump to tile pin
+     - 1.04% (6.6 mV)
+     - 1.30% (8.2 mV)
+     - the top's sign-off run
+   * - tile, tile pin to cell
+     - 0.60% (3.8 mV)
+     - 0.75% (4.7 mV)
+     - the tile's sign-off run
+
+The two levels' shares add up to 1.64%, which is 2.4% / 1.46. The flat
+analysis of the whole hierarchy read up to 1.46 times the sum of the two
+levels' own drops (run Flat static IR drop of the top with the routed
+tiles), because the top's own run spreads each tile's power over its
+pins, while most of a tile's current flows in its south half.
+
+Each level's sign-off run solves its own grid. The tile's run feeds the
+tile over its M6 pins, and the top's run feeds the top at the feed points
+of the bump map and takes each tile's power at its pins. The flat run
+(``scripts/flat_ir.py``) copies every tile's cells, rails, straps and vias
+into the top and solves both rails at 1.0 and 1.25 times the power. It
+holds every tile instance, and the top's own cells, to 2.4% and 3.0%, and
+writes the map of the worst drop at each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - tile, its own sign-off run, at 1.0 times
+     - (figure from the rebuild)
+     - (figure from the rebuild)
+   * - top, its own sign-off run, at 1.0 times
+     - (figure from the rebuild)
+     - (figure from the rebuild)
+   * - worst tile instance, flat, at 1.0 times
+     - (figure from the rebuild)
+     - (figure from the rebuild)
+   * - worst tile instance, flat, at 1.25 times
+     - (figure from the rebuild)
+     - (figure from the rebuild)
+
+These figures rest on estimates of the power.
+
+- Every tile instance is taken at the single tile's workload power, in the
+  top's sign-off and in the flat run alike. That power comes from the tile's
+  own sign-off run, with the tile testbench's workload at SS, because the
+  top's power run has no activity inside the tiles. The chip's traffic can
+  load the lanes differently.
+- Each SRAM counts at its Liberty power plus 1.5 mW. The top's limits give
+  the 1.5 mW as the SRAM's macro power, which the top's sign-off adds to
+  each instance, and the flat run adds it in the same way.
+- The SRAM has only a typical model. Its power and its timing arcs are
+  those of that model at every corner, and the constraints derate its cell
+  delays by 10% each way, twice the derate of the other cells.
+- Activity is simulated without cell delays, so glitch power is left out at
+  both levels.
 
 Clocks and resets
 -----------------
@@ -45,20 +347,40 @@ Clocks and resets
    :header-rows: 1
 
    * - port
-     - frequency
+     - function
+     - shift
+     - setup uncertainty
      - source and relation
    * - ``clk_lane0`` to ``clk_lane7``
-     - 1.074 GHz (931 ps), 100 MHz in scan shift
+     - 931 ps (1.074 GHz)
+     - 10 ns
+     - 28 ps, 300 ps in shift
      - each from its own lane's CDR, asynchronous to the others and to
        ``clk_core``
    * - ``clk_core``
-     - 537 MHz (1,862 ps), 100 MHz in scan shift
+     - 1,862 ps (537 MHz)
+     - 10 ns
+     - 56 ps, 300 ps in shift
      - any source, asynchronous to the lane clocks
 
-The block's timing allows 28 ps of setup uncertainty on the lane clocks and
-56 ps on the core clock, and the jitter of the sources must fit within it.
+Hold uncertainty is 8 ps on every clock in both modes, and the jitter of
+the sources must fit within the uncertainty. No clock group is declared.
+Paths between the clocks are bounded inside the tiles by a maximum delay of
+one lane period without clock latency, with no hold check.
+
+``clk_laneN`` enters on the south edge under the middle of tile N and runs
+through ``BUFx12_ASAP7_75t_L`` buffers straight to the tile's ``clk_lane``
+pin. The top has no register on a lane clock. The tile's budgets allow 10 to
+50 ps from the port to the tile's pin, and the rebuilt block takes
+(figure from the rebuild) at SS. ``clk_core`` enters on the east edge and
+drives the top's registers, the SRAMs and the ``clk_core`` pins of all eight
+tiles.
+
 A lane clock may stop at any time. Management accesses to that lane then
 fail with an error after at most 64 core cycles and never stall the stream.
+
+Resets
+~~~~~~
 
 The resets ``rst_lane0_n`` to ``rst_lane7_n`` and ``rst_core_n`` are active low
 and may be asserted and released at any time, with no order between them.
@@ -71,10 +393,56 @@ restarted and run at least four cycles. The lane is then reset before it
 answers again, and accesses to it fail at once on ``link_lane_reset``
 instead of waiting for the timeout.
 
-A reset of one lane leaves the other lanes and the management logic
-running, and a core reset leaves every lane running with its registers as
-they were. The effect of each reset is tabled in the chapter Interface and
-registers.
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_laneN_n``
+     - lane N's taps, level, loop, phase code, eye monitor and registers
+       return to their reset values, ``decN_valid`` falls, a request in the
+       lane is dropped and accesses to the lane fail at once. An eye result
+       already offered stays offered. The other lanes and the management
+       logic keep running.
+   * - ``rst_core_n``
+     - the core side of every link, the parser, the histogram engine and
+       the top registers are cleared. Every lane keeps running with its
+       registers as they were, and the SRAM contents are kept. A request in
+       flight is carried out whole or not at all and gets no response. The
+       parser then discards input up to and including the first word with
+       ``mgmt_in_last``.
+
+Each synchronizer below asserts its output at once, releases it on two
+edges of its clock, and is followed by two plain flip-flops, whose output
+is the domain's internal reset. None of their flip-flops is on a scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - raw reset
+     - clock
+     - resets
+   * - ``u_laneN/u_lane_reset``
+     - ``rst_laneN_n``
+     - ``clk_laneN``
+     - lane N's logic
+   * - ``u_laneN/u_core_reset``
+     - ``rst_core_n``
+     - ``clk_core``
+     - the core side of lane N's link
+   * - ``u_laneN/u_link/u_lane_reset_sync``
+     - ``rst_laneN_n``
+     - ``clk_core``
+     - drives lane N's ``link_lane_reset``
+   * - ``u_core_reset``
+     - ``rst_core_n``
+     - ``clk_core``
+     - the parser, the histogram engine and the top registers
+
+The constraints bound each reset from its port to its synchronizers by one
+period of their clock (931 ps and 1,862 ps in function) without clock
+latency, and give it no hold check.
 
 Port timing
 -----------
@@ -83,43 +451,162 @@ The block has no register on a lane clock between its ports and the tiles.
 Its lane-port budgets therefore count from the clock edge at the block's
 ``clk_laneN`` port, and the block's own clock insertion is inside them. The
 management budgets count from the mean arrival of ``clk_core`` at the block's
-registers, which the Liberty views include.
+registers, which the Liberty views include. The scan ports count from the
+edge at their clock's port.
 
-.. list-table::
+Figures are in ps, minimum / maximum.
+
+.. list-table:: Budgets of ``rxeq_top``
    :header-rows: 1
 
    * - ports
      - reference
-     - input delay, min / max
-     - output delay, min / max
+     - function, input
+     - function, output
+     - shift, input
+     - shift, output
    * - ``phyN_data``, ``phyN_mon``
      - ``clk_laneN`` port
-     - 0 / 370 ps
+     - 0 / 370
+     -
+     - 0 / 370
      -
    * - ``phyN_phase``, ``phyN_mon_phase``
      - ``clk_laneN`` port
      -
-     - 0 / 370 ps
+     - 0 / 370
+     -
+     - 0 / 370
    * - ``decN_data``, ``decN_valid``
      - ``clk_laneN`` port
      -
-     - 0 / 420 ps
+     - 0 / 420
+     -
+     - 0 / 420
    * - ``mgmt_*``
-     - ``clk_core``
-     - 0 / 930 ps
-     - 0 / 930 ps
+     - ``clk_core``, mean arrival
+     - 0 / 930
+     - 0 / 930
+     - 0 / 930
+     - 0 / 930
+   * - ``scan_in``, ``scan_out`` 4N to 4N+3
+     - ``clk_laneN`` port
+     - 0 / 370
+     - 0 / 370
+     - 0 / 2,000
+     - 0 / 2,000
+   * - ``scan_in``, ``scan_out`` 32 to 35
+     - ``clk_core`` port
+     - 0 / 930
+     - 0 / 930
+     - 0 / 2,000
+     - 0 / 2,000
 
 An input delay is the time after the reference edge at which the chip's
 data is stable at the port, and an output delay is the time that the chip
 needs from the port to its capturing register, before the next edge. The
 chip's sample path must therefore launch the samples no earlier than the
-clock edge at ``clk_laneN`` and have them at the port within 370 ps. Every
-input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
-loading 4 fF, so a longer route must be buffered next to the block.
+clock edge at ``clk_laneN`` and have them at the port within 370 ps.
+``scan_en`` is held at 0 in function and at 1 in shift, and the tester
+settles it long before a capture edge. Every input is timed as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loading 4 fF, so a longer route
+must be buffered next to the block.
 
-The chip's top-level timing reads the block through its Liberty views. The
-block's split of these budgets between the top and the tiles is checked by
-flat timing of the whole block.
+The budgets are in ``signoff/rxeq_top.limits.toml`` and the constraints in
+``constraints/rxeq_top.sdc`` (mode ``func``) and
+``constraints/rxeq_top_shift.sdc`` (mode ``shift``). The shift file sets the
+mode and reads the function file from its own folder, so the two travel
+together. The management constraints call ``at_mean_arrival`` from the
+sign-off tool's SDC procedures (``/opt/signoff/sdc.tcl``), which names the
+register clock pin nearest the mean arrival as the reference pin. A chip
+flow without that file must name the reference pin itself.
+
+Derivation
+~~~~~~~~~~
+
+The lane-port budgets are split between the levels as in section Port
+budgets of the Receive equalizer specification. The top allows 30 ps from a PHY port to the
+tile's pin, 10 to 50 ps from ``clk_laneN`` to the tile's ``clk_lane`` pin,
+and 40 ps from a decision pin across the north strip. The tile's input
+budget of 400 ps covers the 370 ps at the port and the 30 ps path, and its
+minimum of -20 ps covers data that arrives 30 ps after the port edge while
+the clock arrives up to 50 ps after it. Its output budgets add the top's
+path and the latest clock to the top's budget, 370 + 30 + 50 = 450 ps for
+``phy*`` and 420 + 40 + 50 = 510 ps for ``dec*``, so the tile closes them with
+no further margin.
+
+The link and eye ports of the tile are on the core clock, which has
+registers at the top, and each side gets half the core period, 931 ps, from
+the mean clock arrival. The top's management ports take 930 ps.
+
+In shift the tester drives and strobes every chain port 2 ns after its
+clock port's edge, a fifth of the 10 ns period on each side. In function a
+scan flop's setup arc from its scan input has no condition on ``scan_en``,
+so the chain paths stay timed, and the chain ports take the budgets of
+their clock's other ports: 370 ps for the lane chains and 930 ps for the
+core chains. The functional ports keep their budgets in shift.
+
+.. list-table:: Budgets of ``rxeq_lane``
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - input
+     - output
+   * - ``phy_data``, ``phy_mon``
+     - ``clk_lane`` pin
+     - -20 / 400
+     -
+   * - ``phy_phase``, ``phy_mon_phase``
+     - ``clk_lane`` pin
+     -
+     - 0 / 450
+   * - ``dec_data``, ``dec_valid``
+     - ``clk_lane`` pin
+     -
+     - 0 / 510
+   * - ``link_*``, ``eye_*``
+     - ``clk_core``, mean arrival
+     - 0 / 931
+     - 0 / 931
+   * - ``scan_in``, ``scan_out`` 0 to 3
+     - ``clk_lane`` pin
+     - 0 / 400, shift 0 / 2,000
+     - 0 / 400, shift 0 / 2,000
+   * - ``scan_in``, ``scan_out`` 4
+     - ``clk_core``, mean arrival
+     - 0 / 931, shift 0 / 2,000
+     - 0 / 931, shift 0 / 2,000
+
+The tile's other figures hold in both modes. A ``BUFx4_ASAP7_75t_R`` drives
+each of its inputs and each output drives 2 fF. The budgets are in
+``signoff/rxeq_lane.toml`` and the constraints in
+``constraints/rxeq_lane.sdc`` and ``constraints/rxeq_lane_shift.sdc``.
+
+Timing results
+~~~~~~~~~~~~~~
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+derates. The chip's top-level timing reads the block through its Liberty
+views. ``make flat-timing`` times the whole hierarchy at SS and FF in both
+modes, with every tile as its routed netlist and parasitics, and checks the
+split of the lane budgets on every path from ``phy*`` and to ``dec*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - least setup slack, SS
+     - least hold slack, FF
+   * - tile, sign-off
+     - (figure from the rebuild)
+     - (figure from the rebuild)
+   * - top, sign-off
+     - (figure from the rebuild)
+     - (figure from the rebuild)
+   * - whole hierarchy, flat
+     - (figure from the rebuild)
+     - (figure from the rebuild)
 
 Management stream
 -----------------
@@ -173,37 +660,64 @@ change of the selected lane, or an old result can be added to the new
 histogram. Results of lanes that are not selected are discarded, so a
 sweep left running on another lane does no harm to the histogram.
 
-Power and bumps
----------------
+Clock recovery start-up
+-----------------------
 
-The block is fed from bumps on a 50 um grid over its whole area,
-alternating VDD and VSS in both directions, each taken as a 16 um square
-pad. The feed points that its IR analysis assumes are generated by the top's
-flow, in ``flow/rxeq_top/``, from the bump grid's origin. The chip's bump map
-must place VDD and VSS bumps at those positions, or the block's IR analysis
-must be run again with the chip's map.
-
-The block meets a static drop of 3% of the supply per rail, from the bumps
-to every cell, at 1.25 times the power of its peak workload (all lanes with
-PRBS31, adaptation on and an eye sweep running). Drop in the package and the
-bumps is outside that share. The power at the peak workload is given by the
-sign-off power run of the routed block, and each SRAM is counted as 1.5 mW.
+The start-up sequence is given in the record of the acquisition study.
 
 Scan
 ----
 
-The block has 36 mux-D scan chains with one ``scan_en``. Chains 4N to 4N+3
-belong to lane N and are clocked by ``clk_laneN``, and chains 32 to 35 are
-clocked by ``clk_core``. No chain crosses a clock domain. Shift runs at
+The block has 36 mux-D scan chains with one ``scan_en``. Shift runs at
 100 MHz on every clock with ``scan_en`` at 1, and capture runs with
-``scan_en`` at 0 under the functional timing.
+``scan_en`` at 0 under the functional timing. No chain crosses a clock
+domain.
 
-The scan cells have only an inverted output, so a chain inverts at every cell.
-Chain lengths and the polarity of each chain follow from the final netlist.
-The flip-flops of the reset synchronizers are not on any chain, so the resets
-must be held released (high) during shift and capture. Clock gates are open
-while ``scan_en`` is 1. Outputs, ready and valid included, toggle during
-shift, so the chip must ignore them in test.
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - path
+     - length and polarity
+   * - 4N to 4N+3
+     - north edge above tile N
+     - ``clk_laneN``
+     - straight to tile N's chains 0 to 3 (its ``scan_in[3:0]`` and
+       ``scan_out[3:0]``), with no flip-flop of the top
+     - (figure from the rebuild)
+   * - 32 + k, k = 0 to 3
+     - east edge
+     - ``clk_core``
+     - the core chain of tile 2k, then that of tile 2k + 1 (each tile's
+       ``scan_in[4]`` to ``scan_out[4]``), then a quarter of the top's own
+       core flip-flops
+     - (figure from the rebuild)
+
+The flow swaps the flip-flops for scan flops and stitches the chains after
+synthesis, with the project's scripts (``flow/common/scan_swap.tcl`` and
+``flow/common/scan_stitch.tcl``), because the flow's own scan insertion fails
+on ASAP7. In each tile the lane-clock flip-flops are split by location into
+four chains of equal count, and the core-clock flip-flops form chain 4. At
+the top, the top's own core flip-flops are stitched by location into four
+chains, and ``flow/rxeq_top/scan_join.tcl`` puts the core chains of two
+neighbouring tiles at the head of each. The flip-flops of a link
+synchronizer stay together in stage order, so that no chain ends on a
+first stage.
+
+The scan cells have only an inverted output, so a chain inverts at every
+cell, and its polarity follows from the final netlist. The flip-flops of the
+reset synchronizers are not on any chain, so the resets must be held
+released (high) during shift and capture. Clock gates are open while
+``scan_en`` is 1. Outputs, ready and valid included, toggle during shift,
+so the chip must ignore them in test.
+
+``make scan-shift`` (``scripts/scan_shift.py``) simulates shift through every
+chain of the newest database of each level with the kit's cell models, the
+top with the tile's chains inside. It checks each chain's length against
+the database and that a random pattern passes intact, and the record of
+the final databases is the run Own checks on the final databases.
 
 Hand-off views
 --------------
@@ -212,33 +726,48 @@ Each level is built by OpenROAD-flow-scripts from the repository's
 ``Makefile``, in ``build/rxeq_lane/`` and ``build/rxeq_top/``. ``make handoff``
 builds both levels to their repaired final stage (flow variant ``eco``) and
 collects the views below in ``build/handoff/``, with a ``SHA256SUMS`` list.
+The sign-off runs read the same databases.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - files
-     - notes
+     - made from, and checked by
    * - GDS
      - ``rxeq_top/rxeq_top.gds``, ``rxeq_lane/rxeq_lane.gds``
-     - the top with the tiles merged in; the SRAM has no layout in the kit
+     - the top with the tiles merged in, and the SRAM as an empty cell
+       because the kit has no layout for it. Checked by DRC and LVS in each
+       level's sign-off run and for n-well taps by ``make wells-check``.
    * - abstract
      - ``rxeq_top/rxeq_top.lef``, ``rxeq_lane/rxeq_lane.lef``
-     - pins, obstructions and supply pins of each level
+     - written with the SS view, every occupied layer obstructed over the
+       whole outline, with signal and supply pins. The top's flow and
+       sign-off read the tile's.
    * - Liberty
      - ``rxeq_top/rxeq_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, and
        the same three of ``rxeq_lane``
-     - one a corner, SS, TT and FF
+     - SS, TT and FF, one a corner, from the routed parasitics in mode
+       ``func``. The top's sign-off times the top with the tile's views.
    * - netlist
      - ``rxeq_top/rxeq_top.v``, ``rxeq_lane/rxeq_lane.v``
-     - final netlists with scan, the tiles as instances of ``rxeq_lane``
+     - final netlists with scan, the tiles as instances of ``rxeq_lane``.
+       Checked by gate simulation and equivalence in the sign-off runs and
+       by ``make scan-shift``.
    * - parasitics
      - ``rxeq_top/rxeq_top.spef``, ``rxeq_lane/rxeq_lane.spef``
-     - one extraction, since the kit has one set of RC rules
+     - one extraction, since the kit has one set of RC rules. Read by the
+       sign-off runs and ``make flat-timing``.
    * - constraints
      - ``rxeq_top.sdc``, ``rxeq_top_shift.sdc``, ``rxeq_lane.sdc``,
        ``rxeq_lane_shift.sdc``
-     - modes ``func`` and ``shift``, as in ``constraints/``
+     - modes ``func`` and ``shift``, as in ``constraints/``, checked against
+       the budgets by the sign-off runs
+
+The per-instance IR map is made by ``make flat-ir`` in ``build/flat_ir/``
+and is not among the views above. It tables the worst drop of each tile
+instance and rail at 1.0 and 1.25 times the power, with the summed drop of
+the two levels' own runs beside it, and pictures the drop of every cell.
 
 The top's views are written from the repaired top with its parasitics and
 the tile's views of the same corner. The SRAM has only a typical model, so
@@ -248,4 +777,5 @@ Each Liberty view is written in a session with only its own corner loaded
 and from constraints without a driving cell on the clock ports. With
 several corners loaded, the fast view takes the slow clock-to-output and
 hides hold misses at the chip, and a driving cell on the clock port is
-counted into every arc.
+counted into every arc. The reset pins carry recovery checks, and the
+supply pins are left to the abstract.

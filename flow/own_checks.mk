@@ -1,8 +1,10 @@
 OWN_CHECKS ?= build/own_checks
 OWN_CHECKS_JOBS ?= 3
 TOP_DATABASES = $(wildcard build/rxeq_top/results/asap7/rxeq_top/*/3_place.odb)
+SLVT_TILE_NETLIST ?= build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.v
+SLVT_TOP_NETLIST ?= build/rxeq_top/results/asap7/rxeq_top/eco/6_final.v
 
-.PHONY: scan-shift reset-xprop own-checks-test
+.PHONY: scan-shift reset-xprop slvt-share own-checks-test
 
 # scan shift through the newest databases, the top once it has one
 scan-shift:
@@ -19,6 +21,12 @@ reset-xprop:
 	$(PYTHON) scripts/reset_xprop.py --top rxeq_lane --files rtl/files_lane.f --work $(OWN_CHECKS)/reset_xprop/rxeq_lane
 	$(PYTHON) scripts/reset_xprop.py --top rxeq_top --files rtl/files_top.f --work $(OWN_CHECKS)/reset_xprop/rxeq_top
 
-# both checks on inputs that must fail
+# SLVT share of the final netlists: tile, top's own cells and the flat hierarchy
+slvt-share:
+	mkdir -p $(OWN_CHECKS)/slvt_share
+	set -o pipefail; $(PYTHON) scripts/slvt_share.py --tile $(SLVT_TILE_NETLIST) --top $(SLVT_TOP_NETLIST) \
+		| tee $(OWN_CHECKS)/slvt_share/slvt_share.log
+
+# the checks on inputs that must fail
 own-checks-test:
-	$(PYTHON) -m pytest -q tests/test_own_checks.py
+	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_slvt_share.py

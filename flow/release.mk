@@ -5,17 +5,12 @@ TOP_FINAL = build/rxeq_top/results/asap7/rxeq_top/eco
 
 .PHONY: handoff final-views top-final-views signoff signoff-lane signoff-top
 
-# tile views from the repaired, routed tile with its parasitics
-# Every stage of the top reads the tile's views, and the views' own rule
-# rebuilds them from whatever database LANE_VIEW_SOURCE names, so the top's
-# stages run in a make of their own that names the final one.
-FINAL_VIEWS = LANE_VIEW_RESULTS=$(LANE_FINAL) LANE_VIEW_SOURCE=6_final.odb
-
-final-views: lane-eco
-	$(MAKE) --no-print-directory lane-views $(FINAL_VIEWS)
+# tile views from the repaired, routed tile with its parasitics, which every
+# stage of the top reads
+final-views: lane-views-final
 
 top-final-views: final-views
-	$(MAKE) --no-print-directory top-eco top-eco-gds top-views $(FINAL_VIEWS)
+	$(MAKE) --no-print-directory top-eco top-eco-gds top-views
 
 # hand-off views of both levels
 # Each Liberty view was written in a session with only its own corner, from
@@ -26,8 +21,8 @@ handoff: top-final-views
 	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/rxeq_lane/rxeq_lane.gds
 	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/rxeq_lane/rxeq_lane.v
 	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/rxeq_lane/rxeq_lane.spef
-	cp $(LANE_VIEW_DIR)/rxeq_lane.lef $(HANDOFF)/rxeq_lane/rxeq_lane.lef
-	cp $(LANE_VIEW_DIR)/rxeq_lane_slow.lib $(LANE_VIEW_DIR)/rxeq_lane_typical.lib $(LANE_VIEW_DIR)/rxeq_lane_fast.lib $(HANDOFF)/rxeq_lane/
+	cp $(LANE_VIEWS_FINAL)/rxeq_lane.lef $(HANDOFF)/rxeq_lane/rxeq_lane.lef
+	cp $(LANE_VIEWS_FINAL)/rxeq_lane_slow.lib $(LANE_VIEWS_FINAL)/rxeq_lane_typical.lib $(LANE_VIEWS_FINAL)/rxeq_lane_fast.lib $(HANDOFF)/rxeq_lane/
 	cp constraints/rxeq_lane.sdc constraints/rxeq_lane_shift.sdc $(HANDOFF)/rxeq_lane/
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/rxeq_top/rxeq_top.gds
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/rxeq_top/rxeq_top.v
@@ -43,7 +38,7 @@ signoff-lane: final-views
 	set -o pipefail; $(SIGNOFF) run signoff/rxeq_lane.toml -j $(SIGNOFF_THREADS) | tee build/signoff_rxeq_lane.log
 	tail -n 1 build/signoff_rxeq_lane.log | grep -q '^SIGNOFF PASS'
 
-signoff-top: handoff
+signoff-top: handoff top-bumps-check
 	set -o pipefail; $(SIGNOFF) run signoff/rxeq_top.toml -j $(SIGNOFF_THREADS) | tee build/signoff_rxeq_top.log
 	tail -n 1 build/signoff_rxeq_top.log | grep -q '^SIGNOFF PASS'
 
@@ -52,7 +47,7 @@ signoff-top: handoff
 # the end if any did
 signoff:
 	@failed=""; \
-	for step in signoff-lane signoff-top flat-timing flat-ir wells-check scan-shift reset-xprop lane-check; do \
+	for step in signoff-lane signoff-top flat-timing flat-ir wells-check scan-shift reset-xprop lane-check-routed slvt-share; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -43,7 +43,7 @@ endef
 lane_settings = awk '/^\# $(1)/ {exit} {print}' $(LANE_CONFIG)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-fill lane-final lane-gds lane-eco lane-picture \
-	lane-check lane-early lane-clean lane-key-force
+	lane-check lane-check-routed lane-early lane-clean lane-key-force
 
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
@@ -173,6 +173,11 @@ lane-picture: $(LANE_ECO_RESULTS)/6_final.odb
 # checks on the placed tile
 lane-check: lane-place
 	python3 scripts/check_floorplan.py --config $(LANE_CONFIG) --report $(LANE_REPORTS)/lane_place.json
+
+# the same with the routed tile's utilization, taps included
+lane-check-routed: lane-place lane-eco
+	python3 scripts/check_floorplan.py --config $(LANE_CONFIG) --report $(LANE_REPORTS)/lane_place.json \
+		--routed $(LANE_ECO_REPORTS)/lane_6_final.rpt
 
 lane-early: lane-place
 	signoff run signoff/rxeq_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff_early_lane -j $(LANE_THREADS)

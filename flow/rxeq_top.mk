@@ -3,7 +3,9 @@ TOP_THREADS ?= 6
 TOP_WORK ?= build/rxeq_top
 TOP_CONFIG := flow/rxeq_top/config.mk
 TOP_FILE_LIST ?= rtl/files_top.f
-TOP_LANE_VIEWS ?= build/rxeq_lane/views
+# the tile's views that every stage reads: the repaired, routed tile's
+# (flow/lane_views.mk); CI's early check of the netlist names the placed ones
+TOP_LANE_VIEWS ?= build/rxeq_lane/views_final
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rxeq_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rxeq_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rxeq_top/eco
@@ -46,11 +48,11 @@ endef
 top_settings = awk '/^\# $(1)/ {exit} {print}' $(TOP_CONFIG)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fill top-final top-gds top-eco top-eco-gds top-views top-image \
-	top-early top-bumps top-clean top-key-force
+	top-early top-bumps top-bumps-check top-clean top-key-force
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP_REPORTS)/top_place.json
+top-place: $(TOP_REPORTS)/top_place.json top-bumps-check
 top-cts: $(TOP_REPORTS)/top_4_cts.rpt
 top-grt: $(TOP_REPORTS)/top_5_1_grt.rpt
 top-route: $(TOP_RESULTS)/5_2_route.odb
@@ -65,7 +67,7 @@ top-key-force:
 # synthesis, with the tile as its Liberty cell
 # Synthesis reads only the tile's ports from its view, so new timing arcs
 # alone do not start it again.
-$(TOP_KEYS)/synth: top-key-force
+$(TOP_KEYS)/synth: $(TOP_LANE_FILES) top-key-force
 	$(call top_key,cat $(TOP_FILE_LIST) $(TOP_RTL); $(call top_settings,floorplan); grep -E '^ *(pin|bus|direction)' $(TOP_LANE_VIEWS)/rxeq_lane_slow.lib; echo '$(TOP_DONT_USE)')
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth
@@ -74,7 +76,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth
 # outline, tiles, SRAMs, pins, scan swap, taps and power grid
 # The stages read the constraints as the synthesis database's step wrote
 # them, so that step runs again here and picks up the current SDC.
-$(TOP_KEYS)/floorplan: $(TOP_RESULTS)/1_synth.odb top-key-force
+$(TOP_KEYS)/floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_LANE_FILES) top-key-force
 	$(call top_key,cat $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_LANE_FILES); $(call top_settings,placement); echo '$(TOP_DONT_USE)')
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan
@@ -214,9 +216,21 @@ $(TOP_WORK)/top_route.png: $(TOP_ECO_RESULTS)/6_final.odb flow/rxeq_top/image.tc
 		openroad -no_splash -threads $(TOP_THREADS) -exit flow/rxeq_top/image.tcl
 
 # bump feed points for sign-off's IR analysis, from the floorplan's grid
+# The files are committed, since sign-off's configuration includes them.
+# top-bumps-check writes them again from the floorplan and fails if the
+# committed ones differ, so a new die or grid can't keep the old bumps.
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	openroad -python -exit flow/rxeq_top/bumps.py $(TOP_RESULTS)/2_floorplan.odb \
 		flow/rxeq_top/bump_sources.toml flow/rxeq_top/bump_map.txt
+
+top-bumps-check: $(TOP_RESULTS)/2_floorplan.odb
+	@mkdir -p $(TOP_WORK)/bumps
+	openroad -python -exit flow/rxeq_top/bumps.py $(TOP_RESULTS)/2_floorplan.odb \
+		$(TOP_WORK)/bumps/bump_sources.toml $(TOP_WORK)/bumps/bump_map.txt
+	@cmp -s $(TOP_WORK)/bumps/bump_sources.toml flow/rxeq_top/bump_sources.toml && \
+		cmp -s $(TOP_WORK)/bumps/bump_map.txt flow/rxeq_top/bump_map.txt || \
+		{ echo "top-bumps-check: the committed bump files differ from the floorplan's grid (make top-bumps)"; exit 1; }
+	@echo "top-bumps-check: committed bump files match the floorplan"
 
 top-early: top-place
 	signoff run signoff/rxeq_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early -j $(TOP_THREADS)

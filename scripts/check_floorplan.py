@@ -2,14 +2,17 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 import tomllib
 
-# The outline is sized for the synthesized cells at the target. Placement
-# removes the synthesis buffers and adds port and repair buffers, which left
-# the placed figure two points below it.
-UTILIZATION_TOLERANCE = 3.0
+# The outline is sized for the routed tile at the target. The placed tile
+# lacks the clock tree, hold and repair cells, which took 2.3 points at RTL
+# freeze, so it must lie below the target by at most PLACED_SHORTFALL. The
+# routed tile, taps included, must be within ROUTED_TOLERANCE of it.
+PLACED_SHORTFALL = 5.0
+ROUTED_TOLERANCE = 1.0
 CHAIN_SPREAD = 8
 REGION_LIMIT = 62.0
 ASPECT_TOLERANCE = 0.25
@@ -17,6 +20,9 @@ WIDTH_STEP = 0.432
 HEIGHT_STEP = 2.16
 SOUTH_PORTS = re.compile(r"^(phy_data|phy_mon|phy_phase|phy_mon_phase)\[\d+\]$|^(clk_lane|rst_lane_n)$")
 PIN_LAYERS = {"M3", "M5"}
+TRACK_PITCH = {"M3": 0.036, "M5": 0.048}
+PIN_HALF_WIDTH = {"M3": 0.009, "M5": 0.012}
+WIDE_METAL_SPACING = 0.072
 LANE_CHAINS = (0, 1, 2, 3)
 CORE_CHAINS = (4,)
 
@@ -45,10 +51,15 @@ def check(report, settings, limits):
     # outline
     target = 100.0 * float(settings["LANE_UTILIZATION"])
     utilization = report["utilization_pct"]
-    expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-           f"utilization {utilization:.1f}% is outside {target:g} +- {UTILIZATION_TOLERANCE:g}%")
+    expect(target - PLACED_SHORTFALL <= utilization <= target,
+           f"placed utilization {utilization:.1f}% is outside {target - PLACED_SHORTFALL:g} to {target:g}%")
     x0, y0, x1, y1 = report["core_um"]
     width, height = x1 - x0, y1 - y0
+    core_area = float(settings["LANE_OUTLINE_AREA"]) / float(settings["LANE_UTILIZATION"])
+    rule_height = float(settings["LANE_CORE_HEIGHT"])
+    rule_width = WIDTH_STEP * math.ceil(core_area / rule_height / WIDTH_STEP - 1e-9)
+    expect(abs(width - rule_width) < 1e-3 and abs(height - rule_height) < 1e-3,
+           f"core {width:.3f} x {height:.3f} um is not the outline's {rule_width:.3f} x {rule_height:.3f} um")
     aspect = float(settings["LANE_ASPECT"])
     expect(abs(height / width - aspect) <= ASPECT_TOLERANCE,
            f"core {width:.3f} x {height:.3f} um is not {aspect:g} times as tall as wide")
@@ -71,6 +82,26 @@ def check(report, settings, limits):
         edge = "south" if SOUTH_PORTS.match(pin["name"]) else "north"
         expect(pin["edge"] == edge, f"{pin['name']} is on the {pin['edge']} edge, not the {edge}")
         expect(pin["layer"] in PIN_LAYERS, f"{pin['name']} is on {pin['layer']}, not on M3 or M5")
+    # pins beside the M5 straps and beside each other
+    strap_width, strap_spacing, strap_pitch, strap_offset = (float(value) for value in settings["LANE_M5_STRAPS"].split())
+    columns = []
+    x = x0 + strap_offset
+    while x < x1:
+        columns.append((x - strap_width / 2, x + 1.5 * strap_width + strap_spacing))
+        x += strap_pitch
+    for pin in signal_pins:
+        if pin["layer"] != "M5":
+            continue
+        for west, east in columns:
+            gap = max(west - pin["x"], pin["x"] - east) - PIN_HALF_WIDTH["M5"]
+            expect(gap >= WIDE_METAL_SPACING - 1e-4,
+                   f"{pin['name']} is {gap:.3f} um from an M5 strap, under the {WIDE_METAL_SPACING} um spacing")
+    for edge in ("south", "north"):
+        for layer in PIN_LAYERS:
+            places = sorted((pin["x"], pin["name"]) for pin in signal_pins if pin["edge"] == edge and pin["layer"] == layer)
+            for (here, name), (there, other) in zip(places, places[1:]):
+                expect(there - here >= 2 * TRACK_PITCH[layer] - 1e-4,
+                       f"{name} and {other} on {layer} leave no free track between them")
     for clock, edge in (("clk_lane", "south"), ("clk_core", "north")):
         found = [pin for pin in signal_pins if pin["name"] == clock]
         expect(len(found) == 1, f"{clock} has {len(found)} pins")
@@ -127,11 +158,26 @@ def check(report, settings, limits):
     return failures
 
 
+def check_routed(path, settings):
+    """Utilization of the routed tile, taps included, from its final report."""
+    target = 100.0 * float(settings["LANE_UTILIZATION"])
+    with open(path) as file:
+        text = file.read()
+    match = re.search(r"utilization with taps ([0-9.]+)%", text)
+    if not match:
+        raise ValueError(f"{path} gives no utilization with taps")
+    utilization = float(match.group(1))
+    if abs(utilization - target) > ROUTED_TOLERANCE:
+        return [f"routed utilization {utilization:.1f}% is outside {target:g} +- {ROUTED_TOLERANCE:g}%"], utilization
+    return [], utilization
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="lane_place.json, written from the placed database")
     parser.add_argument("--config", default="flow/rxeq_lane/config.mk")
     parser.add_argument("--limits", default="signoff/rxeq_lane.limits.toml")
+    parser.add_argument("--routed", help="lane_6_final.rpt of the repaired, routed tile")
     arguments = parser.parse_args()
     try:
         with open(arguments.report) as file:
@@ -140,12 +186,18 @@ def main():
         with open(arguments.limits, "rb") as file:
             limits = tomllib.load(file)
         failures = check(report, settings, limits)
+        routed = None
+        if arguments.routed:
+            routed_failures, routed = check_routed(arguments.routed, settings)
+            failures += routed_failures
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"check_floorplan: cannot check: {error!r}")
         return 2
     for failure in failures:
         print(f"FAIL {failure}")
-    summary = (f"utilization {report['utilization_pct']:.1f}%, {len(report['pins'])} pins, "
+    summary = (f"placed utilization {report['utilization_pct']:.1f}%, "
+               + (f"routed {routed:.1f}%, " if routed is not None else "")
+               + f"{len(report['pins'])} pins, "
                f"{len(report['chains'])} chains of {sum(len(chain['flops']) for chain in report['chains'])} flops")
     if failures:
         print(f"check_floorplan: {len(failures)} failed ({summary})")

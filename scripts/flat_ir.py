@@ -7,12 +7,10 @@ import os
 import pathlib
 import re
 import resource
-import struct
 import subprocess
 import sys
 import time
 import tomllib
-import zlib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SUPPLIES = ("VDD", "VSS")
@@ -135,8 +133,14 @@ def top_powers(arguments, macro_mw):
     rows = read_instance_power(arguments.top_signoff / "power" / "instances.tsv")
     target = figure(arguments.top_signoff / "report.json", "power_mw") / 1e3
     tiles = sorted(name for name, (cell, _) in rows.items() if cell == TILE_MASTER)
-    # the tiles' share of the top's figure, from Liberty and the configuration
-    in_figure = sum(watts + macro_mw.get(cell, 0.0) / 1e3 for cell, watts in rows.values() if cell == TILE_MASTER)
+    # the tiles' share of the top's figure: a configured figure, or else the
+    # tile's own sign-off run at the workload, which the command takes for a
+    # hardened block whose Liberty view carries no power
+    if TILE_MASTER in macro_mw:
+        tile_mw = macro_mw[TILE_MASTER]
+    else:
+        tile_mw = figure(arguments.tile_signoff / "report.json", "power_mw")
+    in_figure = sum(watts + tile_mw / 1e3 for cell, watts in rows.values() if cell == TILE_MASTER)
     macros = {name: watts + macro_mw[cell] / 1e3 for name, (cell, watts) in rows.items()
               if cell in macro_mw and cell != TILE_MASTER}
     cells = {name: watts for name, (cell, watts) in rows.items() if cell != TILE_MASTER and cell not in macro_mw}
@@ -148,7 +152,9 @@ def top_powers(arguments, macro_mw):
     cells = {name: watts * scale for name, watts in cells.items()}
     budget = {"top_mw": target * 1e3, "tiles_in_top_figure_mw": in_figure * 1e3,
               "macros_mw": sum(macros.values()) * 1e3, "macro_count": len(macros), "top_cells_mw": own * 1e3,
-              "top_cells_listed_mw": listed * 1e3, "top_cell_scale": scale}
+              "top_cells_listed_mw": listed * 1e3, "top_cell_scale": scale,
+              "macros": {name: {"cell": cell, "power_run_mw": watts * 1e3, "added_mw": macro_mw[cell]}
+                         for name, (cell, watts) in rows.items() if name in macros}}
     return tiles, macros, cells, budget
 
 
@@ -261,46 +267,6 @@ def south_share(rows, tile, outline, powers):
     return 100.0 * south / total if total > 0 else 0.0
 
 
-def write_picture(path, rows, net, volts, die, outlines, pixel=0.5):
-    """Drop of every cell as a PNG, north up, tile outlines in white."""
-    width, height = int(die[0] / pixel) + 1, int(die[1] / pixel) + 1
-    drops = [[None] * width for _ in range(height)]
-    top = max(drop_pct(net, row[4], volts) for row in rows)
-    for _, _, x, y, voltage in rows:
-        column, line = int(x / pixel), height - 1 - int(y / pixel)
-        if 0 <= column < width and 0 <= line < height:
-            drop = drop_pct(net, voltage, volts)
-            if drops[line][column] is None or drop > drops[line][column]:
-                drops[line][column] = drop
-
-    def colour(drop):
-        if drop is None:
-            return (40, 40, 40)
-        level = max(0.0, min(1.0, drop / top)) * 4
-        stops = [(0, 0, 160), (0, 160, 255), (0, 200, 0), (255, 220, 0), (230, 0, 0)]
-        low = stops[min(int(level), 3)]
-        high = stops[min(int(level), 3) + 1]
-        part = level - min(int(level), 3)
-        return tuple(int(a + (b - a) * part) for a, b in zip(low, high))
-
-    image = [[colour(drop) for drop in line] for line in drops]
-    for x0, y0, x1, y1 in outlines:
-        left, right = int(x0 / pixel), min(int(x1 / pixel), width - 1)
-        bottom, upper = height - 1 - int(y0 / pixel), height - 1 - min(int(y1 / pixel), height - 1)
-        for column in range(left, right + 1):
-            image[bottom][column] = image[upper][column] = (255, 255, 255)
-        for line in range(upper, bottom + 1):
-            image[line][left] = image[line][right] = (255, 255, 255)
-
-    def chunk(tag, data):
-        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
-
-    raw = b"".join(b"\x00" + bytes(value for pixel_rgb in line for value in pixel_rgb) for line in image)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-    return top
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-odb", type=pathlib.Path,
@@ -351,7 +317,8 @@ def main():
 def run(arguments, scales):
     arguments.out = arguments.out.resolve()
     arguments.out.mkdir(parents=True, exist_ok=True)
-    stale = ["map.csv", "map.txt", "result.json"]
+    stale = ["map.csv", "map.txt", "result.json", "VDD.png", "ir_map.csv", "ir_map.rst", "ir_map_vdd.png",
+             "ir_map_vss.png"]
     if not arguments.map_only:
         stale += ["solve.json", "solve.log", "build.json"] + [f"x{scale:.2f}" for scale in scales]
     for name in stale:
@@ -421,8 +388,6 @@ def run(arguments, scales):
     shares = {tile: south_share(vdd_rows, tile, outlines[tile], strict) for tile in tiles}
     if "die_um" not in build:
         raise Failure("the solver summary has no die size")
-    picture_top = write_picture(arguments.out / "VDD.png", vdd_rows, "VDD", arguments.volts, build["die_um"],
-                                list(outlines.values()))
 
     # map
     failures = []
@@ -476,7 +441,6 @@ def run(arguments, scales):
         drop, cell, x, y = tile_own[net]
         lines.append(f"tile alone (sign-off), {net}: {drop:.3f}% at {cell} (y {y:.2f} um)")
     lines.append(f"south half's share of each tile's power: {min(shares.values()):.1f} to {max(shares.values()):.1f}%")
-    lines.append(f"VDD.png: VDD drop at {scales[0]:.2f} times, blue at 0 to red at {picture_top:.3f}%")
     lines += ["", "top is the flat drop less the tile's own; summed is the top's sign-off drop at the tile "
                   "plus the tile's own, times the scale."]
     lines += [f"FAIL: {failure}" for failure in failures] or ["PASS"]
@@ -484,7 +448,9 @@ def run(arguments, scales):
     (arguments.out / "map.txt").write_text(text)
     print(text, end="")
 
-    result = {"budget": budget, "solved": solved, "seconds": round(seconds, 1), "peak_gb": round(peak_gb, 2),
+    result = {"volts": arguments.volts, "scales": scales, "limit_pct": arguments.limit_pct,
+              "limit_scale": arguments.limit_scale, "budget": budget, "solved": solved,
+              "seconds": round(seconds, 1), "peak_gb": round(peak_gb, 2),
               "build": {key: build[key] for key in build if key != "tiles"}, "tiles": build["tiles"],
               "flat": {f"{scale:.2f}": flat[scale] for scale in scales},
               "top_own": {f"{scale:.2f}": top_own[scale] for scale in scales},

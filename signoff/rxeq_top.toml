@@ -7,11 +7,7 @@ patience = 4
 [vars]
 variant = "eco"
 stage = "6_final"
-
-# Each tile counts with the power of its own sign-off run at the workload
-# (12.14 mW at SS), since its Liberty view carries none.
-[power]
-macro_mw.rxeq_lane = 12.14
+lane_views = "views_final"
 
 [files]
 synth = "build/rxeq_top/results/asap7/rxeq_top/base/1_2_yosys.v"
@@ -34,17 +30,9 @@ model = ["tb/models/fakeram_fault_pkg.sv", "tb/models/fakeram_256x128.v"]
 # the hardened lane tile, from its own flow
 [[macro]]
 name = "rxeq_lane"
-lef = "build/rxeq_lane/views/rxeq_lane.lef"
+lef = "build/rxeq_lane/$lane_views/rxeq_lane.lef"
 gds = "build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.gds"
-lib = { slow = "build/rxeq_lane/views/rxeq_lane_slow.lib", typical = "build/rxeq_lane/views/rxeq_lane_typical.lib", fast = "build/rxeq_lane/views/rxeq_lane_fast.lib" }
-
-# Port budgets beside the specification's (Port budgets in the
-# specification). The management stream keeps its figures in shift mode.
-[[timing.port]]
-name = "mgmt_*"
-modes = ["shift"]
-input_ns = [0.0, 0.930]
-output_ns = [0.0, 0.930]
+lib = { slow = "build/rxeq_lane/$lane_views/rxeq_lane_slow.lib", typical = "build/rxeq_lane/$lane_views/rxeq_lane_typical.lib", fast = "build/rxeq_lane/$lane_views/rxeq_lane_fast.lib" }
 
 # every port: a mid-size buffer drives it, and an output drives one
 # receiving buffer and about 20 um of wire

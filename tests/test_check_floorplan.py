@@ -40,7 +40,7 @@ def test_phy_pin_on_north_edge_fails(tmp_path):
 
 def test_supply_pin_below_m6_fails(tmp_path):
     report = good_report()
-    report["pins"][-1]["layer"] = "M5"
+    next(pin for pin in report["pins"] if pin["name"] == "VSS")["layer"] = "M5"
     code, output = run_check(tmp_path, report)
     assert code == 1
     assert "supply pin of VSS on M5, not M6" in output
@@ -77,3 +77,62 @@ def test_unreadable_report_fails(tmp_path):
     code, output = run_check(tmp_path, report)
     assert code == 2
     assert "cannot check" in output
+
+
+def test_placed_tile_over_the_target_fails(tmp_path):
+    report = good_report()
+    report["utilization_pct"] = 58.4
+    code, output = run_check(tmp_path, report)
+    assert code == 1 and "placed utilization" in output, output
+
+
+def test_outline_off_the_rule_fails(tmp_path):
+    report = good_report()
+    report["core_um"][2] -= 0.432
+    code, output = run_check(tmp_path, report)
+    assert code == 1 and "is not the outline's" in output, output
+
+
+def run_routed(tmp_path, text):
+    placed = tmp_path / "placed.json"
+    placed.write_text(json.dumps(good_report()))
+    routed = tmp_path / "lane_6_final.rpt"
+    routed.write_text(text)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--report", str(placed),
+         "--config", str(ROOT / "flow" / "rxeq_lane" / "config.mk"),
+         "--limits", str(ROOT / "signoff" / "rxeq_lane.limits.toml"), "--routed", str(routed)],
+        capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_routed_tile_at_the_target_passes(tmp_path):
+    code, output = run_routed(tmp_path, "taps: 36.8 um2, utilization with taps 57.6%\n")
+    assert code == 0 and "routed 57.6%" in output, output
+
+
+def test_routed_tile_off_the_target_fails(tmp_path):
+    code, output = run_routed(tmp_path, "taps: 36.8 um2, utilization with taps 61.3%\n")
+    assert code == 1 and "routed utilization 61.3%" in output, output
+
+
+def test_routed_report_without_the_figure_fails(tmp_path):
+    code, output = run_routed(tmp_path, "6_final: 20128 cells, 2773.9 um2, utilization 60.5%\n")
+    assert code == 2 and "cannot check" in output, output
+
+
+def test_m5_pin_beside_a_strap_fails(tmp_path):
+    report = good_report()
+    pin = next(pin for pin in report["pins"] if pin["layer"] == "M5" and pin["edge"] == "south")
+    pin["x"] = round(report["core_um"][0] + 1.642 - 0.06 - 0.05, 4)
+    code, output = run_check(tmp_path, report)
+    assert code == 1 and "from an M5 strap" in output, output
+
+
+def test_pins_on_adjacent_tracks_fail(tmp_path):
+    report = good_report()
+    south = sorted((pin for pin in report["pins"] if pin["layer"] == "M3" and pin["edge"] == "south"),
+                   key=lambda pin: pin["x"])
+    south[1]["x"] = round(south[0]["x"] + 0.036, 4)
+    code, output = run_check(tmp_path, report)
+    assert code == 1 and "leave no free track" in output, output

@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import shutil
@@ -139,3 +140,13 @@ def test_unreadable_tile_power_fails(tmp_path):
     code, output = flat_ir("--tile-signoff", tile, "--out", tmp_path / "out")
     assert code == 1, output
     assert "unreadable power on the row of" in output
+
+
+def test_tile_power_other_than_its_run_fails(tmp_path):
+    # The top's figure counts each tile at its own run's power, so a
+    # configured tile figure that differs leaves the solve's power unmatched.
+    tile_mw = json.loads((ROOT / "build" / "signoff" / "rxeq_lane" / "report.json").read_text())["figures"]["power_mw"]
+    configuration = tmp_path / "rxeq_top.toml"
+    configuration.write_text(f"[power]\nmacro_mw.rxeq_lane = {2 * tile_mw:.3f}\n")
+    code, output = flat_ir("--out", solved_copy(tmp_path), "--map-only", "--configuration", configuration)
+    assert code == 1, output

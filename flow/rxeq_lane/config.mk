@@ -32,11 +32,21 @@ export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/post_floorplan.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+# The routed tile at RTL freeze holds 2,810.9 um2 of cells and taps (its
+# sign-off run's utilisation_pct, 61.3%, of a 33.696 x 136.08 um core). At
+# 58% that needs 4,846.4 um2 of core, which at the kept height of 136.08 um
+# is 35.614 um wide, rounded up to 35.856 um on the 0.432 um grid: a die of
+# 36.720 x 137.16 um (5,036.5 um2), 57.6% at the freeze figure.
 export LANE_UTILIZATION = 0.58
+export LANE_OUTLINE_AREA = 2810.9
+export LANE_CORE_HEIGHT = 136.08
 export LANE_ASPECT = 4.0
 export LANE_MARGIN_X = 0.432
 export LANE_MARGIN_Y = 0.54
 export LANE_FENCE_UTILIZATION = 0.58
+# Both levels use the kit's regular-Vt tap, the same well tie, so that the
+# top's n-well trace takes the tiles' taps for its own.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 # hold cells in front of each sample input's port register
 export LANE_INPUT_HOLD_CELL = HB4xp67_ASAP7_75t_R
 export LANE_INPUT_HOLD_CELLS = 5
@@ -47,10 +57,13 @@ export SKIP_REPORT_METRICS = 1
 
 # power grid
 # M5 straps as width, spacing of the pair, pitch and offset (um), and M6
-# straps likewise. Seven M5 pairs, centred on the core, leave no cell more
-# than 2.7 um of M2 rail from a strap. Six left 5 um at the east edge, and
-# twice the drop there.
-export LANE_M5_STRAPS = 0.12 0.072 5.4 0.49
+# straps likewise. Seven M5 pairs, centred on the 35.856 um core, leave
+# 1.58 um of M2 rail beyond the outer pairs and 2.54 um between pairs, so no
+# cell is farther from a strap than in the 33.696 um core with the same
+# pitch. Six pairs had left 5 um at the east edge, and twice the drop there.
+# The offset keeps the straps on the same M5 track phase (0.048 um pitch)
+# as before: 1.642 = 0.49 + 24 x 0.048.
+export LANE_M5_STRAPS = 0.12 0.072 5.4 1.642
 export LANE_M6_STRAPS = 0.288 0.096 5.4 0.513
 
 # placement

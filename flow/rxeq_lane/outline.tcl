@@ -30,19 +30,26 @@ set height_step 2.16
 set tap_width 0.108
 set tap_distance 25.0
 
-# core at the target utilization, taps included
+# core at the target utilization
+# The outline is taken from the routed tile at RTL freeze, whose cells and
+# taps, hold and repair buffers included, fill LANE_OUTLINE_AREA, and not
+# from the synthesized netlist, which leaves those out (it gave 61.3%
+# after repair). The height is kept, since the lane ports sit on the south
+# edge and the core clock enters from the north, and the width is rounded up
+# to the 0.432 um grid, so that the routed tile stays at or below the
+# target.
 set utilization $::env(LANE_UTILIZATION)
-set aspect $::env(LANE_ASPECT)
-set placed_area [expr {$cell_area + $scan_growth}]
-set core_area [expr {$placed_area / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set width [expr {$width_step * round(sqrt($core_area / $aspect) / $width_step)}]
-  set height [expr {$height_step * round($core_area / $width / $height_step)}]
-  set rows [expr {round($height / $site_height)}]
-  set taps_per_row [expr {2 + int(ceil($width / $tap_distance))}]
-  set tap_area [expr {$rows * $taps_per_row * $tap_width * $site_height}]
-  set core_area [expr {($placed_area + $tap_area) / $utilization}]
+set outline_area $::env(LANE_OUTLINE_AREA)
+set height $::env(LANE_CORE_HEIGHT)
+if {abs($height / $height_step - round($height / $height_step)) > 1e-6} {
+  utl::error FLW 930 "outline.tcl: core height $height um is off the $height_step um grid"
 }
+set core_area [expr {$outline_area / $utilization}]
+set width [expr {$width_step * ceil($core_area / $height / $width_step - 1e-9)}]
+set rows [expr {round($height / $site_height)}]
+set taps_per_row [expr {2 + int(ceil($width / $tap_distance))}]
+set tap_area [expr {$rows * $taps_per_row * $tap_width * $site_height}]
+set placed_area [expr {$cell_area + $scan_growth}]
 
 set margin_x $::env(LANE_MARGIN_X)
 set margin_y $::env(LANE_MARGIN_Y)
@@ -53,14 +60,16 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-set expected [expr {100.0 * ($placed_area + $tap_area) / ($width * $height)}]
+set expected [expr {100.0 * $outline_area / ($width * $height)}]
+set synthesized [expr {100.0 * ($placed_area + $tap_area) / ($width * $height)}]
 set report [open $::env(REPORTS_DIR)/lane_outline.rpt w]
 puts $report [format "synthesized cell area  %.1f um2" $cell_area]
 puts $report [format "scan twin growth       %.1f um2" $scan_growth]
 puts $report [format "tap estimate           %.1f um2" $tap_area]
 puts $report [format "core                   %.3f x %.3f um" $width $height]
 puts $report [format "die                    %.3f x %.3f um" $die_width $die_height]
-puts $report [format "expected utilization   %.1f %%" $expected]
+puts $report [format "outline area           %.1f um2 (routed tile at RTL freeze)" $outline_area]
+puts $report [format "expected utilization   %.1f %% (routed), %.1f %% (synthesized and taps)" $expected $synthesized]
 close $report
-puts [format "lane outline: core %.3f x %.3f um for %.1f um2 of cells, %.1f%% expected" \
-  $width $height [expr {$placed_area + $tap_area}] $expected]
+puts [format "lane outline: core %.3f x %.3f um for %.1f um2 of routed cells, %.1f%% expected (%.1f%% synthesized)" \
+  $width $height $outline_area $expected $synthesized]

@@ -51,20 +51,21 @@ if {[llength [lsort -unique $listed]] != [llength $listed]} {
 # M5 tracks under the power straps
 # Pins on M5 keep clear of the straps' columns, so that their wires can run
 # straight in from the pin. pdngen centres the first strap of each pair on
-# the offset, and a track within the M5 spacing of a strap is taken.
+# the offset. A pin's centre stays half its width plus the wide-metal
+# spacing of 0.072 um from a strap's edge.
 lassign $::env(LANE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 set strap_columns {}
-set clearance 0.064
+set clearance 0.084
 for {set x [expr {[$core xMin] / double($dbu) + $strap_offset}]} \
     {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $strap_pitch}]} {
   lappend strap_columns [list [expr {$x - $strap_width / 2 - $clearance}] \
     [expr {$x + 1.5 * $strap_width + $strap_spacing + $clearance}]]
 }
 
-proc free_track {tracks used x keepout} {
-  set best ""
+proc free_tracks {tracks low high keepout} {
+  set free {}
   foreach track $tracks {
-    if {[dict exists $used $track]} continue
+    if {$track < $low || $track > $high} continue
     set blocked 0
     foreach span $keepout {
       if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
@@ -72,44 +73,58 @@ proc free_track {tracks used x keepout} {
         break
       }
     }
-    if {$blocked} continue
-    if {$best eq "" || abs($track - $x) < abs($best - $x)} {
-      set best $track
+    if {!$blocked} {
+      lappend free $track
     }
   }
-  return $best
+  return $free
 }
 
-# pins alternate between M3 and M5 along each edge, evenly spread
+# pins alternate between M3 and M5 along each edge
+# Each layer's pins are spread evenly over that layer's free tracks, so
+# every pin has free tracks on both sides.
 set inset 0.5
 set length 0.216
 set layers {M3 M5}
 set widths {M3 0.018 M5 0.024}
+set low [expr {[$die xMin] / double($dbu) + $inset}]
+set high [expr {[$die xMax] / double($dbu) - $inset}]
 set tracks {}
 foreach layer $layers {
   set grid [$block findTrackGrid [$tech findLayer $layer]]
-  dict set tracks $layer [lmap x [$grid getGridX] {expr {$x / double($dbu)}}]
+  set all [lmap x [$grid getGridX] {expr {$x / double($dbu)}}]
+  set keepout [expr {$layer eq "M5" ? $strap_columns : {}}]
+  dict set tracks $layer [free_tracks $all $low $high $keepout]
 }
-set low [expr {[$die xMin] / double($dbu) + $inset}]
-set high [expr {[$die xMax] / double($dbu) - $inset}]
 foreach {edge names y} [list south $south [expr {[$die yMin] / double($dbu)}] \
                             north $north [expr {[$die yMax] / double($dbu)}]] {
-  set used {M3 {} M5 {}}
-  set count [llength $names]
-  set step [expr {($high - $low) / $count}]
+  set by_layer {M3 {} M5 {}}
   set index 0
   foreach name $names {
-    set layer [lindex $layers [expr {$index % 2}]]
-    set x [expr {$low + ($index + 0.5) * $step}]
-    set keepout [expr {$layer eq "M5" ? $strap_columns : {}}]
-    set track [free_track [dict get $tracks $layer] [dict get $used $layer] $x $keepout]
-    if {$track eq ""} {
-      utl::error FLW 903 "pins.tcl: no free $layer track for $name on the $edge edge"
-    }
-    dict set used $layer $track 1
-    place_pin -pin_name $name -layer $layer -location [list $track $y] \
-      -pin_size [list [dict get $widths $layer] $length] -force_to_die_boundary
+    dict lappend by_layer [lindex $layers [expr {$index % 2}]] $name
     incr index
   }
-  puts "lane pins: [llength $names] on the $edge edge, [dict size [dict get $used M3]] on M3, [dict size [dict get $used M5]] on M5"
+  set least_gap {}
+  foreach layer $layers {
+    set free [dict get $tracks $layer]
+    set pins [dict get $by_layer $layer]
+    set count [llength $pins]
+    if {$count > [llength $free]} {
+      utl::error FLW 903 "pins.tcl: $count pins on $layer on the $edge edge, [llength $free] free tracks"
+    }
+    set previous -1
+    set index 0
+    foreach name $pins {
+      set slot [expr {int(($index + 0.5) * [llength $free] / $count)}]
+      if {$previous >= 0} {
+        set gap [expr {$slot - $previous - 1}]
+        dict set least_gap $layer [expr {[dict exists $least_gap $layer] ? min([dict get $least_gap $layer], $gap) : $gap}]
+      }
+      set previous $slot
+      place_pin -pin_name $name -layer $layer -location [list [lindex $free $slot] $y] \
+        -pin_size [list [dict get $widths $layer] $length] -force_to_die_boundary
+      incr index
+    }
+  }
+  puts "lane pins: [llength $names] on the $edge edge, [llength [dict get $by_layer M3]] on M3 and [llength [dict get $by_layer M5]] on M5, at least [dict get $least_gap M3] and [dict get $least_gap M5] free tracks between pins"
 }

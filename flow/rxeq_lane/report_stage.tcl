@@ -23,9 +23,13 @@ proc um {value} {
 # cells
 set cell_area 0.0
 set counts {cells 0 buffers 0 hold_cells 0 clock_buffers 0 slvt 0}
+set tap_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   if {[$master getType] ne "CORE"} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   dict incr counts cells
@@ -36,6 +40,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+set with_taps [expr {100.0 * ($cell_area + $tap_area) / ([um [$core dx]] * [um [$core dy]])}]
 
 # worst endpoint of each path, by clock
 proc endpoint_slacks {delay corner} {
@@ -91,6 +96,7 @@ set file [open $::env(REPORTS_DIR)/lane_$stage.rpt w]
 puts $file [format "%s: %d cells, %.1f um2, utilization %.1f%%, SLVT %.1f%%" $stage [dict get $counts cells] \
   $cell_area $utilization [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 puts $file "counts: $counts"
+puts $file [format "taps: %.1f um2, utilization with taps %.1f%%" $tap_area $with_taps]
 if {$overflow ne ""} {
   puts $file "global route overflow: $overflow"
 }

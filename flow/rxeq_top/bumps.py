@@ -52,8 +52,9 @@ def main():
             across = [strap for strap in straps(block, net, "M8") if abs(strap[2] - y) < PAD / 2]
             points = [(strap[2], crossing[2]) for strap in under for crossing in across
                       if crossing[0] <= strap[2] <= crossing[1]]
-            if not points:
-                sys.exit(f"bump {net} at {x:.3f} {y:.3f} um has no {net} strap crossing under it")
+            if len(under) < 3 or len(across) < 3 or len(points) < 9:
+                sys.exit(f"bump {net} at {x:.3f} {y:.3f} um covers {len(under)} M9 and {len(across)} M8 straps "
+                         f"of {net}, {len(points)} crossings, fewer than three by three")
             bumps.append((column, row, x, y, net, len(points)))
             sources[net].extend(points)
 

@@ -11,7 +11,7 @@ export TOP_CONSTRAINTS = $(TOP_ROOT)/constraints
 # tile abstract
 # lane-views writes these from the tile's database. A make variable of the
 # same name on the command line points the top at other views.
-TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/rxeq_lane/views
+TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/rxeq_lane/views_final
 TOP_LANE_LEF ?= $(TOP_LANE_VIEWS)/rxeq_lane.lef
 TOP_LANE_LIB_SLOW ?= $(TOP_LANE_VIEWS)/rxeq_lane_slow.lib
 TOP_LANE_LIB_FAST ?= $(TOP_LANE_VIEWS)/rxeq_lane_fast.lib
@@ -57,6 +57,9 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+# centre of the tile's first M5 strap from the tile's origin: its 0.432 um
+# margin and the 1.642 um offset of LANE_M5_STRAPS in the tile's settings
+export TOP_LANE_M5_X = 2.074
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 
 # placement

@@ -8,9 +8,13 @@ proc um {value} {
 }
 
 # pdngen puts the centre of a VSS strap at the offset from the core's edge
-# and VDD half a pitch on. This gives the offset for a VDD centre.
-proc offset_from {vdd_centre start pitch} {
-  set offset [expr {fmod($vdd_centre + $pitch / 2 - $start, $pitch)}]
+# and VDD one strap and spacing on, half a pitch unless given. This gives
+# the offset for a VDD centre.
+proc offset_from {vdd_centre start pitch {after {}}} {
+  if {$after eq {}} {
+    set after [expr {$pitch / 2}]
+  }
+  set offset [expr {fmod($vdd_centre - $after + $pitch - $start, $pitch)}]
   if {$offset < 0} {
     set offset [expr {$offset + $pitch}]
   }
@@ -47,29 +51,44 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 # rails and the cell-level mesh
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps in the strips line up with the tile's own M5 columns, which the
+# tile's M5 pins keep clear of, so that the ports' wires run straight from
+# the die edge to the tile pins. The tile pitch is a multiple of 5.4 um.
+set m5_offset [expr {fmod([lindex $tile_x 0] + $::env(TOP_LANE_M5_X) - [um [$core xMin]], 5.4)}]
+if {abs(fmod($tile_pitch, 5.4)) > 1e-6 && abs(fmod($tile_pitch, 5.4) - 5.4) > 1e-6} {
+  error "tile pitch $tile_pitch um is not a multiple of the 5.4 um M5 strap pitch"
+}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [format %.3f $m5_offset]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the tiles
 # Nine pairs per tile pitch, so every tile sees its straps at the same
-# places. The straps stand on M7 tracks, VDD a quarter pitch into the tile.
+# places. Both straps of a pair stand on M7 tracks (0.064 um), VDD a quarter
+# pitch into the tile and VSS a whole number of tracks after it.
 set m7_width 0.544
 set m7_pitch [expr {$tile_pitch / 9}]
+if {abs($m7_pitch / 0.064 - round($m7_pitch / 0.064)) > 1e-6} {
+  error "M7 pitch $m7_pitch um is not a whole number of tracks"
+}
+set m7_half [expr {0.064 * floor($m7_pitch / 2 / 0.064 + 1e-6)}]
 set m7_vdd [expr {[lindex $tile_x 0] + $m7_pitch / 4}]
 set m7_vdd [expr {0.016 + 0.064 * round(($m7_vdd - 0.016) / 0.064)}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [offset_from $m7_vdd [um [$core xMin]] $m7_pitch]
+  -spacing [format %.3f [expr {$m7_half - $m7_width}]] -offset [offset_from $m7_vdd [um [$core xMin]] $m7_pitch $m7_half]
 puts [format "pdn: M7 pairs every %.3f um, first VDD centre %.3f um into each tile" $m7_pitch \
   [expr {fmod($m7_vdd - [lindex $tile_x 0], $m7_pitch)}]]
 
 # M8 and M9 under the bumps
-# Each rail has only half the bumps, so the mesh is wide: 1.6 um straps, a
-# pair every 3.125 um. Eight pairs span a bump pitch, and every pad covers
-# three straps of each net, centred on the pad.
+# Each rail has only half the bumps, so the mesh is wide: 1.6 um straps,
+# 3.125 um apart, a pair every 6.25 um. Eight pairs span a bump pitch, and
+# every pad covers three straps of each net. pdngen starts each layer with a
+# VSS strap, so VDD sits a quarter pitch east of the bump columns, where the
+# first column still finds its western VDD strap inside the core, and a
+# quarter pitch south of the bump rows. bumps.py fails on a pad with fewer.
 set mesh_width 1.6
 set mesh_pitch 6.25
 set m8_vdd [expr {$bump_y - $mesh_pitch / 4}]
-set m9_vdd [expr {$bump_x - $mesh_pitch / 4}]
+set m9_vdd [expr {$bump_x + $mesh_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
   -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset [offset_from $m8_vdd [um [$core yMin]] $mesh_pitch] \
   -extend_to_boundary

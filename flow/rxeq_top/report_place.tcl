@@ -192,6 +192,65 @@ foreach net {VDD VSS} {
   }
 }
 
+# straps
+# Every M7 strap stands on an M7 track, and no top M5 strap runs within the
+# wide-metal spacing of a tile's M5 pin, whose port wire runs straight in.
+set strap_boxes {M5 {} M7 {}}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer in {M5 M7}} {
+        dict lappend strap_boxes $layer [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+}
+lassign [dict get $tracks M7] direction origin step
+set off_track 0
+foreach box [dict get $strap_boxes M7] {
+  lassign $box west east south north
+  if {(($west + $east) / 2 - $origin) % $step} {
+    incr off_track
+  }
+}
+if {$off_track || ![llength [dict get $strap_boxes M7]]} {
+  fail "$off_track of [llength [dict get $strap_boxes M7]] M7 strap shapes are off the M7 tracks"
+}
+set spacing [expr {round(0.072 * $units)}]
+set crowded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rxeq_lane"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set on_m5 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M5"} {
+          set on_m5 1
+        }
+      }
+    }
+    if {!$on_m5} continue
+    foreach box [dict get $strap_boxes M5] {
+      lassign $box west east south north
+      if {$west < [$pin xMax] + $spacing && $east > [$pin xMin] - $spacing
+          && $south <= [$pin yMax] + $units && $north >= [$pin yMin] - $units} {
+        lappend crowded "[$inst getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+  }
+}
+if {[llength $crowded]} {
+  fail "[llength $crowded] tile M5 pins lie within 0.072 um of a top M5 strap, e.g. [lrange $crowded 0 2]"
+}
+if {!$off_track && ![llength $crowded]} {
+  puts "report: [llength [dict get $strap_boxes M7]] M7 strap shapes on their tracks, no tile M5 pin beside a top M5 strap"
+}
+
 # timing
 proc clock_slacks {side corner} {
   set worst {}
