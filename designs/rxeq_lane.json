@@ -57,7 +57,8 @@
    "+test=resets",
    "+test=registers",
    "+test=eye",
-   "+test=link"
+   "+test=link",
+   "+test=acquire"
   ]
  },
  "spec": "doc/specification.rst",

@@ -663,7 +663,104 @@ sweep left running on another lane does no harm to the histogram.
 Clock recovery start-up
 -----------------------
 
-The start-up sequence is given in the record of the acquisition study.
+At its reset values (``CDR_GAIN`` 0x36, ``LEVEL`` 16, LMS running) the
+lane's clock recovery does not acquire every start phase at a positive
+frequency offset. The phase detector is lopsided at ``LEVEL`` 16, the phase
+slips, and ``freq`` runs toward its rail. After each lane reset the
+management controller therefore writes the lane's registers in the order
+below, at the lane cycles given, counted from the release of the lane
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - value
+     - purpose
+   * - 0
+     - ``CONTROL``
+     - 0x1
+     - loop runs, LMS frozen at the reset taps
+   * - 0
+     - ``LEVEL``
+     - 12
+     - symmetric phase detector
+   * - 0
+     - ``CDR_GAIN``
+     - 0x77
+     - ``kp`` 7 and ``ki`` 7 to acquire
+   * - 1,000
+     - ``LMS_STEP``
+     - 0x88
+     - four times the reset step
+   * - 1,000
+     - ``CONTROL``
+     - 0x3
+     - LMS starts
+   * - 1,500
+     - ``CDR_GAIN``
+     - 0x36
+     - reset value for tracking
+   * - 2,500
+     - ``LMS_STEP``
+     - 0x66
+     - reset value
+
+A write may land later than its cycle. In the reference model every case
+still acquired with the first write 128 cycles late and 32 cycles between
+writes, and in the tile testbench the writes were answered up to 59 cycles
+after their cycles. The decisions are valid but wrong until LMS has opened
+the eye, which took up to 1,200 cycles after LMS starts in the model, so
+data should not be used before cycle 3,000.
+
+A case acquires when the phase error stays within 12 codes of the lock
+point from cycle 1,000 or earlier, stays within 6 codes after cycle 3,000,
+and no decision is wrong after cycle 3,000. The sequence was shown for the
+study pulse (cursors 3, 16, 8 and 4, main cursor 13.9 at the lock point),
+``TAPS`` = 2, +/-50 and +/-100 ppm, 16 start phases and noise of 0 and 0.5
+sample units. The figures are from the run Clock recovery acquisition at
+start-up, sections Results and Tile testbench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - acquire
+     - latest lock
+     - worst phase error after cycle 3,000
+   * - reference model, 12,000 cycles
+     - 128
+     - 128
+     - 508
+     - 4.2 codes
+   * - tile testbench ``+test=acquire`` (RTL), 4,000 cycles
+     - 1 (+100 ppm, start phase 88, no noise)
+     - 1
+     - 479
+     - 1.05 codes
+   * - tile testbench by hand over the study's cases, 4,000 cycles
+     - 128
+     - 128
+     - 776
+     - 2.0 codes
+
+The sequence has these limits:
+
+- ``LEVEL`` 12 must sit clearly below the channel's main cursor at the lock
+  point. With ``LEVEL`` 14, just above the study pulse's 13.9, one start
+  phase failed, and a channel whose main cursor is near 12 needs a lower
+  value (10 also acquired every case).
+- On the skewed pulse of the tile testbench the sequence acquires every
+  case over 3,000 cycles, but over 12,000 cycles noise-free runs drift up to
+  18.5 codes late under the tracking gains, as they also do at the reset
+  values. This drift was not studied further.
+- Offsets beyond +/-100 ppm were not run. ``freq`` saturates at about
+  163 ppm, above which the proportional path carries the rest at a standing
+  phase error.
+- Only the tile testbench follows the sequence, on the RTL and the tile's
+  netlists. The top testbench has no run that does.
 
 Scan
 ----

@@ -297,7 +297,8 @@ outline and regions`_).
 The PHY group (``phy_*``, ``clk_lane``, ``rst_lane_n``) is placed on the south
 edge, and all other ports on the north edge. ``clk_lane`` enters at the
 south edge near the middle, beside most of its sinks, and ``clk_core`` at the
-north edge. The tile routes signals on M1 to M6.
+north edge. The tile routes signals on M2 to M6, and M1 carries only the
+rails.
 
 Floorplan of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -316,8 +317,8 @@ BIST controller and the four SRAMs (16.72 um by 84 um each). The SRAMs have
 all their pins on one edge on M4, and they are placed with that edge facing
 the engine. The management ports are on the east edge. Lane N's PHY ports
 lie on the south edge under tile N, and its decision ports on the north edge
-above it. The top's signals use M1 to M7 outside the tiles and M7 over
-them, and M8 and M9 carry only power.
+above it. The top's signals use M2 to M7 outside the tiles and M7 over
+them, M1 carries only the rails, and M8 and M9 carry only power.
 
 Power grid and IR drop
 ----------------------
@@ -339,7 +340,8 @@ The limit is a static drop of 3% of the supply per rail at 1.25 times the
 power of the peak workload, at each tile instance. The drops of the two levels
 add, and the limit is shared out between them as in section `IR drop`_. The
 peak workload is the sustained testbench run with PRBS31 on all lanes,
-adaptation on and the eye monitor sweeping, and each SRAM counts as 1.5 mW.
+adaptation on and the eye monitor sweeping, and each SRAM counts at its
+Liberty power plus 1.5 mW (section `Histogram SRAMs`_).
 
 Sign-off spreads each tile's power over its pins, while most of the tile's
 current flows in its south half. The IR map per instance is therefore made
@@ -385,15 +387,22 @@ by the run named in section `Estimates and the runs that replace them`_.
 Tile outline and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile is planned at about 2,600 um2 of standard cells (estimate). At the
-specification's utilization of 58% the core takes 2,600 / 0.58 = 4,480 um2.
-With an aspect ratio of 4 the width is sqrt(4,480 / 4) = 33.5 um and the
-height 133.9 um, which snap to 620 sites of 0.054 um and 496 rows of
-0.27 um. The planned outline of 34 um by 136 um (4,624 um2) holds 2,682 um2
-at 58%. The floorplan script computes the outline from the synthesized
-netlist, counting each flip-flop at the area of its ``SDFHx1`` twin
-(0.365 um2 against 0.292 um2 for ``DFFHQNx1``), because the swap happens
-after the floorplan. Utilization is judged on the placed design.
+The tile was planned at about 2,600 um2 of standard cells (estimate), and
+its first outline was sized from the synthesized netlist. Routed at RTL
+freeze, it held 2,810.9 um2 of cells and taps, hold and repair buffers
+included, in a core of 33.696 x 136.08 um, 61.3%. The outline is therefore
+taken from that routed figure. At the specification's utilization of 58% it
+needs 2,810.9 / 0.58 = 4,846.4 um2 of core. The height of 136.08 um is kept,
+because the lane ports sit on the south edge and the core clock enters from
+the north, so the width is 4,846.4 / 136.08 = 35.614 um, rounded up to
+35.856 um on the 0.432 um grid of the outline script (eight sites, twelve M3
+tracks and nine M5 tracks), which keeps the routed tile at or below the
+target: 57.6% at the freeze figure. With margins of 0.432 um east and west
+and 0.54 um north and south the die is 36.720 x 137.16 um (5,036.5 um2),
+inside the outline goal of 4,960 to 5,060 um2, and 3.7 times as tall as it
+is wide. The placed tile lacks the clock tree, hold and repair cells, which
+took 2.3 points at freeze, so the placed figure is judged between 53% and
+58% and the routed figure, taps included, within one point of 58%.
 
 The round trip holds about 1,570 scan flip-flops (573 um2) and, with the
 slicers, the merge and the error slicers, 970 to 1,110 um2 of cells
@@ -523,17 +532,23 @@ IR drop
 ~~~~~~~
 
 The drop is linear in the current, and the shares scale with the power at
-which they are checked. Percentages are of the 0.63 V supply at SS.
+which they are checked. Percentages are of the 0.63 V supply at SS. The
+first split gave the top 2.0% and the tile 1.0% at 1.25 times. The flat
+analysis of the whole hierarchy then read up to 1.46 times the sum of the
+two levels' own drops (record of the flat IR run), because each tile draws
+most of its current in its south part. The two shares at 1.0 times are
+therefore 2.4 / 1.46 = 1.64% together.
 
 ==========================  =======================  ========================
 share                       at 1.25 times the power  at 1.0 times (sign-off)
 ==========================  =======================  ========================
 whole path, bump to cell    3.0% (18.9 mV)           2.4% (15.1 mV)
-top, bump to tile pin       2.0% (12.6 mV)           1.6% (10.1 mV)
-tile, tile pin to cell      1.0% (6.3 mV)            0.8% (5.0 mV)
+top, bump to tile pin       1.30% (8.2 mV)           1.04% (6.6 mV)
+tile, tile pin to cell      0.75% (4.7 mV)           0.60% (3.8 mV)
 ==========================  =======================  ========================
 
-The flat per-instance map is held to the whole path at 1.0 times, 2.4%.
+The flat per-instance map is held to the whole path, 2.4% at 1.0 times and
+3.0% at 1.25 times.
 
 With checkerboard bumps each rail has half the bumps of the 50 um grid, one
 per 5,000 um2, and the farthest point from a bump of the rail is 50 um away
@@ -578,8 +593,17 @@ cycle 24 unit intervals, so the loop follows a frequency offset of at most
 Acquisition is slow at the reset gains (``CDR_GAIN`` 0x36). In the reference
 model at 50 ppm, 14 of 16 start conditions locked and ran error-free from
 cycle 3,000, lock took up to 12,000 cycles, and one start phase slipped and
-did not lock within 12,000 cycles. This is a known weakness of the gain
-range, and no gain schedule has been studied.
+did not lock within 12,000 cycles. At ``LEVEL`` 16 the phase detector's late
+side gives at most about a third of its early side, and during a slip the
+frequency integrator runs the wrong way. The management controller therefore
+runs a start-up sequence with the existing registers: ``LEVEL`` 12, which
+makes the detector symmetric, and a high proportional gain while LMS is
+frozen, then the reset gains. In the reference model it acquires every
+start phase at +/-50 and +/-100 ppm at both noise levels (record of the
+acquisition study), and the integration notes give it. The frequency
+integrator saturates at half a code a cycle, about 163 ppm, above which the
+proportional path carries the rest at a standing phase error; that range was
+not run.
 
 Histogram SRAMs
 ~~~~~~~~~~~~~~~
@@ -592,7 +616,9 @@ back. The read takes 218 ps after the clock and the write needs 50 ps of
 setup (estimates from the SRAM's typical-only model), so the add and the
 select of the count have more than 1.5 ns of the 1.862 ns core cycle. The
 SRAM's timing is derated by 10% in the constraints because its model is
-typical only. For IR drop each SRAM counts as 1.5 mW, 6 mW in all.
+typical only. For IR drop the sign-off command adds the 1.5 mW that the
+limits give each SRAM to its Liberty power at the workload, about 3.1 mW an
+SRAM in all.
 
 Estimates and the runs that replace them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

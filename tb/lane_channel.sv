@@ -20,6 +20,7 @@ module lane_channel (
   localparam int PULSE_EYE = 1;
   localparam int PULSE_IDEAL = 2;
   localparam int PULSE_DIRECT = 3;
+  localparam int PULSE_STUDY = 4;
 
   int pulse_kind = PULSE_IDEAL;
   real ppm = 0.0;
@@ -34,7 +35,9 @@ module lane_channel (
   real skew_pulse [0:TABLE-1];
   real eye_pulse [0:TABLE-1];
   real ideal_pulse [0:TABLE-1];
+  real study_pulse [0:TABLE-1];
   real lock_point = 0.0;
+  real study_lock_point = 0.0;
 
   // transmitted symbols, +1 or -1, by absolute index
   bit symbol_bits [0:SYMBOLS-1];
@@ -140,6 +143,23 @@ module lane_channel (
     return corners[left + 1] + fraction * (corners[left + 2 > 4 ? 4 : left + 2] - corners[left + 1]);
   endfunction
 
+  // raised cosine, roll-off 1; the quotient is 0/0 at t = 0 and t = +/-1/2
+  function automatic real raised_cosine(real t);
+    real angle;
+    angle = 3.14159265358979 * t;
+    if (t * t < 1.0e-18)
+      return 1.0;
+    if (t * t > 0.25 - 1.0e-9 && t * t < 0.25 + 1.0e-9)
+      return 0.5;
+    return $sin(angle) / angle * $cos(angle) / (1.0 - 4.0 * t * t);
+  endfunction
+
+  // cursors 3, 16, 8 and 4 at -1 to 2, raised-cosine interpolated
+  function automatic real study_shape(real t);
+    return 3.0 * raised_cosine(t + 1.0) + 16.0 * raised_cosine(t) + 8.0 * raised_cosine(t - 1.0)
+           + 4.0 * raised_cosine(t - 2.0);
+  endfunction
+
   // table index of cursor j (-2 to 4) at fractional phase index (0 to 127)
   function automatic int table_index(int cursor, int fraction);
     return (cursor + 2) * 128 + fraction;
@@ -152,16 +172,26 @@ module lane_channel (
       skew_pulse[index] = skew_shape(t);
       eye_pulse[index] = eye_shape(t);
       ideal_pulse[index] = (index >= 256 && index < 384) ? 16.0 : 0.0;
+      study_pulse[index] = study_shape(t);
     end
   endfunction
 
+  function automatic real table_value(int kind, int index);
+    case (kind)
+      PULSE_SKEW: return skew_pulse[index];
+      PULSE_EYE: return eye_pulse[index];
+      PULSE_STUDY: return study_pulse[index];
+      default: return ideal_pulse[index];
+    endcase
+  endfunction
+
   // phase index (in codes, 0 to 128) where the first pre-cursor and post-cursor are equal
-  function automatic real find_lock_point();
+  function automatic real find_lock_point(int kind);
     real previous;
     real current;
-    previous = skew_pulse[table_index(1, 0)] - skew_pulse[table_index(-1, 0)];
+    previous = table_value(kind, table_index(1, 0)) - table_value(kind, table_index(-1, 0));
     for (int fraction = 1; fraction < 128; fraction++) begin
-      current = skew_pulse[table_index(1, fraction)] - skew_pulse[table_index(-1, fraction)];
+      current = table_value(kind, table_index(1, fraction)) - table_value(kind, table_index(-1, fraction));
       if (previous > 0.0 && current <= 0.0)
         return real'(fraction - 1) + previous / (previous - current);
       previous = current;
@@ -172,11 +202,7 @@ module lane_channel (
   function automatic void select_pulse(int kind);
     pulse_kind = kind;
     for (int index = 0; index < TABLE; index++)
-      case (kind)
-        PULSE_SKEW: pulse[index] = skew_pulse[index];
-        PULSE_EYE: pulse[index] = eye_pulse[index];
-        default: pulse[index] = ideal_pulse[index];
-      endcase
+      pulse[index] = table_value(kind, index);
   endfunction
 
   function automatic void clear_direct();
@@ -249,7 +275,8 @@ module lane_channel (
 
   initial begin
     make_tables();
-    lock_point = find_lock_point();
+    lock_point = find_lock_point(PULSE_SKEW);
+    study_lock_point = find_lock_point(PULSE_STUDY);
     select_pulse(PULSE_IDEAL);
     data = '0;
     mon = '0;

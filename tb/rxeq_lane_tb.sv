@@ -308,6 +308,23 @@ module rxeq_lane_tb;
   real phase_error_sum = 0.0;
   longint phase_error_count = 0;
 
+  // start-up acquisition, by lane cycle from the release of the lane reset
+  localparam int ACQUIRE_CYCLES = 4000;
+  localparam int ACQUIRE_LOCK_LIMIT = 1000;
+  localparam real ACQUIRE_LOCK_BOUND = 12.0;
+  localparam int ACQUIRE_SETTLE = 3000;
+  localparam real ACQUIRE_SETTLED_BOUND = 6.0;
+
+  bit acquire_watch = 1'b0;
+  longint acquire_origin = -1;
+  longint acquire_last_outside = -1;
+  real acquire_worst_settled = 0.0;
+  real acquire_settled_sum = 0.0;
+  longint acquire_phase_edges = 0;
+  longint acquire_last_error = -1;
+  longint acquire_words = 0;
+  longint acquire_errors = 0;
+
   function automatic int sample_at(logic [143:0] word, int index);
     return int'($signed(word[6*index +: 6]));
   endfunction
@@ -357,6 +374,29 @@ module rxeq_lane_tb;
     return value - 128.0 * $floor((value + 64.0) / 128.0);
   endfunction
 
+  function automatic void acquire_phase(longint cycle, real error);
+    real size;
+    size = error < 0.0 ? -error : error;
+    if (size > ACQUIRE_LOCK_BOUND)
+      acquire_last_outside = cycle;
+    if (cycle >= ACQUIRE_SETTLE) begin
+      if (size > acquire_worst_settled)
+        acquire_worst_settled = size;
+      acquire_settled_sum += error;
+    end
+    acquire_phase_edges++;
+  endfunction
+
+  function automatic void acquire_decisions(longint cycle, bit right);
+    if (!right)
+      acquire_last_error = cycle;
+    if (cycle >= ACQUIRE_SETTLE) begin
+      acquire_words++;
+      if (!right)
+        acquire_errors++;
+    end
+  endfunction
+
   always @(posedge clk_lane) begin
     longint capture;
     int slot;
@@ -395,6 +435,8 @@ module rxeq_lane_tb;
                          dec_data, channel.record_sent[slot], capture);
             end
           end
+          if (acquire_watch && capture >= acquire_origin && capture < acquire_origin + ACQUIRE_CYCLES)
+            acquire_decisions(capture - acquire_origin, dec_data == channel.record_sent[slot]);
           if (recurrence_check) begin
             expected = serial_decisions(channel.record_data[slot], previous_decisions(capture),
                                         known_h1, known_h2, known_h3);
@@ -443,6 +485,10 @@ module rxeq_lane_tb;
         phase_error_sum += circular(channel.record_phase[int'(lane_edge % RECORDS)] - channel.lock_point);
         phase_error_count++;
       end
+
+      if (acquire_watch && lane_edge >= acquire_origin && lane_edge < acquire_origin + ACQUIRE_CYCLES)
+        acquire_phase(lane_edge - acquire_origin,
+                      circular(channel.record_phase[int'(lane_edge % RECORDS)] - channel.study_lock_point));
 
       eye_watch_edge();
     end
@@ -1796,6 +1842,104 @@ module rxeq_lane_tb;
       fail("decisions differ from the sent symbols");
   endtask
 
+  // clock recovery start-up sequence, on the study pulse
+  // A write is presented once its lane cycle has passed and the write before
+  // it is answered, so it lands late, as a write over the management stream would.
+  task automatic write_at(int cycle, string name, logic [7:0] address, logic [31:0] value);
+    longint presented;
+    while (lane_edge < acquire_origin + cycle)
+      core_cycle();
+    presented = lane_edge - acquire_origin;
+    write_register(address, value);
+    $display("note: %s 0x%02h for lane cycle %0d, presented at %0d, answered at %0d", name, value, cycle,
+             presented, lane_edge - acquire_origin);
+  endtask
+
+  task automatic test_acquire();
+    real ppm;
+    real start;
+    real noise;
+    bit reset_values;
+    logic [31:0] freq;
+    logic [31:0] h1;
+    logic [31:0] h2;
+    logic [31:0] level_value;
+    longint lock;
+    real first;
+
+    // the latest lock of the model study, unless the plusargs name another case
+    ppm = 100.0;
+    start = 88.0;
+    noise = 0.0;
+    void'($value$plusargs("acquire_ppm=%f", ppm));
+    void'($value$plusargs("acquire_start=%f", start));
+    void'($value$plusargs("acquire_noise=%f", noise));
+    reset_values = $test$plusargs("acquire_reset_values");
+    channel.select_pulse(channel.PULSE_STUDY);
+    channel.phase_origin = start;
+    channel.noise_sigma = noise;
+    $display("note: study pulse, lock point %0.2f codes, %0.0f ppm, start phase %0.0f, noise %0.2f",
+             channel.study_lock_point, ppm, start, noise);
+    if (reset_values)
+      $display("note: no writes, the lane runs at its reset values");
+
+    // the offset starts with the lane
+    fork
+      start_both();
+      begin
+        @(posedge rst_lane_n);
+        channel.ppm = ppm;
+        acquire_origin = lane_edge + 1;
+        acquire_watch = 1'b1;
+      end
+    join
+    release_phase_check();
+    watch_drops = 1'b1;
+
+    if (reset_values)
+      read_taps_count();
+    else begin
+      write_at(0, "CONTROL", ADDR_CONTROL, 32'h1);
+      write_at(0, "LEVEL", ADDR_LEVEL, 32'd12);
+      write_at(0, "CDR_GAIN", ADDR_CDR_GAIN, 32'h77);
+      read_taps_count();
+      write_at(1000, "LMS_STEP", ADDR_LMS_STEP, 32'h88);
+      write_at(1000, "CONTROL", ADDR_CONTROL, 32'h3);
+      write_at(1500, "CDR_GAIN", ADDR_CDR_GAIN, 32'h36);
+      write_at(2500, "LMS_STEP", ADDR_LMS_STEP, 32'h66);
+    end
+    while (lane_edge < acquire_origin + ACQUIRE_CYCLES + latency_cycles() + 2)
+      core_cycle();
+    acquire_watch = 1'b0;
+
+    read_register(ADDR_FREQ, freq);
+    read_register(ADDR_TAP1, h1);
+    read_register(ADDR_TAP2, h2);
+    read_register(ADDR_LEVEL, level_value);
+    lock = acquire_last_outside + 1;
+    first = channel.record_phase[int'(acquire_origin % RECORDS)];
+    $display("note: sampling phase %0.2f codes at lane cycle 0", first - 128.0 * $floor(first / 128.0));
+    $display("note: lock at lane cycle %0d, worst phase error after cycle %0d %0.2f codes, mean %0.2f",
+             lock, ACQUIRE_SETTLE, acquire_worst_settled,
+             acquire_settled_sum / real'(ACQUIRE_CYCLES - ACQUIRE_SETTLE));
+    $display("note: %0d decision words after cycle %0d, %0d wrong, last wrong word at cycle %0d",
+             acquire_words, ACQUIRE_SETTLE, acquire_errors, acquire_last_error);
+    $display("note: freq %0d (offset alone needs %0.0f), h1 %0d, h2 %0d, L %0d at cycle %0d",
+             int'(freq), -ppm * 1.0e-6 * 24.0 * 128.0 * 4096.0 * 256.0, int'(h1), int'(h2),
+             int'(level_value), lane_edge - acquire_origin);
+
+    if (acquire_phase_edges != ACQUIRE_CYCLES)
+      fail($sformatf("phase error taken at %0d lane cycles of %0d", acquire_phase_edges, ACQUIRE_CYCLES));
+    if (lock > ACQUIRE_LOCK_LIMIT)
+      fail($sformatf("phase error beyond %0.0f codes until lane cycle %0d", ACQUIRE_LOCK_BOUND, lock));
+    if (acquire_worst_settled > ACQUIRE_SETTLED_BOUND)
+      fail($sformatf("phase error %0.2f codes after lane cycle %0d", acquire_worst_settled, ACQUIRE_SETTLE));
+    if (acquire_words != ACQUIRE_CYCLES - ACQUIRE_SETTLE)
+      fail($sformatf("%0d decision words after lane cycle %0d", acquire_words, ACQUIRE_SETTLE));
+    if (acquire_errors != 0)
+      fail($sformatf("%0d decision words differ from PRBS31 after lane cycle %0d", acquire_errors, ACQUIRE_SETTLE));
+  endtask
+
   initial begin
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
@@ -1813,6 +1957,7 @@ module rxeq_lane_tb;
       "link": test_link();
       "registers": test_registers();
       "eye": test_eye();
+      "acquire": test_acquire();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
