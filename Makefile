@@ -8,7 +8,7 @@ SIGNOFF := signoff
 
 LEVELS := rxeq_lane rxeq_top
 
-.PHONY: all ci ci-function ci-flow lint bench mutants model-test model-compare doc-check pictures early clean
+.PHONY: all ci ci-function ci-mutants ci-flow lint bench mutants model-test model-compare doc-check pictures early clean
 
 all: lane-place top-place
 
@@ -50,9 +50,10 @@ doc-check:
 # the own checks that read the placed tile
 scan-shift own-checks-test: lane-place
 
-# the checks that run on every landing
-ci: ci-function ci-flow
-ci-function: doc-check model-test model-compare bench mutants reset-xprop
+# the checks that run on every landing, in three independent parts
+ci: ci-function ci-mutants ci-flow
+ci-function: doc-check model-test model-compare bench reset-xprop
+ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 
 # the top's constraints on its synthesized netlist, with the placed tile's views

@@ -1,19 +1,19 @@
 name,figure,value
 rxeq_lane,bench_cdr_latency_cycles,9
 rxeq_lane,bench_symbols_per_cycle,24
-rxeq_lane,cell_area_um2,2774.68
-rxeq_lane,core_area_um2,4585.35
-rxeq_lane,die_area_um2,4740.25
+rxeq_lane,cell_area_um2,2784.31
+rxeq_lane,core_area_um2,4879.28
+rxeq_lane,die_area_um2,5036.52
 rxeq_lane,excepted_endpoints,640
 rxeq_lane,exceptions,10
-rxeq_lane,hold_slack_ns,0.007788
+rxeq_lane,hold_slack_ns,0.006683
 rxeq_lane,max_delays_ns,2.793
 rxeq_lane,period_ns,0.931
-rxeq_lane,power_mw,12.1438
-rxeq_lane,setup_slack_ns,0.031608
+rxeq_lane,power_mw,12.1449
+rxeq_lane,setup_slack_ns,0.017825
 rxeq_lane,synth_cells,19122
 rxeq_lane,timed_endpoints,11996
-rxeq_lane,wire_length_um,106402
+rxeq_lane,wire_length_um,108344
 rxeq_top,bench_cdr_latency_cycles,9
 rxeq_top,bench_symbols_per_cycle,24
 rxeq_top,cell_area_um2,1042.54
