@@ -20,6 +20,7 @@ all: lane-place top-place
 -include flow/flat_timing.mk
 -include flow/flat_ir.mk
 -include flow/wells.mk
+-include flow/formal.mk
 
 # function checks of both levels
 lint:
@@ -52,7 +53,7 @@ scan-shift own-checks-test: lane-place
 
 # the checks that run on every landing, in three independent parts
 ci: ci-function ci-mutants ci-flow
-ci-function: doc-check model-test model-compare bench reset-xprop
+ci-function: doc-check model-test model-compare bench reset-xprop mutant-proofs
 ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 
