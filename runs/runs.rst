@@ -164,3 +164,39 @@ cell area in um2 with taps.
      - 0
      - 0
      - 2,774.7 (tile); 1,042.5 (top's own cells)
+   * - Tile at the 58% outline: placement (first, old pin rule; stopped at global route)
+     - 18da5d1 (before the pin fix)
+     - placement, clock tree
+     - -104.0 (ideal clock, sample inputs) / 0.0
+     - -24,440.8 / 0.0
+     - 0.0 / 0.0
+     -
+     -
+     - 2,700.4
+   * - Tile at the 58% outline
+     - 18da5d1
+     - GDS and ECO stage; whole sign-off run SIGNOFF PASS (benches of 17c95c6)
+     - +17.8 / met
+     - 0.0 / 0.0
+     - +6.7 / met
+     - 0
+     - 0
+     - 2,821.1 (57.8%)
+   * - Acquisition study, reference model
+     - 17c95c6
+     - 16 start phases, +/-50 and +/-100 ppm, two noise levels
+     -
+     -
+     -
+     -
+     -
+     - 128 of 128 acquire (reset values 15)
+   * - Surviving mutants, formal comparison
+     - 0f0a24f
+     - ``make mutant-proofs``, 12 tasks
+     -
+     -
+     -
+     -
+     -
+     - none proven; 2 differ at nominal clocks

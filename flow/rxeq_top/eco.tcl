@@ -130,7 +130,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new cell that abuts an unmoved one can leave that cell's pin without an
+# access point (DRT-1231 on the engine's SRAM data flops beside a clock
+# split buffer), so new cells keep a site clear on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
