@@ -61,7 +61,7 @@ margin of 1.728 um to the die in x and 1.08 um in y.
      - west edge at 354.24 um
      - one channel east of tile 7
    * - die
-     - (figure from the rebuild)
+     - 421.632 um by 180.9 um
      - see below
 
 The east column holds the four ``fakeram_256x128`` (16.72 um by 84 um each)
@@ -181,7 +181,7 @@ VDD where the column and row numbers add up to an even number, so the
 south-west bump is VDD. A die of width W and height H has
 floor((W - 16) / 50) + 1 columns and floor((H - 16) / 50) + 1 rows, and the
 first bump stands at ((W - 50 (columns - 1)) / 2, (H - 50 (rows - 1)) / 2).
-The block has (figure from the rebuild) bumps.
+The block has 36 bumps, 9 columns by 4 rows, 18 on each rail.
 
 The power grid script (``flow/rxeq_top/pdn.tcl``) and the bump script
 (``flow/rxeq_top/bumps.py``) apply the same rule. ``make top-bumps`` runs the

@@ -1,33 +1,50 @@
 CI run
 ======
 
-``bash .ci/run`` on a clean clone of commit 6ea4f70 (the record of ``make
-signoff`` from a clean checkout), with an empty HOME, exited 0 after 27.7
-minutes (wall). Before it, on a clean clone of commit e13c800, with an empty HOME and
-the machine shared with a sign-off run of the top, exited 0 after 30.3
-minutes (wall), and on a clean clone of commit 8920563, which adds the top's
-views to the hand-off, after 31.7 minutes. Earlier runs passed on commits
-914f25c (35.1 minutes) and 247a656 (32.5 minutes). From RTL freeze on, the bench steps also measure
-coverage.
+``.ci/run`` runs three parts side by side, each at a fixed thread count:
+``make ci-function`` (four threads), ``make ci-mutants`` (five) and ``make
+ci-flow`` (four, with six for the flow's stages). On a clean clone of commit
+02b07b8 with an empty HOME, ``bash .ci/run`` exited 0 after 1,257 s
+(20.9 minutes, wall), while the tile's flow ran at eight threads on the same
+machine: ``ci-function`` 1,244 s, ``ci-mutants`` 1,183 s (the top's mutants
+1,066 s), ``ci-flow`` 880 s. On a clean clone of commit 9503ba1, the first
+with the three parts, it exited 0 after 1,199 s (20.0 minutes), beside the
+top's detailed routing.
+
+Before the split into three parts, on a clean clone of commit 6ea4f70 (the
+record of ``make signoff`` from a clean checkout), it exited 0 after 27.7
+minutes (wall); on a clean clone of commit e13c800, with the machine shared
+with a sign-off run of the top, after 30.3 minutes, and on a clean clone of
+commit 8920563, which adds the top's views to the hand-off, after 31.7
+minutes. Earlier runs passed on commits 914f25c (35.1 minutes) and 247a656
+(32.5 minutes). From RTL freeze on, the bench steps also measure coverage.
+
+The steps of the run on 02b07b8:
 
 =========================================  ==================================
 step                                       result
 =========================================  ==================================
 document check, model tests                passed
 model-to-RTL comparison                    0 mismatching edges on every output
-bench and coverage, ``rxeq_lane``          7 runs pass, 24 symbols per cycle,
-                                           latency 9 cycles, coverage passes
+bench and coverage, ``rxeq_lane``          8 runs pass (``acquire`` among
+                                           them), 24 symbols per cycle,
+                                           latency 9 cycles, coverage 99.3% /
+                                           94.4%
 bench and coverage, ``rxeq_top``           8 runs pass, 24 symbols per cycle,
-                                           latency 9 cycles, coverage passes
-mutants, ``rxeq_lane``                     pass (140 s)
-mutants, ``rxeq_top``                      pass (973 s)
+                                           latency 9 cycles, coverage 98.9% /
+                                           95.0%
+mutants, ``rxeq_lane``                     29 of 30, control 19 of 20 (114 s)
+mutants, ``rxeq_top``                      29 of 30, control 17 of 20 (1,066 s)
+survivors, ``make mutant-proofs``          every task ended as expected
 four-state reset simulation                both levels pass
 tile flow through placement                ``check_floorplan`` passed
+                                           (55.3%, 518 pins, 5 chains)
 ``signoff run --early``, placed tile       SIGNOFF PARTIAL
-``signoff run --early``, top netlist       SIGNOFF PARTIAL, four ``sdc``
-                                           items open (pending)
-scan shift simulation, placed tile         5 chains pass
-own checks on bad inputs                   9 tests pass
+``signoff run --early``, top netlist       SIGNOFF PARTIAL, 4 checks pass
+                                           (``sdc`` among them)
+scan shift simulation, placed tile         5 chains pass (701, 702, 699,
+                                           700 and 118 flops)
+own checks on bad inputs                   18 tests pass
 =========================================  ==================================
 
 Surviving mutants in the sign-off runs and in CI, each listed as a weakness

@@ -120,3 +120,8 @@ export GDS_ALLOW_EMPTY = fakeram_256x128
 # Sign-off's clock pin limit is 60 ps at TT, which reads about 65 ps at SS;
 # the repair round splits leaf nets with a sink over this at SS (ps).
 export TOP_CLOCK_SLEW_PS = 55
+# Nets that the repair round routes again: all (every signal net loses its
+# wires and keeps its guides) or near (the nets of changed cells and of
+# every cell within 3 um of one). With near, detailed routing stopped twice
+# with DRT-1231 on an unchanged pin 40 um from the changed cells.
+export TOP_ECO_REROUTE = all

@@ -130,12 +130,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A new cell that abuts an unmoved one can leave that cell's pin without an
-# access point (DRT-1231 on the engine's SRAM data flops beside a clock
-# split buffer), so new cells keep a site clear on each side.
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -182,6 +177,21 @@ foreach inst [$block getInsts] {
 }
 foreach net $split_nets {
   dict set touched [$net getName] $net
+}
+# Rerouting only these nets stopped twice in the second pass with DRT-1231
+# on a pin far from every changed cell (u_engine/sram_write_data_q[43], D,
+# 40 um from the nearest one), where the router tore up an unchanged net
+# and found no access point for its pin. With TOP_ECO_REROUTE = all every
+# signal net loses its wires and keeps its guides, so the router computes
+# access for every pin, as in the routing stage.
+if {$::env(TOP_ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+} elseif {$::env(TOP_ECO_REROUTE) ne "near"} {
+  error "eco: TOP_ECO_REROUTE is $::env(TOP_ECO_REROUTE), not all or near"
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
