@@ -305,7 +305,8 @@ before they were locked.
        modes.
      - Whole sign-off run of the top, items ``sdc:input_delay`` and
        ``sdc:output_delay`` in both modes.
-     - open
+     - passes: ``sdc`` 28 of 28 items in the top's whole sign-off run (run
+       Top around the tile at the 58% outline)
    * - 2
      - The outline script steps the tile's width by 0.432 um. At a height
        of 137.16 um the nearest dies are 4,977 and 5,037 um2, both outside
@@ -313,7 +314,8 @@ before they were locked.
      - high
      - The window is one percent each way, 4,960 to 5,060 um2.
      - Whole sign-off run of the rebuilt tile, goal ``die_area_um2``.
-     - open
+     - passes: 5,036.5 um2 in the tile's whole sign-off run (runs Tile at
+       the 58% outline, Top around the tile at the 58% outline)
    * - 3
      - The tile of the last sign-off run is 4,740 um2, so its run fails
        the new goal and the top's ``levels`` check follows it.
@@ -321,7 +323,7 @@ before they were locked.
      - The goal stands on the pending list with its figure until the
        rebuilt tile lands.
      - Sign-off run of the tile after the rebuild.
-     - open
+     - closed: the rebuilt tile passes the goal and the row is removed
 
 The IR shares were found sound: 1.46 x (0.60 + 1.04) = 2.39% at 1.0 times
 the workload, within 2.4%.
@@ -360,7 +362,8 @@ earlier databases. The fixes went into the scripts before the rebuild.
        sit a quarter pitch east of the bump columns.
      - ``make top-bumps-check`` on the new floorplan (failed on the old
        files, then regenerated).
-     - open
+     - fixed: ``make top-bumps-check`` passes on the rebuilt floorplan
+       (9 x 4 bumps, 162 feed points a rail)
    * - 2
      - With the tile's power entry removed from the top's configuration,
        the flat IR script took the tiles' share of the top's power as zero,
@@ -380,7 +383,8 @@ earlier databases. The fixes went into the scripts before the rebuild.
      - VSS sits a whole number of tracks after VDD (37 tracks, 2.368 um).
      - The top's placed report fails on any M7 strap off its track (failed
        on 87 of 174 shapes with the old grid).
-     - open
+     - fixed: the rebuilt top's placed report finds all 174 M7 strap
+       shapes on their tracks
    * - 4
      - ``pins.tcl`` kept M5 pin centres 0.064 um from a strap, a 0.070 um
        gap against the 0.072 um wide-metal spacing, for eight pins, and the
@@ -393,7 +397,8 @@ earlier databases. The fixes went into the scripts before the rebuild.
      - ``scripts/check_floorplan.py`` fails on an M5 pin within 0.072 um
        of a strap or two pins of a layer on adjacent tracks (CI,
        ``make lane-check``).
-     - open
+     - fixed: ``check_floorplan`` passes on the placed tile (CI) and its
+       cases pass
    * - 5
      - The tile pitch is eight M5 strap pitches, so the top's M5 straps in
        the strips fell at the same place under every tile, 144 tile M5
@@ -404,7 +409,8 @@ earlier databases. The fixes went into the scripts before the rebuild.
        by query of the tiles' origins.
      - The top's placed report fails on a tile M5 pin beside a top M5 strap
        (failed on 144 pins with the old grid).
-     - open
+     - fixed: the rebuilt top's placed report finds no tile M5 pin beside
+       a top M5 strap
    * - 6
      - The placed tile reads 55.3% against 58 +- 3%, 0.3 points from
        failing, because the check still assumed an outline sized on the
@@ -415,7 +421,8 @@ earlier databases. The fixes went into the scripts before the rebuild.
        must be within 58 +- 1% (``make lane-check-routed``).
      - ``tests/test_check_floorplan.py``; ``make lane-check`` in CI and
        ``make lane-check-routed`` in ``make signoff``.
-     - open
+     - fixed: placed 55.3%, routed 57.8% with taps (``make
+       lane-check-routed`` passes)
 
 The reviewer found sound: the outline arithmetic and the goal, the pin
 counts against the free tracks, the M5 strap reach (at most 2.54 um of rail

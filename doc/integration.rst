@@ -371,8 +371,9 @@ one lane period without clock latency, with no hold check.
 ``clk_laneN`` enters on the south edge under the middle of tile N and runs
 through ``BUFx12_ASAP7_75t_L`` buffers straight to the tile's ``clk_lane``
 pin. The top has no register on a lane clock. The tile's budgets allow 10 to
-50 ps from the port to the tile's pin, and the rebuilt block takes
-(figure from the rebuild) at SS. ``clk_core`` enters on the east edge and
+50 ps from the port to the tile's pin, and the rebuilt block takes 40.1 to
+41.0 ps at SS (flow's final report of the ECO stage, run Top around the tile
+at the 58% outline). ``clk_core`` enters on the east edge and
 drives the top's registers, the SRAMs and the ``clk_core`` pins of all eight
 tiles.
 
@@ -768,7 +769,9 @@ Scan
 The block has 36 mux-D scan chains with one ``scan_en``. Shift runs at
 100 MHz on every clock with ``scan_en`` at 1, and capture runs with
 ``scan_en`` at 0 under the functional timing. No chain crosses a clock
-domain.
+domain. Lengths and polarity below are those that ``make scan-shift`` traced
+and shifted through the final databases (run Own checks on the final
+databases).
 
 .. list-table::
    :header-rows: 1
@@ -783,14 +786,16 @@ domain.
      - ``clk_laneN``
      - straight to tile N's chains 0 to 3 (its ``scan_in[3:0]`` and
        ``scan_out[3:0]``), with no flip-flop of the top
-     - (figure from the rebuild)
+     - 701, 702, 699 and 700 flip-flops; chains 4N and 4N+2 invert the
+       shifted data, 4N+1 and 4N+3 keep it
    * - 32 + k, k = 0 to 3
      - east edge
      - ``clk_core``
      - the core chain of tile 2k, then that of tile 2k + 1 (each tile's
        ``scan_in[4]`` to ``scan_out[4]``), then a quarter of the top's own
        core flip-flops
-     - (figure from the rebuild)
+     - 403 flip-flops for chain 32 (inverting), 404 for chains 33 to 35
+       (true)
 
 The flow swaps the flip-flops for scan flops and stitches the chains after
 synthesis, with the project's scripts (``flow/common/scan_swap.tcl`` and

@@ -16,16 +16,16 @@ rxeq_lane,timed_endpoints,11996
 rxeq_lane,wire_length_um,108344
 rxeq_top,bench_cdr_latency_cycles,9
 rxeq_top,bench_symbols_per_cycle,24
-rxeq_top,cell_area_um2,1042.54
-rxeq_top,core_area_um2,72273.9
-rxeq_top,die_area_um2,73772.5
+rxeq_top,cell_area_um2,1042.83
+rxeq_top,core_area_um2,74744.8
+rxeq_top,die_area_um2,76273.2
 rxeq_top,excepted_endpoints,72
 rxeq_top,exceptions,6
-rxeq_top,hold_slack_ns,0.011189
+rxeq_top,hold_slack_ns,0.017309
 rxeq_top,max_delays_ns,12.793
 rxeq_top,period_ns,0.931
-rxeq_top,power_mw,111.552
-rxeq_top,setup_slack_ns,0.054411
+rxeq_top,power_mw,111.466
+rxeq_top,setup_slack_ns,0.049739
 rxeq_top,synth_cells,5051
 rxeq_top,timed_endpoints,9746
-rxeq_top,wire_length_um,217657
+rxeq_top,wire_length_um,222122
