@@ -190,11 +190,13 @@ First review
        1.0 times the power. The top's own limit is tightened if its share
        proves understated.
      - The flat IR run, compared with the summed map at every instance.
-     - met, with the limit change still open: the flat run (``make
-       flat-ir``) reads at most 0.956% at 1.0 times and 1.195% at 1.25 times
-       (``u_lane0``, VDD), and up to 1.46 times the summed map (``u_lane6``,
-       VSS), so the top's share should be 0.84%, not the locked 1.6%; the top
-       reads 0.69% (run Flat static IR drop of the top with the routed tiles)
+     - met, and the shares split again: on the first routed levels the flat
+       run read up to 1.46 times the summed map, and the locked limits now
+       give the tile 0.60% and the top 1.04%. On the rebuilt databases the
+       flat run reads at most 0.991% at 1.0 times and 1.238% at 1.25 times
+       (``u_lane2``, VDD) and up to 1.31 times the summed map; the tile reads
+       0.437% and the top 0.694% (runs Flat static IR drop of the top with
+       the routed tiles, Top around the tile at the 58% outline)
    * - 12
      - About eight cycles pass after reset before the first ``dec_valid``, so
        a 20,000-cycle run read 23.990 symbols per cycle against the minimum
@@ -374,7 +376,9 @@ earlier databases. The fixes went into the scripts before the rebuild.
        own sign-off run, as the command does.
      - ``tests/test_flat_ir.py``, a configured tile figure other than the
        run's must fail; flat IR run on the rebuilt databases.
-     - open
+     - fixed: the case passes (``make flat-ir-test``, 18 cases), and the
+       flat run on the rebuilt databases counts each tile at 12.14 mW, 111.47 mW
+       in all
    * - 3
      - The M7 pitch over the tiles is 4.8 um (75 tracks), and VSS sat half a
        pitch from VDD, 37.5 tracks, so every VSS strap was off the M7

@@ -291,11 +291,12 @@ the current, so the shares scale with the power. Percentages are of the
      - 0.75% (4.7 mV)
      - the tile's sign-off run
 
-The two levels' shares add up to 1.64%, which is 2.4% / 1.46. The flat
-analysis of the whole hierarchy read up to 1.46 times the sum of the two
-levels' own drops (run Flat static IR drop of the top with the routed
-tiles), because the top's own run spreads each tile's power over its
-pins, while most of a tile's current flows in its south half.
+The two levels' shares add up to 1.64%, which is 2.4% / 1.46. The first
+flat analysis of the whole hierarchy, on the narrower tile, read up to 1.46
+times the sum of the two levels' own drops, because the top's own run
+spreads each tile's power over its pins, while most of a tile's current
+flows in its south half. On the rebuilt databases the ratio is at most 1.31
+(run Flat static IR drop of the top with the routed tiles).
 
 Each level's sign-off run solves its own grid. The tile's run feeds the
 tile over its M6 pins, and the top's run feeds the top at the feed points
@@ -312,18 +313,20 @@ writes the map of the worst drop at each instance.
      - VDD
      - VSS
    * - tile, its own sign-off run, at 1.0 times
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - 0.437%
+     - 0.361%
    * - top, its own sign-off run, at 1.0 times
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - 0.694%
+     - 0.539%
    * - worst tile instance, flat, at 1.0 times
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - 0.991% (``u_lane2``)
+     - 0.865% (``u_lane5``)
    * - worst tile instance, flat, at 1.25 times
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - 1.238%
+     - 1.082%
 
+The figures come from the runs Tile at the 58% outline, Top around the tile
+at the 58% outline and Flat static IR drop of the top with the routed tiles.
 These figures rest on estimates of the power.
 
 - Every tile instance is taken at the single tile's workload power, in the
@@ -600,14 +603,17 @@ split of the lane budgets on every path from ``phy*`` and to ``dec*``.
      - least setup slack, SS
      - least hold slack, FF
    * - tile, sign-off
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - +17.8 ps
+     - +6.7 ps
    * - top, sign-off
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - +49.7 ps
+     - +17.3 ps
    * - whole hierarchy, flat
-     - (figure from the rebuild)
-     - (figure from the rebuild)
+     - +46.2 ps
+     - +6.7 ps
+
+The figures come from the runs Tile at the 58% outline, Top around the
+tile at the 58% outline and Flat timing of the top with the routed tiles.
 
 Management stream
 -----------------

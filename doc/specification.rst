@@ -634,8 +634,8 @@ Estimates and the runs that replace them
      - 2,600 um2, 34 um by 136 um
      - tile synthesis and floorplan (``make lane-synth``, ``make
        lane-floorplan``)
-     - 2,774.7 um2 routed in 34.56 um by 137.16 um, 61.3% (sign-off runs
-       of the tile)
+     - 2,821.1 um2 with taps routed in 36.720 um by 137.16 um, 57.8% (run
+       Tile at the 58% outline); 61.3% in 34.56 um before the rebuild
    * - round-trip area and region boundary
      - 970 to 1,110 um2, 48 to 68 um
      - region report after global placement of the tile (``make lane-place``)
@@ -652,10 +652,10 @@ Estimates and the runs that replace them
    * - top's data and clock paths to the tile
      - 30, 40 and 10 to 50 ps
      - placement of the top (``make top-place``) and the flat timing run
-     - at SS, samples 44 ps to the first cell in the tile and the clock
-       40 to 42 ps to the tile's pin, within the tile's budgets (runs Flat
-       timing of the top with the routed tiles, Top repair round with a
-       split clock leaf)
+     - at SS, the clock 40.1 to 41.0 ps to the tile's pin, and every
+       ``phy*`` and ``dec*`` path within the tile's budgets, with 68.4 ps
+       and 46.2 ps left (runs Top around the tile at the 58% outline, Flat
+       timing of the top with the routed tiles)
    * - SRAM read and setup
      - 218 ps and 50 ps
      - none, the kit has only a typical model
@@ -663,5 +663,6 @@ Estimates and the runs that replace them
    * - IR drop at each tile instance
      - within the shares above
      - the flat IR run, on the routed levels with the workload's power
-     - at most 0.956% at 1.0 times the power (run Flat static IR drop of
-       the top with the routed tiles)
+     - at most 0.991% at 1.0 times the power, and up to 1.31 times the
+       summed map (run Flat static IR drop of the top with the routed
+       tiles, on the rebuilt databases; 0.956% and 1.46 times before)

@@ -200,3 +200,50 @@ cell area in um2 with taps.
      -
      -
      - none proven; 2 differ at nominal clocks
+   * - Tile rebuilt from an empty build folder (record Top around the tile at the 58% outline)
+     - 02b07b8
+     - GDS and ECO stage; whole sign-off run SIGNOFF PASS, every recorded
+       figure equal
+     - +17.8 / met
+     - 0.0 / 0.0
+     - +6.7 / met
+     - 0
+     - 0
+     - 2,821.1 (57.8%)
+   * - Top ECO stage, nearby nets routed again
+     - 02b07b8
+     - stopped in detailed routing (DRT-1231 on an unchanged pin)
+     - +43.3 (before the repair)
+     -
+     - +8.0
+     -
+     -
+     -
+   * - Top around the tile at the 58% outline
+     - 18bcd14
+     - GDS, ECO stage (every signal net routed again); whole sign-off run
+       SIGNOFF PASS
+     - +49.7 (lanes) / +56.9 (core); sign-off +49.7
+     - 0.0 / 0.0
+     - +52.4 / +15.1; sign-off +17.3
+     - 0
+     - 0
+     - 1,042.8 (top's own cells)
+   * - Flat timing on the rebuilt databases
+     - 18bcd14
+     - flat sta, SS and FF, both modes
+     - +46.2 (``dec*``, SS)
+     - 0.0
+     - +6.7 (in the tiles, FF)
+     -
+     -
+     -
+   * - Flat static IR drop on the rebuilt databases
+     - 18bcd14
+     - flat IR, 1.0 and 1.25 times the power, per-instance map
+     -
+     -
+     -
+     -
+     -
+     - 0.991% at 1.0 times (limit 2.4%)

@@ -1,13 +1,17 @@
 N-well taps of the merged top layout
 ====================================
 
-The sign-off ``lvs`` check of ``rxeq_top`` fails its item ``wells`` with
-2016 n-wells that reach no tap, all inside the eight ``rxeq_lane``
-instances (8 x 252). The command traces the tiles only to their pins, so it
-sees the tiles' n-well shapes in the merged GDS but not the tap cells under
-them. The tile's own sign-off passes the same item on the same tile layout.
-``make wells-check`` (``scripts/wells_check.py``) stands in for the item at
-the top. It reads the merged layout flat, tiles included, and it passes.
+On the layouts before the tile's rebuild, the sign-off ``lvs`` check of
+``rxeq_top`` failed its item ``wells`` with 2016 n-wells that reach no tap,
+all inside the eight ``rxeq_lane`` instances (8 x 252). The tiles' taps were
+``TAPCELL_ASAP7_75t_L`` and the top's ``TAPCELL_ASAP7_75t_R``, and the
+command took as taps only the masters that the top itself instantiates: the
+cross-check below, which hides the tile's tap master by renaming it,
+reproduces its count. The tile's own sign-off passed the same item on the
+same tile layout. ``make wells-check`` (``scripts/wells_check.py``) stood in
+for the item at the top. It reads the merged layout flat, tiles included,
+and it passes. With one tap master at both levels the command's item passes
+as well (last two rows of the results).
 
 Method
 ------
@@ -32,6 +36,8 @@ layout           date          n-well     regions      tap       result  time
 tile, ``eco``    20 Dec 22:25  40,226     252          1,261     PASS    2 s
 top, ``eco``     21 Dec 03:01  740,454    2,744        15,517    PASS    14-21 s
 top, ``eco``     21 Dec 04:23  740,463    2,744        15,517    PASS    25 s
+tile, 58%        21 Dec        42,891     252          1,261     PASS    3 s
+top, 58%         21 Dec        791,402    2,744        15,646    PASS    26 s
 ===============  ============  =========  ===========  ========  ======  ======
 
 .. code-block:: text
@@ -42,6 +48,20 @@ top, ``eco``     21 Dec 04:23  740,463    2,744        15,517    PASS    25 s
 
 The second top row is the layout after the repair round that split a clock
 leaf (commit 8cb4b65), which the top's second whole sign-off run judged.
+
+The last two rows are the tile at the 58% outline and the top around it
+(run Top around the tile at the 58% outline), where both levels use one tap
+master::
+
+   tap cells: 15646 placed (TAPCELL_ASAP7_75t_R 15646), 15646 n-well contacts
+   n-well 1/0: 791402 shapes, 2744 merged regions in the layout
+   PASS: all 2744 n-well regions reach a tap cell (25.5 s)
+
+On that layout the sign-off command's own ``wells`` item passes too
+(``lvs`` 7 of 7 in the top's whole sign-off run), so the cause described
+below, the tiles' taps being of a master that the top does not instantiate,
+is confirmed, and the pending row is removed. ``make wells-check`` stays in
+``make signoff`` as an own check of the merged layout.
 
 Each tile outline holds exactly 252 regions, every one of them inside the
 outline, so no tile n-well merges with a top row. The remaining 728 regions

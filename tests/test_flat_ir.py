@@ -132,8 +132,8 @@ def test_unreadable_tile_power_fails(tmp_path):
     tile = tmp_path / "tile_signoff"
     (tile / "power").mkdir(parents=True)
     for name in ("report.json", "ir"):
-        (tile / name).symlink_to(ROOT / "build" / "rxeq_lane" / "signoff" / name)
-    shutil.copy(ROOT / "build" / "rxeq_lane" / "signoff" / "power" / "instances.tsv", tile / "power")
+        (tile / name).symlink_to(ROOT / "build" / "signoff" / "rxeq_lane" / name)
+    shutil.copy(ROOT / "build" / "signoff" / "rxeq_lane" / "power" / "instances.tsv", tile / "power")
     table = (tile / "power" / "instances.tsv").read_text().splitlines()
     table[5] = "\t".join(table[5].split("\t")[:-1] + ["n/a"])
     (tile / "power" / "instances.tsv").write_text("\n".join(table) + "\n")
