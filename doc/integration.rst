@@ -871,11 +871,19 @@ The sign-off runs read the same databases.
        ``rxeq_lane_shift.sdc``
      - modes ``func`` and ``shift``, as in ``constraints/``, checked against
        the budgets by the sign-off runs
+   * - per-instance IR map
+     - ``rxeq_top/ir_map.csv``, ``ir_map.rst``, ``ir_map_vdd.png``,
+       ``ir_map_vss.png``
+     - ``make flat-ir`` (``scripts/flat_ir.py`` and
+       ``scripts/flat_ir_map.py``) on the signed-off databases of both
+       levels: the worst drop of each tile instance and rail at 1.0 and
+       1.25 times the peak workload's power, in % and mV, with its cell and
+       place, and a picture of every cell's drop per rail. Every tile
+       carries the single tile's workload, and each SRAM its Liberty power
+       plus 1.5 mW. Checked by ``make flat-ir-test``.
 
-The per-instance IR map is made by ``make flat-ir`` in ``build/flat_ir/``
-and is not among the views above. It tables the worst drop of each tile
-instance and rail at 1.0 and 1.25 times the power, with the summed drop of
-the two levels' own runs beside it, and pictures the drop of every cell.
+``make handoff`` runs ``make flat-ir`` and copies the map beside the views,
+then writes ``SHA256SUMS`` over every file.
 
 The top's views are written from the repaired top with its parasitics and
 the tile's views of the same corner. The SRAM has only a typical model, so

@@ -4,7 +4,12 @@ CI run
 ``.ci/run`` runs three parts side by side, each at a fixed thread count:
 ``make ci-function`` (four threads), ``make ci-mutants`` (five) and ``make
 ci-flow`` (four, with six for the flow's stages). On a clean clone of commit
-02b07b8 with an empty HOME, ``bash .ci/run`` exited 0 after 1,257 s
+a7059fd (the records of the rebuild) with an empty HOME and nothing else
+running, ``bash .ci/run`` exited 0 after 1,367 s (22.8 minutes, wall):
+``ci-function`` 1,342 s (the top's bench 833 s of it), ``ci-mutants``
+1,285 s (the top's mutants 1,108 s), ``ci-flow`` 968 s. The commit after it
+changes only documents, which ``make doc-check`` passes. On a clean clone of
+commit 02b07b8, ``bash .ci/run`` exited 0 after 1,257 s
 (20.9 minutes, wall), while the tile's flow ran at eight threads on the same
 machine: ``ci-function`` 1,244 s, ``ci-mutants`` 1,183 s (the top's mutants
 1,066 s), ``ci-flow`` 880 s. On a clean clone of commit 9503ba1, the first
@@ -19,7 +24,7 @@ commit 8920563, which adds the top's views to the hand-off, after 31.7
 minutes. Earlier runs passed on commits 914f25c (35.1 minutes) and 247a656
 (32.5 minutes). From RTL freeze on, the bench steps also measure coverage.
 
-The steps of the run on 02b07b8:
+The steps of the run on a7059fd:
 
 =========================================  ==================================
 step                                       result
@@ -33,8 +38,8 @@ bench and coverage, ``rxeq_lane``          8 runs pass (``acquire`` among
 bench and coverage, ``rxeq_top``           8 runs pass, 24 symbols per cycle,
                                            latency 9 cycles, coverage 98.9% /
                                            95.0%
-mutants, ``rxeq_lane``                     29 of 30, control 19 of 20 (114 s)
-mutants, ``rxeq_top``                      29 of 30, control 17 of 20 (1,066 s)
+mutants, ``rxeq_lane``                     29 of 30, control 19 of 20 (170 s)
+mutants, ``rxeq_top``                      29 of 30, control 17 of 20 (1,108 s)
 survivors, ``make mutant-proofs``          every task ended as expected
 four-state reset simulation                both levels pass
 tile flow through placement                ``check_floorplan`` passed

@@ -97,6 +97,15 @@ The IR check's worst points::
   ir drop/VDD pass 0.43667 % (at most 0.6), 2.75 mV at clkbuf_2_0_0_clk_lane_regs (16.416, 37.53)
   ir drop/VSS pass 0.36127 % (at most 0.6), 2.28 mV at clkbuf_leaf_31_clk_lane_regs (5.4, 91.8)
 
+The tile was built again from an empty ``build/`` on the checkout of commit
+02b07b8 (same flow inputs, eight threads): its ECO stage read the same
+figures (``eco: worst setup 17.8 ps, worst hold 6.7 ps, 0 slew and 0
+capacitance violations``, 20,126 cells), and a whole sign-off run without
+``--record`` gave::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Against the tile of the earlier sign-off runs:
 
 =======================  ==================  ==================
