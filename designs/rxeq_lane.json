@@ -58,7 +58,8 @@
    "+test=registers",
    "+test=eye",
    "+test=link",
-   "+test=acquire"
+   "+test=acquire",
+   "+test=acquire +acquire_start=80"
   ]
  },
  "spec": "doc/specification.rst",

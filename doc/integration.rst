@@ -747,6 +747,12 @@ start-up, sections Results and Tile testbench run.
      - 1
      - 479
      - 1.05 codes
+   * - tile testbench ``+test=acquire +acquire_start=80`` (RTL), 4,000
+       cycles
+     - 1 (+100 ppm, start phase 80, no noise: the bench's latest lock)
+     - 1
+     - 776
+     - 1.44 codes
    * - tile testbench by hand over the study's cases, 4,000 cycles
      - 128
      - 128

@@ -460,8 +460,20 @@ acquires:
 The latest lock on the testbench is at start phase 80, not 88, at cycle
 776, which leaves 224 cycles to the limit. The writes are answered up to
 59 cycles after their cycle, and the lock cycle depends on where the phase
-slips through, so the worst start phase moves. The bench run stays on the study's
-worst case. With the reset values alone, 18 of the 128 cases acquire (8 and
+slips through, so the worst start phase moves. The bench keeps the
+study's worst case as ``+test=acquire`` and has a second run,
+``+test=acquire +acquire_start=80``, from the bench's own latest lock. On
+the RTL (``signoff run signoff/rxeq_lane.toml --only
+lock,design,bench,coverage``, on the commit that adds the run) it
+printed::
+
+  note: lock at lane cycle 776, worst phase error after cycle 3000 1.44 codes, mean -0.84
+  note: 1000 decision words after cycle 3000, 0 wrong, last wrong word at cycle 1139
+  BENCH PASS
+
+The second run was added after both levels' whole sign-off runs, so their
+``bench``, ``gatesim`` and ``mutants`` checks ran the first eight runs
+only. CI runs it in ``bench``, ``coverage`` and ``mutants``. With the reset values alone, 18 of the 128 cases acquire (8 and
 10 of 16 at -50 ppm, none elsewhere), and at +100 ppm ``freq`` is above
 440,000 in every run at the end, on its way to the rail.
 

@@ -50,7 +50,7 @@ the commit whose inputs it used.
 | tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2) | TAPS trial synthesis | 01c5bba |
 | symbols per cycle | at least 24 | 24 (both levels) | both sign-off runs | 17c95c6 benches |
 | sample to phase code | at most 11 cycles | 9 (both levels) | both sign-off runs | same |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench `+test=acquire`: lock at cycle 479, 1.05 codes after cycle 3,000, no decision errors | Clock recovery acquisition at start-up | 17c95c6 |
+| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench `+test=acquire`: lock at cycle 479, 1.05 codes after cycle 3,000, no decision errors; from start phase 80, lock at cycle 776 | Clock recovery acquisition at start-up | 17c95c6 (phase 80: the last commit) |
 | mutants | 85% and 70% control | tile 29 of 30 / 19 of 20, top 29 of 30 / 17 of 20 | both sign-off runs | same |
 | coverage | 90% lines and branches | tile 99.3% / 94.4%, top 98.9% / 95.0% | both sign-off runs | same |
 | gate simulation, synthesized and final netlists | every run passes | tile 16 of 16, top 16 of 16 | both sign-off runs | same |
@@ -101,10 +101,12 @@ Open:
   the core abandons an accepted request on a stale refusal while the lane
   carries it out, so the request gets no response (rules 2 and 3 of the
   Register link section). It is listed, not fixed.
-- The acquisition bench run follows the study's worst start phase (lock at
-  cycle 479). The bench's own latest lock is at start phase 80 (cycle 776,
-  224 cycles inside the limit), which has no run of its own, and the top's
-  bench has no run that follows the start-up sequence.
+- The tile bench follows the start-up sequence from the study's worst start
+  phase (`+test=acquire`, lock at cycle 479) and from the bench's own latest
+  lock (`+test=acquire +acquire_start=80`, lock at cycle 776, no decision
+  errors after cycle 3,000). The second run was added after both sign-off
+  runs, so their `bench`, `gatesim` and `mutants` checks ran without it; CI
+  runs it at RTL. The top's bench has no run that follows the sequence.
 - Estimates in the IR and power figures: every tile instance is taken at the
   single tile's workload power, the SRAMs at their Liberty power plus 1.5 mW,
   and the SRAM's timing and power view is typical only.
