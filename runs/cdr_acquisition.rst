@@ -473,7 +473,10 @@ printed::
 
 The second run was added after both levels' whole sign-off runs, so their
 ``bench``, ``gatesim`` and ``mutants`` checks ran the first eight runs
-only. CI runs it in ``bench``, ``coverage`` and ``mutants``. With the reset values alone, 18 of the 128 cases acquire (8 and
+only. CI runs it in ``bench``, ``coverage`` and ``mutants``, and ``signoff
+run signoff/rxeq_lane.toml --only gatesim`` on the signed-off tile ran all
+nine runs on its synthesized and final netlists: ``PASS  gatesim  18 of 18
+items passed``. With the reset values alone, 18 of the 128 cases acquire (8 and
 10 of 16 at -50 ppm, none elsewhere), and at +100 ppm ``freq`` is above
 440,000 in every run at the end, on its way to the rail.
 

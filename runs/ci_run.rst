@@ -4,11 +4,18 @@ CI run
 ``.ci/run`` runs three parts side by side, each at a fixed thread count:
 ``make ci-function`` (four threads), ``make ci-mutants`` (five) and ``make
 ci-flow`` (four, with six for the flow's stages). On a clean clone of commit
+fbe13f8 (the tile bench's second acquisition run) with an empty HOME and
+nothing else running but a two-thread ``gatesim`` check of the tile for its
+first ten minutes, ``bash .ci/run`` exited 0 after 1,347 s (22.5 minutes,
+wall): ``ci-function`` 1,334 s (the top's bench 897 s of it),
+``ci-mutants`` 1,258 s (the tile's mutants 119 s, the top's 1,134 s),
+``ci-flow`` 975 s, with the tile's bench at 9 runs (13 items) and its
+mutants unchanged (29 of 30, control 19 of 20). The commit after it changes
+only documents, which ``make doc-check`` passes. On a clean clone of commit
 a7059fd (the records of the rebuild) with an empty HOME and nothing else
 running, ``bash .ci/run`` exited 0 after 1,367 s (22.8 minutes, wall):
 ``ci-function`` 1,342 s (the top's bench 833 s of it), ``ci-mutants``
-1,285 s (the top's mutants 1,108 s), ``ci-flow`` 968 s. The commit after it
-changes only documents, which ``make doc-check`` passes. On a clean clone of
+1,285 s (the top's mutants 1,108 s), ``ci-flow`` 968 s. On a clean clone of
 commit 02b07b8, ``bash .ci/run`` exited 0 after 1,257 s
 (20.9 minutes, wall), while the tile's flow ran at eight threads on the same
 machine: ``ci-function`` 1,244 s, ``ci-mutants`` 1,183 s (the top's mutants
@@ -32,7 +39,7 @@ step                                       result
 document check, model tests                passed
 model-to-RTL comparison                    0 mismatching edges on every output
 bench and coverage, ``rxeq_lane``          8 runs pass (``acquire`` among
-                                           them), 24 symbols per cycle,
+                                           them; 9 on fbe13f8), 24 symbols per cycle,
                                            latency 9 cycles, coverage 99.3% /
                                            94.4%
 bench and coverage, ``rxeq_top``           8 runs pass, 24 symbols per cycle,

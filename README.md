@@ -50,14 +50,14 @@ the commit whose inputs it used.
 | tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2) | TAPS trial synthesis | 01c5bba |
 | symbols per cycle | at least 24 | 24 (both levels) | both sign-off runs | 17c95c6 benches |
 | sample to phase code | at most 11 cycles | 9 (both levels) | both sign-off runs | same |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench `+test=acquire`: lock at cycle 479, 1.05 codes after cycle 3,000, no decision errors; from start phase 80, lock at cycle 776 | Clock recovery acquisition at start-up | 17c95c6 (phase 80: the last commit) |
+| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench `+test=acquire`: lock at cycle 479, 1.05 codes after cycle 3,000, no decision errors; from start phase 80, lock at cycle 776 | Clock recovery acquisition at start-up | 17c95c6; phase 80: fbe13f8 |
 | mutants | 85% and 70% control | tile 29 of 30 / 19 of 20, top 29 of 30 / 17 of 20 | both sign-off runs | same |
 | coverage | 90% lines and branches | tile 99.3% / 94.4%, top 98.9% / 95.0% | both sign-off runs | same |
 | gate simulation, synthesized and final netlists | every run passes | tile 16 of 16, top 16 of 16 | both sign-off runs | same |
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | both sign-off runs | 18da5d1, 18bcd14 |
 | signed off | SIGNOFF PASS at both levels | tile PASS, top PASS, nothing pending | both sign-off runs | same |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Own checks on the final databases | 18bcd14 |
-| CI | about 20 minutes | 22.8 minutes (`bash .ci/run` on a clean clone, machine otherwise idle); 20.9 minutes on 02b07b8 | CI run | a7059fd |
+| CI | about 20 minutes | 22.5 minutes (`bash .ci/run` on a clean clone); 20.9 minutes on 02b07b8 | CI run | fbe13f8 |
 
 ## Status
 
@@ -106,7 +106,9 @@ Open:
   lock (`+test=acquire +acquire_start=80`, lock at cycle 776, no decision
   errors after cycle 3,000). The second run was added after both sign-off
   runs, so their `bench`, `gatesim` and `mutants` checks ran without it; CI
-  runs it at RTL. The top's bench has no run that follows the sequence.
+  runs it at RTL, and the tile's `gatesim` check, run alone on the
+  signed-off tile, passes 18 of 18 with it. The top's bench has no run that
+  follows the sequence.
 - Estimates in the IR and power figures: every tile instance is taken at the
   single tile's workload power, the SRAMs at their Liberty power plus 1.5 mW,
   and the SRAM's timing and power view is typical only.
@@ -139,8 +141,8 @@ and `make ci-flow` (the tile flow through placement with
 `scripts/check_floorplan.py`, `signoff run --early` on the placed tile and
 on the top's synthesized netlist, the scan shift simulation of the placed
 tile and the failing cases of the own checks). On a clean clone of commit
-a7059fd with an empty HOME it passed in 22.8 minutes on this machine (run CI
-run).
+fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine (run CI
+run); the commit after it changes only documents.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
 included, runs `signoff run` on the tile and then on the top, and the own
