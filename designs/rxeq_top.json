@@ -134,7 +134,8 @@
    "+test=backpressure",
    "+test=resets",
    "+test=registers",
-   "+test=datapath"
+   "+test=datapath",
+   "+test=acquire"
   ]
  },
  "spec": "doc/specification.rst",

@@ -48,6 +48,7 @@ module rxeq_top_tb;
   localparam int PULSE_EYE = 1;
   localparam int PULSE_IDEAL = 2;
   localparam int PULSE_DIRECT = 3;
+  localparam int PULSE_STUDY = 4;
 
   string test_name = "workload";
   real lane_period_ns = 0.931;
@@ -243,6 +244,25 @@ module rxeq_top_tb;
   real phase_error_sum [LANES];
   longint phase_error_count [LANES];
 
+  // start-up acquisition, by each lane's cycles from the release of its reset
+  localparam int ACQUIRE_CYCLES = 4000;
+  localparam int ACQUIRE_LOCK_LIMIT = 1000;
+  localparam real ACQUIRE_LOCK_BOUND = 12.0;
+  localparam int ACQUIRE_SETTLE = 3000;
+  localparam real ACQUIRE_SETTLED_BOUND = 6.0;
+
+  bit acquire_armed = 1'b0;
+  bit acquire_watch = 1'b0;
+  real acquire_ppm [LANES];
+  longint acquire_origin [LANES];
+  real acquire_start [LANES];
+  longint acquire_last_outside [LANES];
+  real acquire_worst_settled [LANES];
+  longint acquire_phase_edges [LANES];
+  longint acquire_last_error [LANES];
+  longint acquire_words [LANES];
+  longint acquire_errors [LANES];
+
   // lane monitors
   longint lane_edge [LANES];
   int lane_edges_since_fall [LANES];
@@ -282,6 +302,30 @@ module rxeq_top_tb;
 
   function automatic real circular(real value);
     return value - 128.0 * $floor((value + 64.0) / 128.0);
+  endfunction
+
+  function automatic void acquire_phase(int n, longint cycle, real position, real lock_point);
+    real error;
+    real size;
+    if (cycle == 0)
+      acquire_start[n] = position - 128.0 * $floor(position / 128.0);
+    error = circular(position - lock_point);
+    size = error < 0.0 ? -error : error;
+    if (size > ACQUIRE_LOCK_BOUND)
+      acquire_last_outside[n] = cycle;
+    if (cycle >= ACQUIRE_SETTLE && size > acquire_worst_settled[n])
+      acquire_worst_settled[n] = size;
+    acquire_phase_edges[n]++;
+  endfunction
+
+  function automatic void acquire_decisions(int n, longint cycle, bit right);
+    if (!right)
+      acquire_last_error[n] = cycle;
+    if (cycle >= ACQUIRE_SETTLE) begin
+      acquire_words[n]++;
+      if (!right)
+        acquire_errors[n]++;
+    end
   endfunction
 
   function automatic int saturate_acc(int value);
@@ -421,6 +465,15 @@ module rxeq_top_tb;
       marked_edge[n] = -1;
       seen_code[n] = '0;
       code_change_edge[n] = -1;
+      acquire_ppm[n] = 0.0;
+      acquire_origin[n] = -1;
+      acquire_start[n] = 0.0;
+      acquire_last_outside[n] = -1;
+      acquire_worst_settled[n] = 0.0;
+      acquire_phase_edges[n] = 0;
+      acquire_last_error[n] = -1;
+      acquire_words[n] = 0;
+      acquire_errors[n] = 0;
     end
 
   for (genvar n = 0; n < LANES; n++) begin : lane
@@ -468,6 +521,15 @@ module rxeq_top_tb;
     always @(posedge rst_lane_n[n])
       lane_edges_since_rise[n] = 0;
 
+    // The offset starts with the lane. It is set in the channel here too,
+    // because the copy at the lane edge can come after the channel's own step.
+    always @(posedge rst_lane_n[n])
+      if (acquire_armed) begin
+        ppm_setting[n] = acquire_ppm[n];
+        channel.ppm = acquire_ppm[n];
+        acquire_origin[n] = lane_edge[n] + 1;
+      end
+
     always @(posedge clk_lane[n]) begin
       longint capture;
       logic [23:0] expected;
@@ -510,6 +572,9 @@ module rxeq_top_tb;
           if (first_valid_edge[n] < 0)
             first_valid_edge[n] = lane_edge[n];
           valid_edges[n]++;
+          if (acquire_watch && capture >= acquire_origin[n] && capture < acquire_origin[n] + ACQUIRE_CYCLES)
+            acquire_decisions(n, capture - acquire_origin[n],
+                              dec_data[n] == channel.record_sent[int'(capture % RECORDS)]);
           if (check_setting[n] != 0) begin
             case (check_setting[n])
               1: expected = channel.record_sent[int'(capture % RECORDS)];
@@ -561,6 +626,10 @@ module rxeq_top_tb;
           phase_error_sum[n] += circular(channel.record_phase[int'(lane_edge[n] % RECORDS)] - channel.lock_point);
           phase_error_count[n]++;
         end
+
+        if (acquire_watch && lane_edge[n] >= acquire_origin[n] && lane_edge[n] < acquire_origin[n] + ACQUIRE_CYCLES)
+          acquire_phase(n, lane_edge[n] - acquire_origin[n], channel.record_phase[int'(lane_edge[n] % RECORDS)],
+                        channel.study_lock_point);
 
         // the monitor code sits 2*(eye_phase - 32) from the data code, and moves on
         // by one phase at a time or back to the data code
@@ -2213,11 +2282,127 @@ module rxeq_top_tb;
         fail($sformatf("lane %0d: %0d decision words wrong", lane, wrong_words[lane]));
   endtask
 
+  // clock recovery start-up on every lane, over the management stream
+  // A write is presented once its lane cycle has passed on every lane, which
+  // is the count of the slowest lane clock, and the write before it is answered.
+  function automatic longint acquire_cycle(output int slowest);
+    longint least;
+    slowest = 0;
+    least = lane_edge[0] - acquire_origin[0];
+    for (int n = 1; n < LANES; n++)
+      if (lane_edge[n] - acquire_origin[n] < least) begin
+        least = lane_edge[n] - acquire_origin[n];
+        slowest = n;
+      end
+    return least;
+  endfunction
+
+  task automatic write_at(int cycle, string name, logic [7:0] address, logic [31:0] value);
+    longint presented;
+    int slowest;
+    while (acquire_cycle(slowest) < cycle)
+      core_cycle();
+    presented = acquire_cycle(slowest);
+    write_one(TARGET_ALL, address, value);
+    $display("note: %s 0x%02h to every lane for lane cycle %0d, presented at %0d, answered at %0d (lane %0d)",
+             name, value, cycle, presented, acquire_cycle(slowest), slowest);
+  endtask
+
+  task automatic test_acquire();
+    real ppm [LANES] = '{100.0, 100.0, -100.0, -100.0, 50.0, 50.0, -50.0, -50.0};
+    real start [LANES] = '{88.0, 80.0, 24.0, 104.0, 0.0, 56.0, 112.0, 120.0};
+    real noise [LANES] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.5};
+    bit reset_values;
+    logic [31:0] response [$];
+    logic [31:0] value;
+    longint lock;
+    int slowest;
+    bit lanes_out;
+
+    reset_values = $test$plusargs("acquire_reset_values");
+    start_all();
+
+    // every lane held in reset while its channel turns to the study pulse
+    rst_lane_n = '0;
+    for (int n = 0; n < LANES; n++) begin
+      pulse_setting[n] = PULSE_STUDY;
+      origin_setting[n] = start[n];
+      noise_setting[n] = noise[n];
+      acquire_ppm[n] = ppm[n];
+      $display("note: lane %0d: study pulse, %0.0f ppm, start phase %0.0f, noise %0.2f", n, ppm[n], start[n],
+               noise[n]);
+    end
+    $display("note: study pulse lock point %0.2f codes", lane[0].channel.study_lock_point);
+    lane_cycles(8);
+    acquire_armed = 1'b1;
+    rst_lane_n = '1;
+    acquire_watch = 1'b1;
+    for (int n = 0; n < LANES; n++)
+      lane_reset_model(n);
+
+    // bring-up: LANE_RESET read until every lane is out of reset
+    lanes_out = 1'b0;
+    for (int poll = 0; poll < 20 && !lanes_out; poll++) begin
+      read_raw(TARGET_TOP, LANE_RESET, value);
+      lanes_out = value[7:0] == 8'h00;
+    end
+    if (!lanes_out)
+      fail($sformatf("LANE_RESET reads %08h", value));
+    $display("note: LANE_RESET reads 0 at lane cycle %0d", acquire_cycle(slowest));
+    for (int n = 0; n < LANES; n++)
+      phase_free_setting[n] = 1'b0;
+
+    if (reset_values)
+      $display("note: no writes, every lane runs at its reset values");
+    else begin
+      write_at(0, "CONTROL", ADDR_CONTROL, 32'h1);
+      write_at(0, "LEVEL", ADDR_LEVEL, 32'd12);
+      write_at(0, "CDR_GAIN", ADDR_CDR_GAIN, 32'h77);
+      write_at(1000, "LMS_STEP", ADDR_LMS_STEP, 32'h88);
+      write_at(1000, "CONTROL", ADDR_CONTROL, 32'h3);
+      write_at(1500, "CDR_GAIN", ADDR_CDR_GAIN, 32'h36);
+      write_at(2500, "LMS_STEP", ADDR_LMS_STEP, 32'h66);
+    end
+    watch_drops = 1'b1;
+    while (acquire_cycle(slowest) < ACQUIRE_CYCLES + latency_cycles() + 2)
+      core_cycle();
+    acquire_watch = 1'b0;
+
+    // TAP1 to FREQ of each lane
+    for (int n = 0; n < LANES; n++) begin
+      read_packet(n, ADDR_TAP1, 7, response);
+      lock = acquire_last_outside[n] + 1;
+      $display("note: lane %0d: %0.0f ppm, sampling phase %0.2f at cycle 0, lock at lane cycle %0d, worst phase error after cycle %0d %0.2f codes",
+               n, acquire_ppm[n], acquire_start[n], lock, ACQUIRE_SETTLE, acquire_worst_settled[n]);
+      $display("note: lane %0d: %0d decision words after cycle %0d, %0d wrong, last wrong word at cycle %0d",
+               n, acquire_words[n], ACQUIRE_SETTLE, acquire_errors[n], acquire_last_error[n]);
+      if (response.size() == 9)
+        $display("note: lane %0d: FREQ %0d (offset alone needs %0.0f), TAP1 %0d, TAP2 %0d, LEVEL %0d", n,
+                 int'(response[7]), -acquire_ppm[n] * 1.0e-6 * 24.0 * 128.0 * 4096.0 * 256.0, int'(response[1]),
+                 int'(response[2]), int'(response[4]));
+
+      if (acquire_phase_edges[n] != ACQUIRE_CYCLES)
+        fail($sformatf("lane %0d: phase error taken at %0d lane cycles of %0d", n, acquire_phase_edges[n],
+                       ACQUIRE_CYCLES));
+      if (lock > ACQUIRE_LOCK_LIMIT)
+        fail($sformatf("lane %0d: phase error beyond %0.0f codes until lane cycle %0d", n, ACQUIRE_LOCK_BOUND, lock));
+      if (acquire_worst_settled[n] > ACQUIRE_SETTLED_BOUND)
+        fail($sformatf("lane %0d: phase error %0.2f codes after lane cycle %0d", n, acquire_worst_settled[n],
+                       ACQUIRE_SETTLE));
+      if (acquire_words[n] != ACQUIRE_CYCLES - ACQUIRE_SETTLE)
+        fail($sformatf("lane %0d: %0d decision words after lane cycle %0d", n, acquire_words[n], ACQUIRE_SETTLE));
+      if (acquire_errors[n] != 0)
+        fail($sformatf("lane %0d: %0d decision words differ from PRBS31 after lane cycle %0d", n, acquire_errors[n],
+                       ACQUIRE_SETTLE));
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
     case (test_name)
       "workload": watchdog_ns = 60000.0;
+      "acquire": watchdog_ns = 20000.0;
       default: watchdog_ns = 150000.0;
     endcase
     case (test_name)
@@ -2229,6 +2414,7 @@ module rxeq_top_tb;
       "resets": test_resets();
       "registers": test_registers();
       "datapath": test_datapath();
+      "acquire": test_acquire();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
