@@ -758,6 +758,14 @@ start-up, sections Results and Tile testbench run.
      - 128
      - 776
      - 2.0 codes
+   * - top testbench ``+test=acquire`` (RTL), 4,000 cycles, writes
+       broadcast over the management stream
+     - 8, one a lane (+100 ppm at start phases 88 and 80, -100 ppm at 24
+       and 104, +50 ppm at 0 and 56, -50 ppm at 112 and 120, noise 0.5 on
+       lane 7)
+     - 8
+     - 509
+     - 1.85 codes
 
 The sequence has these limits:
 
@@ -772,8 +780,10 @@ The sequence has these limits:
 - Offsets beyond +/-100 ppm were not run. ``freq`` saturates at about
   163 ppm, above which the proportional path carries the rest at a standing
   phase error.
-- Only the tile testbench follows the sequence, on the RTL and the tile's
-  netlists. The top testbench has no run that does.
+- The top testbench writes the sequence to every lane at once, with the
+  lanes released from reset together, so a write lands a few cycles apart
+  on each lane. A controller that resets one lane alone writes that lane's
+  own target, which the testbench does not run.
 
 Scan
 ----

@@ -487,10 +487,83 @@ sigma, and the pulse tails beyond cursors -2 and 4 are left out.
 
 Not run with the testbench:
 
-- The top testbench still has no run that follows the sequence, so the
-  first item of Not run holds for the top.
+- The top testbench had no run that follows the sequence when this section
+  was written. Section Top testbench run gives the one added since.
 - Coverage and mutants of the sign-off command were not run with the new
   bench run.
 - Runs longer than 4,000 cycles, the skew pulse with the sequence, noise
   above 0.5 and offsets beyond +/-100 ppm. The 128 cases above are a hand
   run of the bench binary, and the bench itself runs the one case.
+
+Top testbench run
+-----------------
+
+The top testbench's ``+test=acquire`` runs the sequence on all eight lanes
+at once, over the management stream. After the usual start, every lane is
+held in reset while its channel turns to the study pulse with its own
+offset and start phase, and all lanes are released together. The bench
+reads ``LANE_RESET`` until it is 0 and then sends each write of the
+sequence to every lane (target 8). A write is presented once its cycle has
+passed on the slowest lane clock, so the cycle counts below are that lane's
+(lane 0 at the start, lane 7 from cycle 1,000). Each lane is judged on its
+own cycle count by the criteria of section Method, and the run also fails
+unless every lane gave 4,000 phase samples and 1,000 compared words.
+
+==========  ============  ==============
+write       presented at  answered at
+==========  ============  ==============
+CONTROL 1   21            45
+LEVEL 12    45            69
+GAIN 0x77   69            93
+STEP 0x88   1,001         1,025
+CONTROL 3   1,025         1,049
+GAIN 0x36   1,501         1,525
+STEP 0x66   2,501         2,525
+==========  ============  ==============
+
+On the RTL (``signoff run signoff/rxeq_top.toml --only
+lock,design,bench,coverage``, all nine top runs passing, coverage
+unchanged at 98.9% lines and 95.0% branches) and on the top's synthesized
+and final netlists of the signed-off build from four start states each
+(``signoff run signoff/rxeq_top.toml --only gatesim``: ``PASS  gatesim  18
+of 18 items passed``), every lane acquired:
+
+====  =======  ===========  =====  ======================  ===========
+lane  offset   start phase  lock   worst after 3,000       wrong words
+====  =======  ===========  =====  ======================  ===========
+0     +100     88           506    1.25 codes              0 of 1,000
+1     +100     80           509    1.75 codes              0 of 1,000
+2     -100     24           202    1.85 codes              0 of 1,000
+3     -100     104          157    1.43 codes              0 of 1,000
+4     +50      0            345    1.78 codes              0 of 1,000
+5     +50      56           177    1.62 codes              0 of 1,000
+6     -50      112          224    1.31 codes              0 of 1,000
+7     -50      120          198    1.31 codes              0 of 1,000
+====  =======  ===========  =====  ======================  ===========
+
+Lane 7 runs with noise of 0.5 sample units, the others without. The
+netlist runs from random start states gave the same figures within one
+cycle of lock and 0.5 codes of error. The run takes about 2 s in Verilator
+on the RTL and 3 s on a netlist.
+
+With ``+acquire_reset_values`` (no writes, a run by hand from the bench's
+command line) the run fails on lanes 0 to 6 and passes on lane 7::
+
+  BENCH FAIL: lane 0: phase error beyond 12 codes until lane cycle 4000
+  BENCH FAIL: lane 0: phase error 63.92 codes after lane cycle 3000
+  BENCH FAIL: lane 0: 210 decision words differ from PRBS31 after lane cycle 3000
+
+The run was added after the release run and both levels' whole sign-off
+runs, so their ``bench``, ``gatesim`` and ``mutants`` checks ran the first
+eight top runs only. Its limits:
+
+- The lanes start from a second lane reset, after about 150 cycles on the
+  ideal pulse, not straight from power-up.
+- A write reaches the lanes one after another, so it takes effect a few
+  cycles apart on each lane. A controller that resets one lane alone and
+  writes that lane's own target was not run.
+- The checks of the sample and word counts were not seen to fail, since
+  the run at the reset values does not break them.
+- Lane 7, the only lane with noise, also acquires at the reset values, so
+  it is not a hard case.
+

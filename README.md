@@ -103,12 +103,16 @@ Open:
   Register link section). It is listed, not fixed.
 - The tile bench follows the start-up sequence from the study's worst start
   phase (`+test=acquire`, lock at cycle 479) and from the bench's own latest
-  lock (`+test=acquire +acquire_start=80`, lock at cycle 776, no decision
-  errors after cycle 3,000). The second run was added after both sign-off
-  runs, so their `bench`, `gatesim` and `mutants` checks ran without it; CI
-  runs it at RTL, and the tile's `gatesim` check, run alone on the
-  signed-off tile, passes 18 of 18 with it. The top's bench has no run that
-  follows the sequence.
+  lock (`+test=acquire +acquire_start=80`, lock at cycle 776), and the top
+  bench follows it on all eight lanes over the management stream
+  (`+test=acquire`, latest lock at cycle 509, no decision errors after cycle
+  3,000). Both sign-off runs came before the tile's second run and the top's
+  run, so their `bench`, `gatesim` and `mutants` checks ran without them.
+  CI runs them at RTL, and the `gatesim` check, run alone on the signed-off
+  databases, passes 18 of 18 at both levels with them; the top's `mutants`
+  check, run alone with it, gives the same survivors (run Clock recovery
+  acquisition at start-up, sections Tile testbench run and Top testbench
+  run).
 - Estimates in the IR and power figures: every tile instance is taken at the
   single tile's workload power, the SRAMs at their Liberty power plus 1.5 mW,
   and the SRAM's timing and power view is typical only.
