@@ -901,6 +901,11 @@ The sign-off runs read the same databases.
 ``make handoff`` runs ``make flat-ir`` and copies the map beside the views,
 then writes ``SHA256SUMS`` over every file.
 
+The views of release 1.0 come from ``make signoff`` on a clean clone of
+commit 8fe3373, and their sums are listed in the run Release 1.0 from a
+clean checkout. A rebuild gives the same files, except for the dates in the
+GDS and SPEF files and the order of lines in the top's Liberty views.
+
 The top's views are written from the repaired top with its parasitics and
 the tile's views of the same corner. The SRAM has only a typical model, so
 the arcs through it are estimates at every corner.

@@ -4,6 +4,13 @@ CI run
 ``.ci/run`` runs three parts side by side, each at a fixed thread count:
 ``make ci-function`` (four threads), ``make ci-mutants`` (five) and ``make
 ci-flow`` (four, with six for the flow's stages). On a clean clone of commit
+75e041b (the top bench's start-up run and its records) with an empty HOME,
+run at a lower priority beside the release run's top ECO stage at eight
+threads, ``bash .ci/run`` exited 0 after 1,717 s (28.6 minutes, wall, which
+the shared machine lengthened): ``ci-function`` 1,717 s (the top's bench
+1,113 s of it, with 9 runs and 20 items), ``ci-mutants`` 1,550 s (the top's
+mutants unchanged, 29 of 30, control 17 of 20), ``ci-flow`` 1,359 s. On a
+clean clone of commit
 fbe13f8 (the tile bench's second acquisition run) with an empty HOME and
 nothing else running but a two-thread ``gatesim`` check of the tile for its
 first ten minutes, ``bash .ci/run`` exited 0 after 1,347 s (22.5 minutes,

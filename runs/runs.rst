@@ -247,3 +247,13 @@ cell area in um2 with taps.
      -
      -
      - 0.991% at 1.0 times (limit 2.4%)
+   * - Release 1.0 from a clean checkout
+     - 8fe3373
+     - both levels to GDS with ECO stages, both whole sign-off runs SIGNOFF
+       PASS, own checks pass, release bars PASS on the tile, top's not ended; 4 h 15 min
+     - tile +17.8; top +49.7
+     - 0.0 / 0.0
+     - tile +6.7; top +17.3
+     - 0
+     - 0
+     - 2,821.1 (tile, 57.8%); 1,042.8 (top's own cells)

@@ -17,47 +17,49 @@ channels, the SRAM column east of them, the management and link wiring in
 the north strip; die 421.632 x 180.9 um (run Top around the tile at the 58%
 outline).
 
-Both levels are signed off on the tile's 58% outline. The tile's whole
-sign-off run gives SIGNOFF PASS (28 checks, every recorded figure equal; run
-Tile at the 58% outline, built again from an empty `build/` at commit
-02b07b8 with the flow of commit 18da5d1). The top's whole sign-off run gives
-SIGNOFF PASS (29 checks, nothing pending; run Top around the tile at the 58%
-outline, flow of commit 18bcd14). The figures below come from those two
-builds and from the own checks run on them. RTL freeze is declared at commit
-7073028. Release 1.0 is not made: `make signoff` has not yet been run from a
-clean clone at a release commit with these inputs (see Release).
+Release 1.0 is commit 8fe3373. On a clean clone of it, with an empty HOME
+and an empty `build/`, `make signoff` rebuilt both levels from their
+sources to GDS and passed every step in 4 h 15 min at eight threads. Its
+whole sign-off runs give SIGNOFF PASS at both levels (tile 28 checks, top
+30, nothing pending), every figure equal to the recorded runs', and
+`signoff run --release` gives SIGNOFF PASS on the tile; on the top it had
+not ended when this was written (run Release 1.0 from a clean checkout). The layout and the hand-off views came out the same as in the
+recorded builds, apart from dates and the order of lines in the top's
+Liberty views.
 
 ## Targets and results
 
 Setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and the
 specification's uncertainty. Each row names the run record in `runs/` and
-the commit whose inputs it used.
+the commit whose inputs it used. "Release run" is run Release 1.0 from a
+clean checkout on commit 8fe3373, which gave the same figures as the
+earlier builds of the tile (flow of 18da5d1) and the top (18bcd14).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, tile | slack >= 0 | +17.8 ps at SS (`dec_data` outputs) | Tile at the 58% outline | 18da5d1 flow, 17c95c6 benches |
-| hold, tile | slack >= 0 | +6.7 ps at FF | Tile at the 58% outline | same |
-| setup, top | slack >= 0 | +49.7 ps at SS (`dec6_data[16]`) | Top around the tile at the 58% outline | 18bcd14 |
-| hold, top | slack >= 0 | +17.3 ps at FF (`mgmt_in_data[29]` into the parser) | Top around the tile at the 58% outline | 18bcd14 |
-| flat timing, whole hierarchy, SS and FF, both modes | slack >= 0 on every path | setup +46.2 ps (`dec*`, SS), hold +6.7 ps (inside the tiles, FF); `phy*` inputs hold +40.5 ps at FF | Flat timing of the top with the routed tiles | 18bcd14 |
-| static IR drop, tile's own share | 0.60% at 1.0 x workload | 0.437% VDD, 0.361% VSS | Tile at the 58% outline | 18da5d1 |
-| static IR drop, top's share | 1.04% at 1.0 x workload | 0.694% VDD, 0.539% VSS (each tile at 12.14 mW) | Top around the tile at the 58% outline | 18bcd14 |
-| static IR drop at every tile instance, flat | 2.4% at 1.0 x, 3% at 1.25 x | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD); flat up to 1.31 x the summed map; every tile at the single tile's workload | Flat static IR drop of the top with the routed tiles | 18bcd14 |
-| tile outline and utilization | 58%; die 4,960 to 5,060 um2 | die 5,036.5 um2; 57.8% routed with taps, 55.3% placed | Tile at the 58% outline | 18da5d1 |
-| SLVT share | at most 28% of cells | tile 20.6%, top's own cells 0%, flat hierarchy 19.5% of 170,278 cells (`make slvt-share`) | Own checks on the final databases | 18bcd14 |
-| clocks | clock pin slew 60 ps at TT; core port-register skew 93.1 ps | tile: lane latency 185 ps at SS, skew 31 ps, slew 53.7 ps; top: core mean arrival 514.7 ps at SS, port skew 20.4 ps, slew 39.6 ps; lane clock port to tile pin 40.1 to 41.0 ps at SS (budget 10 to 50 ps) | both sign-off runs | 18da5d1, 18bcd14 |
+| setup, tile | slack >= 0 | +17.8 ps at SS (`dec_data` outputs) | Release run | 8fe3373 |
+| hold, tile | slack >= 0 | +6.7 ps at FF | Release run | 8fe3373 |
+| setup, top | slack >= 0 | +49.7 ps at SS (`dec6_data[16]`) | Release run | 8fe3373 |
+| hold, top | slack >= 0 | +17.3 ps at FF (`mgmt_in_data[29]` into the parser) | Release run | 8fe3373 |
+| flat timing, whole hierarchy, SS and FF, both modes | slack >= 0 on every path | setup +46.2 ps (`dec*`, SS), hold +6.7 ps (inside the tiles, FF); `phy*` inputs hold +40.5 ps at FF | Release run (`make flat-timing`) | 8fe3373 |
+| static IR drop, tile's own share | 0.60% at 1.0 x workload | 0.437% VDD, 0.361% VSS | Release run | 8fe3373 |
+| static IR drop, top's share | 1.04% at 1.0 x workload | 0.694% VDD, 0.539% VSS (each tile at 12.14 mW) | Release run | 8fe3373 |
+| static IR drop at every tile instance, flat | 2.4% at 1.0 x, 3% at 1.25 x | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD); flat up to 1.31 x the summed map; every tile at the single tile's workload | Release run (`make flat-ir`); Flat static IR drop of the top with the routed tiles | 8fe3373 |
+| tile outline and utilization | 58%; die 4,960 to 5,060 um2 | die 5,036.5 um2; 57.8% routed with taps, 55.3% placed | Release run (`make lane-check-routed`) | 8fe3373 |
+| SLVT share | at most 28% of cells | tile 20.6%, top's own cells 0%, flat hierarchy 19.5% of 170,278 cells | Release run (`make slvt-share`) | 8fe3373 |
+| clocks | clock pin slew 60 ps at TT; core port-register skew 93.1 ps | tile: lane latency 185 ps at SS, skew 31 ps, slew 53.7 ps; top: core mean arrival 514.7 ps at SS, port skew 20.4 ps, slew 39.6 ps; lane clock port to tile pin 40.1 to 41.0 ps at SS (budget 10 to 50 ps) | Release run; Tile at the 58% outline and Top around the tile at the 58% outline for the latencies | 8fe3373 |
 | channels between tiles | at most 10 um | 6.48 um (6.91 um at the west end) | Top around the tile at the 58% outline | 18bcd14 |
 | tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2) | TAPS trial synthesis | 01c5bba |
-| symbols per cycle | at least 24 | 24 (both levels) | both sign-off runs | 17c95c6 benches |
-| sample to phase code | at most 11 cycles | 9 (both levels) | both sign-off runs | same |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench `+test=acquire`: lock at cycle 479, 1.05 codes after cycle 3,000, no decision errors; from start phase 80, lock at cycle 776 | Clock recovery acquisition at start-up | 17c95c6; phase 80: fbe13f8 |
-| mutants | 85% and 70% control | tile 29 of 30 / 19 of 20, top 29 of 30 / 17 of 20 | both sign-off runs | same |
-| coverage | 90% lines and branches | tile 99.3% / 94.4%, top 98.9% / 95.0% | both sign-off runs | same |
-| gate simulation, synthesized and final netlists | every run passes | tile 16 of 16, top 16 of 16 | both sign-off runs | same |
-| DRC, LVS | clean | 0 and pass at both levels, `wells` included | both sign-off runs | 18da5d1, 18bcd14 |
-| signed off | SIGNOFF PASS at both levels | tile PASS, top PASS, nothing pending | both sign-off runs | same |
-| own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Own checks on the final databases | 18bcd14 |
-| CI | about 20 minutes | 22.5 minutes (`bash .ci/run` on a clean clone); 20.9 minutes on 02b07b8 | CI run | fbe13f8 |
+| symbols per cycle | at least 24 | 24 (both levels) | Release run | 8fe3373 |
+| sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 8fe3373 |
+| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 479 from the study's worst start phase and at 776 from start phase 80, no decision errors after cycle 3,000; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509, no decision errors after cycle 3,000 | Clock recovery acquisition at start-up; tile runs in the Release run | 17c95c6 model, 8fe3373 tile, f73cc47 top |
+| mutants | 85% and 70% control | tile 29 of 30 / 19 of 20, top 29 of 30 / 17 of 20 | Release run | 8fe3373 |
+| coverage | 90% lines and branches | tile 99.3% / 94.4%, top 98.9% / 95.0% | Release run | 8fe3373 |
+| gate simulation, synthesized and final netlists | every run passes | tile 18 of 18, top 16 of 16 (18 of 18 with the top's start-up run, checked alone) | Release run; Clock recovery acquisition at start-up | 8fe3373, f73cc47 |
+| DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 8fe3373 |
+| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: tile PASS, top not ended | Release run | 8fe3373 |
+| own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 8fe3373 |
+| CI | about 20 minutes | 22.5 minutes (`bash .ci/run` on a clean clone, idle machine); 28.6 minutes on 75e041b beside the release run | CI run | fbe13f8, 75e041b |
 
 ## Status
 
@@ -77,15 +79,15 @@ Closed:
   simulation, n-well taps of the merged layout, tile floorplan and routed
   utilization, SLVT share.
 - Clock recovery start-up: a sequence of register writes that acquires
-  every case of the study, in the integration notes, with a tile bench run.
+  every case of the study, in the integration notes, with two tile bench
+  runs and a top bench run that follow it.
 - Hand-off views (`make handoff`), with the per-instance IR map.
+- Release 1.0 at commit 8fe3373 (see Release).
 
 Open:
-- Release 1.0. `make signoff` (about 3 h 20 min at eight threads) has not
-  been run from a clean clone at a release commit with the rebuilt inputs,
-  so no release commit is named and `signoff run --release` has not been
-  run. The last such run was on commit 40abb2d, before the tile's rebuild
-  (run Make signoff from a clean checkout).
+- The top's `signoff run --release` on the release build had not ended
+  when this README was written (`drc` and `mutants` still running, every
+  other check passed), so the top's release bars are not yet shown to pass.
 - Surviving mutants: `lane_awake` in the tile (two) and in lane 7 of the
   top, `last_tag`, `accessing` and `refuse` at the top. `make
   mutant-proofs` proves none of them equivalent. `accessing` and `refuse`
@@ -101,18 +103,15 @@ Open:
   the core abandons an accepted request on a stale refusal while the lane
   carries it out, so the request gets no response (rules 2 and 3 of the
   Register link section). It is listed, not fixed.
-- The tile bench follows the start-up sequence from the study's worst start
-  phase (`+test=acquire`, lock at cycle 479) and from the bench's own latest
-  lock (`+test=acquire +acquire_start=80`, lock at cycle 776), and the top
-  bench follows it on all eight lanes over the management stream
-  (`+test=acquire`, latest lock at cycle 509, no decision errors after cycle
-  3,000). Both sign-off runs came before the tile's second run and the top's
-  run, so their `bench`, `gatesim` and `mutants` checks ran without them.
-  CI runs them at RTL, and the `gatesim` check, run alone on the signed-off
-  databases, passes 18 of 18 at both levels with them; the top's `mutants`
-  check, run alone with it, gives the same survivors (run Clock recovery
-  acquisition at start-up, sections Tile testbench run and Top testbench
-  run).
+- The top bench's start-up run (`+test=acquire`: all eight lanes at +/-50
+  and +/-100 ppm, latest lock at cycle 509, no decision errors after cycle
+  3,000) came after the release commit, at f73cc47. The release's top
+  `bench`, `gatesim` and `mutants` checks ran without it. CI runs it at
+  RTL, the `gatesim` check run alone on the signed-off top passes 18 of 18
+  with it, and the `mutants` check run alone gives the same survivors (run
+  Clock recovery acquisition at start-up, section Top testbench run). It
+  starts the lanes from a second reset, not from power-up, and writes every
+  lane at once.
 - Estimates in the IR and power figures: every tile instance is taken at the
   single tile's workload power, the SRAMs at their Liberty power plus 1.5 mW,
   and the SRAM's timing and power view is typical only.
@@ -127,11 +126,38 @@ named in its commit message.
 
 ## Release
 
-No release is made yet. Release 1.0 needs, at one commit: `make signoff`
-from a clean clone with an empty HOME and an empty `build/`, every figure of
-both reports compared with this README and the records, and `signoff run
---release` on both levels. The hand-off views it would deliver are those of
-`make handoff` (integration notes, section Hand-off views).
+Release 1.0 is commit 8fe3373. It rests on one `make signoff` run from a
+clean clone of that commit, with an empty HOME and an empty `build/`, at
+eight threads (run Release 1.0 from a clean checkout):
+
+| step | result |
+|---|---|
+| tile flow to GDS, ECO stage, views | router 0 violations |
+| `signoff run` tile | SIGNOFF PASS, 28 checks, record 17 of 17 |
+| top flow to GDS, ECO stage, views | router 0 violations |
+| `signoff run` top | SIGNOFF PASS, 30 checks, record 17 of 17 |
+| flat timing, flat IR with the per-instance map, n-well taps, scan shift, four-state reset, tile utilization, SLVT share | all pass |
+| `signoff run --release`, tile | SIGNOFF PASS, 28 checks, every figure as above |
+| `signoff run --release`, top | not ended when this was written: 25 checks passed, `drc` and `mutants` still running |
+| whole run | 4 h 15 min, exit 0, every step passed |
+
+Every figure of both reports was compared with those of the recorded runs
+and equals them, apart from the wall time of the RTL simulation. The tile's
+bench had nine runs in it, its recorded run eight.
+
+It delivers the views that `make handoff` collects in `build/handoff/`,
+listed with their corners and checks in the integration notes, section
+Hand-off views, and with their SHA256 sums in the run record:
+
+| level | views |
+|---|---|
+| `rxeq_lane` | GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF, SDC of the functional and shift modes |
+| `rxeq_top` | GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF, SDC of both modes, per-instance IR map (`ir_map.csv`, `ir_map.rst`, one picture per rail) |
+
+A rebuild gives the same views except for the dates in the GDS and SPEF
+files and the order of lines in the top's Liberty views. The commits after
+8fe3373 add the top bench's start-up run (f73cc47) and change records and
+documents only.
 
 ## Building and testing
 
@@ -145,8 +171,9 @@ and `make ci-flow` (the tile flow through placement with
 `scripts/check_floorplan.py`, `signoff run --early` on the placed tile and
 on the top's synthesized netlist, the scan shift simulation of the placed
 tile and the failing cases of the own checks). On a clean clone of commit
-fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine (run CI
-run); the commit after it changes only documents.
+fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine with
+nothing else running, and on commit 75e041b (the top bench's start-up run)
+in 28.6 minutes beside the release run (run CI run).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
 included, runs `signoff run` on the tile and then on the top, and the own
