@@ -93,18 +93,16 @@ Release bars
 
 With both levels at SIGNOFF PASS and nothing pending, ``signoff run
 --release`` was run on both levels of the same build, each with its own
-``--out`` folder and four cores, beside the last 22 minutes of the own
-checks. The tile's run ended after 24 minutes with its report marked as a
-release run and every figure and item equal to the tile's run in ``make
-signoff``, apart from the wall time of the RTL simulation::
+``--out`` folder and four cores, the first 22 minutes beside the own
+checks. Both reports are marked as release runs, and every figure and item
+equals that of the same level's run in ``make signoff``, apart from the
+wall time of the RTL simulation and folder names. The tile's run took 24
+minutes and the
+top's 1 h 47 min, of which ``drc`` (164 windows at three at a time) took
+most::
 
   SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
-The top's run had not ended when this record was written. After 64
-minutes, 25 checks had passed (``lock`` to ``rtl``, the top's layout,
-timing, IR, bench, coverage and gate simulation among them), 3 were not
-applicable as in the whole run, and ``drc`` (46 of 164 windows done) and
-``mutants`` were still running.
+  SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Hand-off views
 --------------

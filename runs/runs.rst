@@ -250,7 +250,7 @@ cell area in um2 with taps.
    * - Release 1.0 from a clean checkout
      - 8fe3373
      - both levels to GDS with ECO stages, both whole sign-off runs SIGNOFF
-       PASS, own checks pass, release bars PASS on the tile, top's not ended; 4 h 15 min
+       PASS, own checks pass, release bars PASS at both levels; 4 h 15 min
      - tile +17.8; top +49.7
      - 0.0 / 0.0
      - tile +6.7; top +17.3

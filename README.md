@@ -22,8 +22,8 @@ and an empty `build/`, `make signoff` rebuilt both levels from their
 sources to GDS and passed every step in 4 h 15 min at eight threads. Its
 whole sign-off runs give SIGNOFF PASS at both levels (tile 28 checks, top
 30, nothing pending), every figure equal to the recorded runs', and
-`signoff run --release` gives SIGNOFF PASS on the tile; on the top it had
-not ended when this was written (run Release 1.0 from a clean checkout). The layout and the hand-off views came out the same as in the
+`signoff run --release` gives SIGNOFF PASS at both levels (run Release 1.0
+from a clean checkout). The layout and the hand-off views came out the same as in the
 recorded builds, apart from dates and the order of lines in the top's
 Liberty views.
 
@@ -57,7 +57,7 @@ earlier builds of the tile (flow of 18da5d1) and the top (18bcd14).
 | coverage | 90% lines and branches | tile 99.3% / 94.4%, top 98.9% / 95.0% | Release run | 8fe3373 |
 | gate simulation, synthesized and final netlists | every run passes | tile 18 of 18, top 16 of 16 (18 of 18 with the top's start-up run, checked alone) | Release run; Clock recovery acquisition at start-up | 8fe3373, f73cc47 |
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 8fe3373 |
-| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: tile PASS, top not ended | Release run | 8fe3373 |
+| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: PASS at both levels | Release run | 8fe3373 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 8fe3373 |
 | CI | about 20 minutes | 22.5 minutes (`bash .ci/run` on a clean clone, idle machine); 28.6 minutes on 75e041b beside the release run | CI run | fbe13f8, 75e041b |
 
@@ -85,9 +85,6 @@ Closed:
 - Release 1.0 at commit 8fe3373 (see Release).
 
 Open:
-- The top's `signoff run --release` on the release build had not ended
-  when this README was written (`drc` and `mutants` still running, every
-  other check passed), so the top's release bars are not yet shown to pass.
 - Surviving mutants: `lane_awake` in the tile (two) and in lane 7 of the
   top, `last_tag`, `accessing` and `refuse` at the top. `make
   mutant-proofs` proves none of them equivalent. `accessing` and `refuse`
@@ -138,7 +135,7 @@ eight threads (run Release 1.0 from a clean checkout):
 | `signoff run` top | SIGNOFF PASS, 30 checks, record 17 of 17 |
 | flat timing, flat IR with the per-instance map, n-well taps, scan shift, four-state reset, tile utilization, SLVT share | all pass |
 | `signoff run --release`, tile | SIGNOFF PASS, 28 checks, every figure as above |
-| `signoff run --release`, top | not ended when this was written: 25 checks passed, `drc` and `mutants` still running |
+| `signoff run --release`, top | SIGNOFF PASS, 30 checks, every figure as above |
 | whole run | 4 h 15 min, exit 0, every step passed |
 
 Every figure of both reports was compared with those of the recorded runs
