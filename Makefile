@@ -21,6 +21,9 @@ all: lane-place top-place
 -include flow/flat_ir.mk
 -include flow/wells.mk
 -include flow/formal.mk
+-include flow/linkfix.mk
+-include flow/link_proof.mk
+-include flow/linkfix_checks.mk
 
 # function checks of both levels
 lint:
@@ -53,7 +56,7 @@ scan-shift own-checks-test: lane-place
 
 # the checks that run on every landing, in three independent parts
 ci: ci-function ci-mutants ci-flow
-ci-function: doc-check model-test model-compare bench reset-xprop mutant-proofs
+ci-function: doc-check model-test model-compare bench reset-xprop mutant-proofs linkfix-bench link-proof
 ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 

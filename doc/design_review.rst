@@ -433,3 +433,80 @@ counts against the free tracks, the M5 strap reach (at most 2.54 um of rail
 to a strap), the round-trip fence, the channels (6.48 um, and 6.91 um at the
 west end), the SRAM orientations, the IR shares, the timing budgets across
 the boundary, and the shared tap master as a cell.
+
+Review of the register link ECO
+-------------------------------
+
+The plan for release 1.1 (section Register link ECO of the specification)
+was read for faults in normal operation, at resets, clock stops and mode
+changes, and against the time and timing budgets. The plan was changed as
+each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 16
+     - The top keeps its released layout, so a ``[frozen]`` start of that
+       layout compares the final database with itself, and every kept item
+       fails. At the tile, removing the old cones' gates removes start cells,
+       so keeping placement and logic fails on any functional ECO.
+     - high
+     - The top's start is its released final netlist, keeping ports,
+       netlist and logic, with no cell added or removed. The tile keeps
+       placement, clock tree, logic, pins, pin order and outline, lists the
+       link's changed cells as exceptions with their reason, and bounds the
+       cells added and removed and the nets rerouted.
+     - Whole ECO sign-off runs of both levels, check ``frozen``.
+     - LINKFIX_STATUS_16
+   * - 17
+     - The top's design file names ``rtl/lane_link.sv``, so its bench,
+       coverage, mutants, gate simulation and four-state reset simulation
+       would run the released link while its layout holds the new one, and
+       the ``levels`` check would not see it. New lane registers also change
+       the length and polarity of chains 4N to 4N+3 in every instance.
+     - high
+     - Every design file of the ECO names the patched copy in
+       ``build/linkfix/src``. The top's bench runs for the ECO are part of
+       the patch. The scan table of the integration notes is generated from
+       the 1.1 databases.
+     - Top ECO sign-off ``bench``, ``gatesim`` and ``mutants``, the
+       four-state reset simulation and the scan shift simulation on the 1.1
+       file lists and databases.
+     - LINKFIX_STATUS_17
+   * - 18
+     - A new scan link or synchronizer stage a few microns from its
+       neighbour is a hold path at FF, with +6.7 ps of hold left in the
+       tile. The router also moves neighbouring wires and clock trunks.
+       ``link_req_ready`` is combinational, so copying only register cones
+       would leave it unchanged.
+     - medium
+     - The cones of changed outputs are copied too. The ECO ends with the
+       release's repair round (design, setup and hold, unchanged cells
+       locked) and is judged on the whole tile after detailed routing. The
+       slack targets are the limits, with the release's figures beside them.
+     - Tile ECO sign-off ``timing`` and ``equiv``, and the ECO run record
+       with slack before and after.
+     - LINKFIX_STATUS_18
+   * - 19
+     - With free clocks a lane clock that stops after a request is accepted
+       never answers it, so "exactly one response" fails on any correct
+       link. ``link_lane_reset`` takes two core edges, so "ready low while
+       the lane is in reset" fails at the nominal ratio. With the link alone
+       a free ``access_done`` acknowledges an access that never started.
+     - medium
+     - The proof covers the tile's link with both reset synchronizers and
+       the register file cut so that an access completes only after it
+       started. Safety: at most one response, ready low in core reset and
+       while ``link_lane_reset`` is high, and a request accepted during the
+       lane's own reset neither carried out nor answered. Liveness only
+       with a stated clock fairness bound and no reset.
+     - ``make link-proof``: fails on the released RTL with the recorded
+       trace and passes on the patch.
+     - LINKFIX_STATUS_19

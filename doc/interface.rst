@@ -244,31 +244,57 @@ Register link
 -------------
 
 The link carries one register access at a time from the core clock to the
-lane clock and back.
+lane clock and back. Its rules hold at any ratio of the two clock
+frequencies, with either clock stopped for any time and started again, and
+with the two raw resets asserted and released in any order and at any
+spacing.
 
 1. A request transfers when ``link_req_valid`` and ``link_req_ready`` are both
    high on a ``clk_core`` edge.
-2. Every accepted request is answered by exactly one ``link_rsp_valid`` pulse,
-   one core cycle long, unless a reset of either domain comes first. A
-   response has no ready and must be taken when it appears.
-3. ``link_req_ready`` is high only while the core side is out of reset,
-   ``link_lane_reset`` is low, and no earlier request is still outstanding
-   or returning. The response to a request therefore never carries data of
-   another request.
-4. The requester may withdraw ``link_req_valid`` before the transfer only
-   after a timeout of its own or while ``link_lane_reset`` is high.
-5. If the lane is reset while a request is outstanding, that request gets no
-   response. ``link_req_ready`` stays low until the reset has ended and the
-   link has returned to idle.
-6. If the core side is reset while a request is outstanding, the request is
+2. An accepted request gets at most one ``link_rsp_valid`` pulse, one core
+   cycle long, and its ``link_rsp_rdata`` and ``link_rsp_error`` come from that
+   request's own access. A response has no ready and must be taken when it
+   appears.
+3. With both clocks running and no reset, every accepted request is answered
+   within 6 core cycles at the nominal frequencies, and within 16 core cycles
+   while neither clock's period is more than three times the other's. A
+   response can come later only while a clock is stopped or slower than
+   that.
+4. An accepted request is carried out in the lane at most once.
+5. ``link_req_ready`` is high only while the core side is out of reset,
+   ``link_lane_reset`` is low, the link is out of the link reset that
+   follows every reset (below) and no earlier request is outstanding or
+   returning.
+6. A request still outstanding when ``link_lane_reset`` rises gets no
+   response, and was carried out whole before the lane's reset or not at
+   all. A request accepted while the lane domain's internal reset is asserted
+   (the core can see the raw reset late when the core clock is slow or
+   stopped) is neither carried out nor answered.
+7. If the core side is reset while a request is outstanding, the request is
    either carried out whole in the lane or not at all, and no response is
    given. Held request data is never reloaded by a reset.
-7. ``link_lane_reset`` is the raw lane reset seen through a synchronizer on
+8. ``link_lane_reset`` is the raw lane reset seen through a synchronizer on
    the core clock. It rises within four core edges of the raw reset and
    stays high until about four core edges after the raw reset is released.
+   At power-up both raw resets must be held low until each clock has had at
+   least three edges.
+9. The requester may withdraw ``link_req_valid`` before the transfer only
+   after a timeout of its own or while ``link_lane_reset`` is high.
 
-A lane whose clock has stopped holds ``link_req_ready`` low or never answers.
-The parser's timeout covers both cases.
+After a reset of either side, both sides of the link go through a link
+reset together before ``link_req_ready`` can rise again (see Resets and the
+link in the specification). A request, acknowledge or response from before
+a reset is therefore never taken for a new one.
+
+A lane whose clock has stopped holds ``link_req_ready`` low or answers late.
+The late response belongs to the request that the link accepted. The parser
+gives up on it after its timeout and ignores it when it comes (section
+Management packets).
+
+In release 1.0 (commit 8fe3373) the link keeps these rules only with the
+nominal clock frequencies. With the core clock as fast as the lane clock and
+the two resets released a few edges apart, it can answer a request with the
+acknowledge and data of the request before it.
 
 Eye result stream
 -----------------

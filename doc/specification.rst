@@ -180,11 +180,60 @@ load enable, which is blocked during reset, and a reset leaves held data as it
 was.
 
 The link carries one register access at a time, with a request and
-acknowledge handshake and held data in each direction. Each handshake
-synchronizer resets to the value that means that the other side is busy,
-and a side starts a transfer only when it sees the other side idle. A
-transfer in flight at a reset of either side is dropped or answered with an
-error, and is never repeated or answered with stale data.
+acknowledge handshake and held data in each direction. Request data is held
+on the core side and response data on the lane side, and each holds until
+the handshake that reads it has ended.
+
+Resets and stopped clocks are handled by a link reset that both sides go
+through together. The core side's link reset is ``cancel`` and the lane
+side's is ``refuse``, and the lane shows its progress on a second line,
+``noted``:
+
+.. list-table:: Lane link reset states
+   :header-rows: 1
+
+   * - ``refuse``, ``noted``
+     - state
+     - lane
+     - core, on seeing it
+   * - 1, 0
+     - in link reset
+     - after its own reset, or on seeing ``cancel`` while open; waits for
+       ``cancel``
+     - enters its link reset, dropping an outstanding request
+   * - 1, 1
+     - noted
+     - has seen ``cancel``; waits for ``cancel`` low with no access or
+       acknowledge of its own
+     - leaves its link reset
+   * - 0, 1
+     - left
+     - one lane cycle, then open
+     - opens
+   * - 0, 0
+     - open
+     - carries out requests
+     - may accept a request
+
+The core enters its link reset on its own reset, on ``link_lane_reset`` and on
+seeing the lane in link reset, and the lane enters on its own reset and on
+seeing ``cancel`` while open. The core leaves only once it has seen the lane
+note its ``cancel``, and the lane leaves only once it has seen the core out,
+so both sides are in link reset at one time after every reset. The lane's
+request synchronizer is held clear while the lane is in link reset, and the
+core's acknowledge synchronizer while the core is, so no request or
+acknowledge from before that time reaches the link. A side reads the other
+side's lines only from its fourth edge in link reset, when its synchronizers
+can no longer hold a value from before it entered. The lane's state changes
+one line at a time, so the core never reads a state that the lane was not
+in.
+
+In release 1.0 the lane had no ``noted`` line. It refused while it saw
+``cancel`` and after its own reset, and the core dropped ``cancel`` on any
+refusal, so a refusal raised for the lane's own reset could end the
+handshake before the lane had seen the cancel (section Register link of the
+interface chapter). The change is made as an ECO of the released tile
+(section `Register link ECO`_).
 
 A reset of the lane domain alone returns the taps, loop and monitor to their
 defaults and drops ``dec_valid``. The tile brings its raw lane reset through a
@@ -377,6 +426,44 @@ that update on an enable. A group with a reset has its gate opened by the
 group's enable or by the internal reset, so that it reaches its reset value.
 A group of held data has no reset, and its gate opens only on its load
 enable. The datapath registers toggle each cycle and are not gated.
+
+Register link ECO
+-----------------
+
+Release 1.1 changes the register link (section `Resets and the link`_) as a
+functional ECO of the signed-off tile of release 1.0. ``rtl/`` stays as
+released, and the change is a patch in ``eco/linkfix`` that make applies to a
+copy of ``rtl/`` and ``tb/``. Every design file of the ECO names that copy.
+The ECO's flow variant, targets and sign-off configurations are named
+``linkfix``.
+
+The ECO starts from the released routed tile. The patched RTL is synthesized
+with the release's settings, the fan-in cones of the changed registers and
+outputs are copied into the database, and the dead gates are swept. New
+cells go into free sites beside their logic with every other start cell
+locked, and new registers join their domain's scan chain beside their
+neighbours. The release's repair round follows, with unchanged cells locked,
+and the tile is routed again. Pins, pin order and outline stay as released,
+so the tile's abstract and the top floorplan stand.
+
+.. list-table:: Targets of the ECO
+   :header-rows: 1
+
+   * - level
+     - start
+     - kept
+     - targets
+   * - tile
+     - routed tile of release 1.0
+     - placement, clock tree, logic, pins, pin order, outline; the link's
+       cells and the cells that the repair round touches are listed as
+       exceptions with their reasons
+     - cells added at most ECO_ADDED, cells removed at most ECO_REMOVED, nets
+       rerouted at most ECO_REROUTED; slack limits as in release 1.0
+   * - top
+     - final netlist of the top of release 1.0
+     - ports, netlist, logic; no cell added or removed
+     - slack limits as in release 1.0
 
 Derivations
 -----------

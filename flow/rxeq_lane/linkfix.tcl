@@ -1,0 +1,161 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(LINKFIX_SOURCE).odb
+read_sdc $::env(LINKFIX_SOURCE).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cells before the patch
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# functional patch
+remove_fillers
+global_route -start_incremental
+source $::env(LINKFIX_EDITS)
+foreach {old new} $linkfix_renamed {
+  dict set before $new [dict get $before $old]
+  dict unset before $old
+}
+
+# dead gates
+# Every cell whose outputs no longer reach a load is removed, starting from
+# the old cones' roots and the removed registers' nets. Objects are held by
+# name, since a removed one can't be asked for anything.
+set pending $linkfix_swept
+set swept 0
+set swept_nets {}
+while {[llength $pending]} {
+  lassign [lindex $pending 0] type name
+  set pending [lrange $pending 1 end]
+  if {$type eq "net"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lappend swept_nets $name
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [list inst [[$iterm getInst] getName]]
+      }
+    }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
+      odb::dbNet_destroy $net
+    }
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} continue
+  set loaded 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set loaded 1
+      }
+    } else {
+      lappend inputs [list net [$net getName]]
+    }
+  }
+  if {$loaded} continue
+  puts "linkfix: removed $name ([$master getName])"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+      lappend inputs [list net [$net getName]]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr swept
+  lappend pending {*}$inputs
+}
+puts "linkfix: $swept dead cells removed"
+
+# new cells go beside the cells that they connect to
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $before [$neighbour getName]]} continue
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation $x $y
+  }
+  $inst setPlacementStatus PLACED
+  incr added
+}
+puts "linkfix: $added cells added"
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, renamed, changed or moved cells lose their wires
+set touched {}
+foreach name [concat $linkfix_touched $swept_nets] {
+  dict set touched $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "linkfix: $rerouted nets to route again"
+global_route -end_incremental
+
+# detailed route, as the routing stage runs it
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/linkfix_route_drc.rpt {*}$arguments -verbose 1
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,286 @@
+Register link proof
+===================
+
+``make link-proof`` checks the register link of the lane tile against the
+rules of the Register link section (Interface and registers) with
+SymbiYosys. The released RTL fails, as expected, with the fault already
+described in Surviving mutants against the frozen RTL (section Link fault
+of the RTL with a fast core clock). The linkfix copy, with the link reset
+handshake of the specification (Resets and the link), proves every safety
+property unbounded at any clock ratio, with and without metastable
+synchronizers, and answers every request within 16 core cycles (6 at the
+nominal ratio). The first candidates of the change failed here, and their
+traces decided the handshake (section Candidate designs).
+
+Model
+-----
+
+The harness (``formal/link_harness.sv``) instantiates ``lane_link`` with
+the two reset synchronizers of the tile (``u_lane_reset`` on ``clk_lane``
+and ``u_core_reset`` on ``clk_core``, both the RTL ``reset_sync``), wired as
+in ``rxeq_lane``. The synchronizer of ``link_lane_reset`` is the one inside
+``lane_link``. The rest of the tile is not instantiated. The linkfix tasks
+read every RTL file from the patched copy in ``build/linkfix/src/rtl``, and
+the release task reads ``rtl/``.
+
+Both clocks are free inputs of the edge model of the mutant proofs
+(``formal/edge_model.v``, ``formal/icg_cell.sv``). A step at which a clock
+is 1 is one rising edge of that clock, so any ratio, simultaneous edges and
+a clock stopped for any number of steps are all possible. The raw resets
+act at once through the asynchronous stage of ``reset_sync``. Every flop of
+the design starts at any value, including the plain stages of the reset
+synchronizers.
+
+``lane_regs`` is replaced by an abstract register file in the harness. An
+access ends on the lane edge after ``access_valid``, as in ``lane_regs``, or
+on any later lane edge while the free input ``access_wait`` is high. It ends
+once, and ``lane_reset`` clears it. Its ``access_rdata`` is the
+``access_wdata`` and its ``access_error`` the ``access_write`` that were
+held when the access started, and both are free while ``access_done`` is
+low. Because no control path of the link depends on data, a proof for every
+value of ``link_req_wdata`` also shows that a response comes from the
+request's own access.
+
+The metastable tasks read ``formal/link_sync_bit_metastable.sv`` in place of
+``rtl/sync_bit.sv``. Its first stage may keep the old value for one more edge
+of its clock when the input differs from it, and must take the input on the
+next edge.
+
+.. list-table:: Assumptions
+   :header-rows: 1
+
+   * - tasks
+     - assumption
+   * - all
+     - ``scan_en`` is 0
+   * - all
+     - both raw resets are low at step 0 and stay low until each clock has
+       made three edges
+   * - ``quiet_patch``, ``response_*``, ``cover_patch``
+     - no raw reset after it was first released
+   * - ``response_*``, ``cover_patch``
+     - the register file ends every access on the next lane edge
+   * - ``response_patch``, ``cover_patch``
+     - each clock ticks at least once in every K = 3 steps
+   * - ``nominal_*``, ``response_nominal_patch``
+     - exactly two lane edges in every core period, in any phase
+       (1.074 GHz and 537 MHz)
+
+The power-up assumption is needed. The plain stages of ``reset_sync`` have
+no reset, so a domain runs on its power-up state for the first two edges of
+its clock. A run of the ``quiet_patch`` model with both raw resets low at
+step 0 only answered a request at step 10 with the acknowledge of the
+lane's power-up state. Holding each raw reset for three edges of its own
+clock only was not enough either (an access without a request at step 11).
+The interface chapter does not state how long the raw resets must last at
+power-up.
+
+Properties
+----------
+
+The checker (``formal/link_checker.sv``) starts once each domain has had an
+edge of its clock with its internal reset high. It keeps the latest
+accepted request with its ``link_req_wdata`` and ``link_req_write``. An
+access belongs to the request accepted last before its lane edge, because
+the held request data that the lane reads changes only on an accept.
+
+A request is forgotten (may no longer be answered) at a core edge with
+``core_reset`` or ``link_lane_reset`` high. A lane edge with ``lane_reset``
+high closes it to further accesses, but a response that the core had
+decided before ``link_lane_reset`` rose is still allowed, because the raw
+reset reaches the two sides through separate synchronizers. Accepting a new
+request replaces the old one, so a late response of an abandoned request
+shows up as a response with the wrong data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - checks, at
+     - rule
+   * - ``response_requested``
+     - a response has an accepted request that was not forgotten, at every
+       core edge with ``link_rsp_valid``
+     - 2
+   * - ``response_single``
+     - that request was not answered before
+     - 2
+   * - ``response_data``
+     - ``link_rsp_rdata`` and ``link_rsp_error`` are those of the request's
+       own access
+     - 2
+   * - ``response_not_reset``
+     - the request was not accepted while ``lane_reset`` was high
+     - 6
+   * - ``access_requested``
+     - an access has an accepted request, at every lane edge with
+       ``access_valid``
+     - 4
+   * - ``access_single``
+     - the request has had no access before
+     - 4
+   * - ``access_not_reset``
+     - the request was not accepted while ``lane_reset`` was high
+     - 6
+   * - ``access_before_lane``
+     - no lane reset came between the accept and the access
+     - 6
+   * - ``access_alone``
+     - the register file has no other access open
+     - 4
+   * - ``ready_in_reset``
+     - ``link_req_ready`` is low while ``core_reset`` or
+       ``link_lane_reset`` is high, at every step
+     - 5
+   * - ``response_in_time``
+     - an accepted request is answered at one of the first N core edges
+       after its accept (response tasks only)
+     - 3
+
+No fairness is assumed by the safety tasks. The bounded response uses
+N = 16 core cycles with K = 3 steps and N = 6 core cycles at the nominal
+ratio. N = 15 and N = 5 fail with a trace each, so both are the smallest
+that prove, and rule 3 of the Register link section gives these figures.
+
+Tasks and results
+-----------------
+
+``formal/link_proof.sby`` has nine tasks. The unbounded tasks use ``abc
+pdr``. k-induction with ``smtbmc`` cannot close here, because a step
+without a clock edge repeats any state, and on ``quiet_patch`` it returned
+an induction trace at depth 30 where ``pdr`` proves. The release task is a
+bounded run (``smtbmc yices``, depth 40), which gives the shortest trace.
+``cover_patch`` reaches an access at step 21, a response at step 26 and a
+second response at step 39, so the response assumptions leave whole
+handshakes possible.
+
+==============================  ===========  =========  =========
+task                            engine       expected   outcome
+==============================  ===========  =========  =========
+``safety_patch``                pdr          pass       PASS
+``metastable_patch``            pdr          pass       PASS
+``response_patch``              pdr          pass       PASS
+``response_nominal_patch``      pdr          pass       PASS
+``cover_patch``                 smtbmc 60    pass       PASS
+``nominal_patch``               pdr          pass       PASS
+``nominal_metastable_patch``    pdr          pass       PASS
+``quiet_patch``                 pdr          pass       PASS
+``safety_release``              smtbmc 40    fail       FAIL
+==============================  ===========  =========  =========
+
+The target runs SymbiYosys with ``-j $(FORMAL_JOBS)``, and its exit status
+is the verdict, since SymbiYosys compares each task with its ``expect``
+line. A time-out (600 s a task), an error or an unexpected result stops the
+target. For every task it prints the status, the failed assertion and the
+trace, as a table of the handshake signals and a list of the checker's
+events. At eight jobs the nine tasks took about 30 s (wall). The target's
+last lines::
+
+  link-proof: safety_patch PASS 0 14
+  link-proof: metastable_patch PASS 0 78
+  link-proof: response_patch PASS 0 54
+  link-proof: response_nominal_patch PASS 0 19
+  link-proof: cover_patch PASS 0 44
+  link-proof: nominal_patch PASS 0 33
+  link-proof: nominal_metastable_patch PASS 0 64
+  link-proof: quiet_patch PASS 0 26
+  link-proof: safety_release FAIL 0 9
+  link-proof: every task ended as expected
+
+The cover task reaches a second response only after step 39, so its depth
+is 60. The bounded response proves with N = 16 at K = 3 and N = 6 at the
+nominal ratio, and a run with N = 15 and N = 5 failed ``response_in_time``
+on both, so both bounds are the smallest that prove. ``pdr`` traces are not
+the shortest and change from run to run.
+
+Released RTL
+------------
+
+Both raw resets are low until step 2 (core) and step 3 (lane). A raw core
+reset pulse at step 8 gives ``core_reset`` at steps 10 to 12, which
+re-raises ``cancel`` one core cycle after the core had dropped it. The
+lane takes that dip for the end of the round, opens at step 14 and refuses
+again at steps 17 and 18 when it sees the cancel once more.
+
+=====  ================================================================
+step   event
+=====  ================================================================
+16     request A (data 0x3ffffffc) is accepted, the core having dropped
+       ``cancel`` on the lane's refusal
+19     the lane carries out A
+20     A's access ends (``access_done``), acknowledge from step 21
+21     the core abandons A on the late refusal of steps 17 and 18
+22     ``link_req_ready`` is high and request B (data 0x1ffffffc) is
+       accepted
+24     B is answered with A's acknowledge and data 0x3ffffffc
+       (``response_data``)
+=====  ================================================================
+
+Candidate designs
+-----------------
+
+Each candidate was run through the same tasks before any layout work. The
+first one (a cancel round: the core raises ``cancel`` on a blocked lane and
+drops it on a noted one) failed ``response_data`` at step 27 of a bounded
+run:
+
+=====  ================================================================
+step   event
+=====  ================================================================
+10     the lane notes the power-up cancel (round state 11)
+13     the core sees the noted state and drops ``cancel``
+14     the core reset re-raises ``cancel``, so it was low for one core
+       cycle, and the lane samples it low
+16     the lane takes the low for the fall of the cancel and releases
+       (01, then open at 18), and blocks again at 19 on the raised cancel
+18     the core, out of reset, sees the lane's noted state of the
+       earlier round and drops ``cancel``
+19     request A (data 0xbfffffb7) is accepted on the lane's brief open
+       state
+22     the core abandons A on the new refusal, and the lane, releasing
+       again, carries out A
+25     request B (data 0xbfffffbf) is accepted
+27     B is answered with A's acknowledge and data 0xbfffffb7
+=====  ================================================================
+
+With metastable synchronizers the same candidate also opened while an
+abandoned request was still in the lane's request synchronizer, and carried
+it out with the next request's data (``access_single``).
+
+Later candidates kept the round going through a core reset, waited for a
+blocked lane after ``link_lane_reset``, or numbered the rounds with a toggle
+answered by the lane. Each failed a safety task, for one of three reasons:
+the core read a lane state from before the lane's own reset once
+``link_lane_reset`` had come and gone with the lane clock stopped; a reset
+of one side's round register or of the lane's answer made a value that the
+other side took for an answer; or a request synchronizer still held a pulse
+of an abandoned request when the lane opened. The handshake that proves
+answers all three. Both sides go through a link reset together, each side
+reads the other's lines only from its fourth edge in link reset, and the
+request and acknowledge synchronizers are held clear while their side is in
+link reset.
+
+A response can follow a lane reset by a core edge or two when the core had
+decided it before ``link_lane_reset`` rose. A cover run with an added cover
+statement reached it at step 27, with the right data and one access. The
+first sentence of rule 6 therefore holds only from the core's view of the
+reset, which is how the checker applies it.
+
+Not modelled
+------------
+
+- The rest of the tile, and the eye result stream of ``lane_link`` beyond
+  free inputs. No assertion covers the eye result stream.
+- ``lane_regs`` itself. Its write side effects, address decode and read
+  values are replaced by the abstract register file.
+- Metastability in ``reset_sync``. A release that settles an edge late is
+  covered only as a later raw release. That moves both synchronizers of
+  ``rst_lane_n`` together, so a release that one of them takes an edge
+  later than the other is not covered.
+- The held request data (``access_addr``, ``access_wdata``) is read by the
+  lane without a synchronizer. The model has no setup window, so a change of
+  the held data on a lane edge is seen whole or not at all.
+- The metastable stand-in replaces ``sync_bit`` as it is now. A later
+  change of ``sync_bit`` in the patch is not followed by it.
+- The bounded response was run with K = 3 and at the nominal ratio only,
+  and with no reset after power-up.
