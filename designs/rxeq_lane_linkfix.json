@@ -59,7 +59,8 @@
    "+test=eye",
    "+test=link",
    "+test=acquire",
-   "+test=acquire +acquire_start=80"
+   "+test=acquire +acquire_start=80",
+   "+test=fastcore"
   ]
  },
  "spec": "doc/specification.rst",

@@ -135,7 +135,9 @@
    "+test=resets",
    "+test=registers",
    "+test=datapath",
-   "+test=acquire"
+   "+test=acquire",
+   "+test=powerup",
+   "+test=lateresponse"
   ]
  },
  "spec": "doc/specification.rst",

@@ -509,4 +509,80 @@ each fix says.
        with a stated clock fairness bound and no reset.
      - ``make link-proof``: fails on the released RTL with the recorded
        trace and passes on the patch.
-     - LINKFIX_STATUS_19
+     - passes: the release fails ``response_data`` at step 24 with the recorded fault, the patch proves every task (record Register link proof)
+
+Review of the new link handshake
+--------------------------------
+
+The first candidate of the new handshake (a cancel round in which the core
+raised ``cancel`` on a blocked lane and dropped it on a noted one) was
+given, with the interface chapter's rules, to a reader who had no part in
+it. The findings below are against that candidate. The link reset
+handshake of the specification replaced it, and the same proof covers
+every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 20
+     - Nominal clocks. A core reset starts a round, the lane clock stops with
+       the lane open, and a raw lane reset pulses during the stop. On
+       restart the lane runs two edges before its reset acts, notes the
+       cancel, and resets. The core drops ``cancel`` on that stale noted
+       state, sees the lane between two rounds, accepts a request, abandons
+       it on the second round, and the lane still carries it out; the next
+       request is answered with its data, and every later one with the data
+       of the one before.
+     - high
+     - Both sides go through a link reset together, each reads the other's
+       lines only from its fourth edge in link reset, and the request and
+       acknowledge synchronizers are held clear in link reset.
+     - ``make link-proof``, task ``safety_patch`` (any clock stop and reset
+       at any time).
+     - passes: every task of ``make link-proof`` ends as expected
+   * - 21
+     - Two core resets close together with the core clock two or more times
+       faster than the lane clock leave a one-cycle low on ``cancel``. The
+       lane takes it for the end of the round, the core opens on a noted
+       state of the earlier round, and an accepted request is never carried
+       out or answered, with both clocks running and no further reset.
+     - medium
+     - As 20.
+     - ``make link-proof``, tasks ``safety_patch`` and ``response_patch``.
+     - passes: every task of ``make link-proof`` ends as expected
+   * - 22
+     - Rule 5 of the Register link section (ready only after the round that
+       follows every reset) and rule 6 (a request accepted while the lane's
+       internal reset is asserted is dropped) left open whether ready may
+       rise before the core has seen the lane's own reset.
+     - low
+     - Rule 6 now says what holds from the core's view: a request still
+       outstanding when ``link_lane_reset`` rises gets no response, and one
+       accepted during the lane's internal reset is neither carried out nor
+       answered.
+     - ``make link-proof``, assertions ``response_not_reset`` and
+       ``access_not_reset``.
+     - passes: every task of ``make link-proof`` ends as expected
+   * - 23
+     - The specification's table said the core waits while the lane is
+       releasing, but ``link_req_ready`` ignored ``noted``.
+     - low
+     - The table of the link reset states says the core opens when it sees
+       the lane left (``refuse`` low, ``noted`` high).
+     - Reading of the table against ``lane_link``.
+     - fixed in the specification
+   * - 24
+     - A request whose acknowledge had reached the core before
+       ``link_lane_reset`` rose is answered after the lane's reset, with its
+       own data, which rule 6 as first worded forbade.
+     - low
+     - Rule 6 reworded as in 22.
+     - ``make link-proof``, assertion ``response_data``.
+     - passes: every task of ``make link-proof`` ends as expected

@@ -456,10 +456,9 @@ so the tile's abstract and the top floorplan stand.
    * - tile
      - routed tile of release 1.0
      - placement, clock tree, logic, pins, pin order, outline; the link's
-       cells and the cells that the repair round touches are listed as
-       exceptions with their reasons
-     - cells added at most ECO_ADDED, cells removed at most ECO_REMOVED, nets
-       rerouted at most ECO_REROUTED; slack limits as in release 1.0
+       cells (``u_link``) are an exception, since the change is theirs
+     - cells added at most 150, cells removed at most 30, nets rerouted at
+       most 330; slack limits as in release 1.0
    * - top
      - final netlist of the top of release 1.0
      - ports, netlist, logic; no cell added or removed

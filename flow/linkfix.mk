@@ -94,18 +94,42 @@ $(LINKFIX_REPAIR_RESULTS)/6_final.odb: $(LINKFIX_KEYS)/repair
 	cp $(LINKFIX_REPAIR_RESULTS)/6_1_fill.sdc $(LINKFIX_REPAIR_RESULTS)/6_final.sdc
 	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix_repair do-6_report || { rm -f $@; exit 1; }
 
-$(LINKFIX_KEYS)/final: $(LINKFIX_REPAIR_RESULTS)/6_final.odb lane-key-force
+LINKFIX_REPAIR2_RESULTS := $(LINKFIX_LANE_WORK)/results/asap7/rxeq_lane/linkfix_repair2
+
+$(LINKFIX_KEYS)/repair2: $(LINKFIX_REPAIR_RESULTS)/6_final.odb lane-key-force
 	$(call linkfix_key,cat $(LINKFIX_KEYS)/repair)
 
-$(LINKFIX_RESULTS)/6_final.odb: $(LINKFIX_KEYS)/final
-	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix run RUN_SCRIPT=$(abspath flow/rxeq_lane/eco.tcl) RUN_LOG_NAME_STEM=8_3_repair \
+$(LINKFIX_REPAIR2_RESULTS)/6_final.odb: $(LINKFIX_KEYS)/repair2
+	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix_repair2 run RUN_SCRIPT=$(abspath flow/rxeq_lane/eco.tcl) RUN_LOG_NAME_STEM=8_3_repair \
 		LANE_ECO_SOURCE=$(abspath $(LINKFIX_REPAIR_RESULTS)/6_final) || { rm -f $@; exit 1; }
+	cp $(LINKFIX_REPAIR2_RESULTS)/6_1_fill.sdc $(LINKFIX_REPAIR2_RESULTS)/6_final.sdc
+	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix_repair2 do-6_report || { rm -f $@; exit 1; }
+
+# the changed registers keep their start names
+$(LINKFIX_KEYS)/final: $(LINKFIX_REPAIR2_RESULTS)/6_final.odb lane-key-force
+	$(call linkfix_key,cat $(LINKFIX_KEYS)/repair2 $(LINKFIX_EDITS)/summary.json flow/rxeq_lane/linkfix_names.tcl flow/rxeq_lane/linkfix_names.py)
+
+$(LINKFIX_RESULTS)/6_final.odb: $(LINKFIX_KEYS)/final
+	$(PYTHON) flow/rxeq_lane/linkfix_names.py --summary $(LINKFIX_EDITS)/summary.json --tcl $(LINKFIX_EDITS)/renames.tcl
+	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix run RUN_SCRIPT=$(abspath flow/rxeq_lane/linkfix_names.tcl) RUN_LOG_NAME_STEM=8_4_names \
+		LINKFIX_SOURCE=$(abspath $(LINKFIX_REPAIR2_RESULTS)/6_final) LINKFIX_RENAMES=$(abspath $(LINKFIX_EDITS)/renames.tcl) || { rm -f $@; exit 1; }
 	cp $(LINKFIX_RESULTS)/6_1_fill.sdc $(LINKFIX_RESULTS)/6_final.sdc
 	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix do-6_report || { rm -f $@; exit 1; }
 
+# the patched synthesis with the changed registers under their start names,
+# which is the netlist that the ECO's equivalence check compares
+LINKFIX_SYNTH_NAMED := $(LINKFIX_DIR)/rxeq_lane_synth.v
+
+$(LINKFIX_SYNTH_NAMED): $(LINKFIX_EDITS)/edits.tcl flow/rxeq_lane/linkfix_names.py
+	$(PYTHON) flow/rxeq_lane/linkfix_names.py --summary $(LINKFIX_EDITS)/summary.json \
+		--netlist $(LINKFIX_LANE_SYNTH) --out $@
+
+.PHONY: linkfix-synth-named
+linkfix-synth-named: $(LINKFIX_SYNTH_NAMED)
+
 $(LINKFIX_REPORTS)/lane_6_final.rpt: $(LINKFIX_RESULTS)/6_final.odb flow/rxeq_lane/report_stage.tcl
 	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix run RUN_SCRIPT=$(abspath flow/rxeq_lane/report_stage.tcl) \
-		LANE_STAGE=6_final RUN_LOG_NAME_STEM=8_4_lane_report || { rm -f $@; exit 1; }
+		LANE_STAGE=6_final RUN_LOG_NAME_STEM=8_5_lane_report || { rm -f $@; exit 1; }
 
 $(LINKFIX_RESULTS)/6_final.gds: $(LINKFIX_RESULTS)/6_final.odb
 	$(LINKFIX_ORFS) FLOW_VARIANT=linkfix do-gds || { rm -f $@; exit 1; }
@@ -164,3 +188,22 @@ linkfix-top-report: $(LINKFIX_TOP_REPORTS)/top_6_final.rpt
 linkfix-bench: linkfix-src
 	$(SIGNOFF) run signoff/rxeq_lane_linkfix.toml --only lock,design,bench,coverage --out build/checks/rxeq_lane_linkfix.bench -j $(THREADS)
 	$(SIGNOFF) run signoff/rxeq_top_linkfix.toml --only lock,design,bench,coverage --out build/checks/rxeq_top_linkfix.bench -j $(THREADS)
+
+# abstract and timing views of the 1.1 top, one session a corner
+LINKFIX_TOP_VIEWS := $(LINKFIX_TOP_WORK)/views
+LINKFIX_TOP_VIEW_ORFS = $(LINKFIX_TOP_ORFS) FLOW_VARIANT=linkfix RUN_SCRIPT=$(abspath flow/rxeq_top/views.tcl) \
+	VIEW_SOURCE=$(abspath $(LINKFIX_TOP_RESULTS)/6_final.odb) VIEW_DIR=$(abspath $(LINKFIX_TOP_VIEWS)) \
+	TOP_VIEW_SDC=$(abspath constraints/rxeq_top.sdc) run
+
+.PHONY: linkfix-top-views
+linkfix-top-views: $(LINKFIX_TOP_VIEWS)/rxeq_top.lef $(LINKFIX_TOP_VIEWS)/rxeq_top_slow.lib \
+	$(LINKFIX_TOP_VIEWS)/rxeq_top_typical.lib $(LINKFIX_TOP_VIEWS)/rxeq_top_fast.lib
+
+$(LINKFIX_TOP_VIEWS)/rxeq_top.lef $(LINKFIX_TOP_VIEWS)/rxeq_top_slow.lib &: $(LINKFIX_TOP_RESULTS)/6_final.odb $(LINKFIX_LANE_VIEWS)/key
+	mkdir -p $(LINKFIX_TOP_VIEWS)
+	$(LINKFIX_TOP_VIEW_ORFS) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow || \
+		{ rm -f $(LINKFIX_TOP_VIEWS)/rxeq_top.lef $(LINKFIX_TOP_VIEWS)/rxeq_top_slow.lib; exit 1; }
+
+$(LINKFIX_TOP_VIEWS)/rxeq_top_typical.lib $(LINKFIX_TOP_VIEWS)/rxeq_top_fast.lib: $(LINKFIX_TOP_VIEWS)/rxeq_top_%.lib: $(LINKFIX_TOP_RESULTS)/6_final.odb $(LINKFIX_LANE_VIEWS)/key
+	mkdir -p $(LINKFIX_TOP_VIEWS)
+	$(LINKFIX_TOP_VIEW_ORFS) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$* || { rm -f $@; exit 1; }

@@ -3,7 +3,7 @@ SIGNOFF_THREADS ?= 8
 LANE_FINAL = build/rxeq_lane/results/asap7/rxeq_lane/eco
 TOP_FINAL = build/rxeq_top/results/asap7/rxeq_top/eco
 
-.PHONY: handoff handoff-views final-views top-final-views signoff signoff-lane signoff-top
+.PHONY: handoff handoff-1.0 handoff-views final-views top-final-views signoff signoff-1.0 signoff-lane signoff-top
 
 # tile views from the repaired, routed tile with its parasitics, which every
 # stage of the top reads
@@ -32,9 +32,9 @@ handoff-views: top-final-views
 	cp constraints/rxeq_top.sdc constraints/rxeq_top_shift.sdc $(HANDOFF)/rxeq_top/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-# the views and the per-instance IR map, whose flat run reads both levels'
-# sign-off runs
-handoff: handoff-views flat-ir
+# the views and the per-instance IR map of release 1.0, whose flat run reads
+# both levels' sign-off runs
+handoff-1.0: handoff-views flat-ir
 	cp $(FLAT_IR)/ir_map.csv $(FLAT_IR)/ir_map.rst $(FLAT_IR)/ir_map_vdd.png $(FLAT_IR)/ir_map_vss.png $(HANDOFF)/rxeq_top/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
@@ -48,14 +48,61 @@ signoff-top: handoff-views top-bumps-check
 	set -o pipefail; $(SIGNOFF) run signoff/rxeq_top.toml -j $(SIGNOFF_THREADS) | tee build/signoff_rxeq_top.log
 	tail -n 1 build/signoff_rxeq_top.log | grep -q '^SIGNOFF PASS'
 
-# every level from its sources to GDS, both sign-off runs and the own
-# checks; a failing step does not stop the others, and the target fails at
-# the end if any did
-signoff:
+# release 1.0: every level from its sources to GDS, both sign-off runs and
+# the own checks; a failing step does not stop the others, and the target
+# fails at the end if any did
+signoff-1.0:
 	@failed=""; \
-	for step in signoff-lane signoff-top flat-timing handoff wells-check scan-shift reset-xprop lane-check-routed slvt-share; do \
+	for step in signoff-lane signoff-top flat-timing handoff-1.0 wells-check scan-shift reset-xprop lane-check-routed slvt-share; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# release 1.1: release 1.0 rebuilt at its thread counts, the register link
+# ECO on its tile, both ECO sign-off runs and the own checks on 1.1. The
+# tile ECO runs beside the 1.0 top's flow, and the tile's sign-off run beside
+# the 1.1 top's merge. Only SIGNOFF PASS passes a sign-off step.
+RELEASE_THREADS ?= 8
+
+signoff:
+	@set -o pipefail; failed=""; \
+	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=lane-1.0; step "$$name" $(MAKE) --no-print-directory lane-eco lane-views-final LANE_THREADS=$(RELEASE_THREADS); \
+	( $(MAKE) --no-print-directory linkfix-lane linkfix-lane-gds linkfix-lane-views linkfix-synth-named \
+		LANE_THREADS=$(RELEASE_THREADS) LINKFIX_THREADS=$(RELEASE_THREADS) > build/signoff_linkfix_lane.log 2>&1 ) & lane=$$!; \
+	( $(MAKE) --no-print-directory top-final-views TOP_THREADS=$(RELEASE_THREADS) > build/signoff_top_1.0.log 2>&1 ) & top=$$!; \
+	wait $$lane || failed="$$failed linkfix-lane"; wait $$top || failed="$$failed top-1.0"; \
+	( $(SIGNOFF) run signoff/rxeq_lane_linkfix.toml -j $(RELEASE_THREADS) > build/signoff_rxeq_lane_linkfix.log 2>&1; \
+		tail -n 1 build/signoff_rxeq_lane_linkfix.log | grep -q '^SIGNOFF PASS' ) & lane=$$!; \
+	( $(MAKE) --no-print-directory linkfix-top linkfix-top-views linkfix-top-report TOP_THREADS=$(RELEASE_THREADS) \
+		> build/signoff_linkfix_top.log 2>&1 ) & top=$$!; \
+	wait $$lane || failed="$$failed signoff-lane-linkfix"; wait $$top || failed="$$failed linkfix-top"; \
+	name=signoff-top-linkfix; step "$$name" bash -c '$(SIGNOFF) run signoff/rxeq_top_linkfix.toml -j $(RELEASE_THREADS) | tee build/signoff_rxeq_top_linkfix.log; \
+		tail -n 1 build/signoff_rxeq_top_linkfix.log | grep -q "^SIGNOFF PASS"'; \
+	for check in linkfix-flat-timing linkfix-flat-ir linkfix-wells-check linkfix-scan-shift linkfix-reset-xprop \
+		linkfix-lane-check-routed linkfix-slvt-share handoff; do \
+		name=$$check; step "$$name" $(MAKE) --no-print-directory $$check; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# hand-off views of release 1.1: the patched tile's and the top's with it
+handoff: linkfix-lane-views linkfix-top-views linkfix-flat-ir
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rxeq_lane $(HANDOFF)/rxeq_top
+	cp $(LINKFIX_RESULTS)/6_final.gds $(HANDOFF)/rxeq_lane/rxeq_lane.gds
+	cp $(LINKFIX_RESULTS)/6_final.v $(HANDOFF)/rxeq_lane/rxeq_lane.v
+	cp $(LINKFIX_RESULTS)/6_final.spef $(HANDOFF)/rxeq_lane/rxeq_lane.spef
+	cp $(LINKFIX_LANE_VIEWS)/rxeq_lane.lef $(HANDOFF)/rxeq_lane/rxeq_lane.lef
+	cp $(LINKFIX_LANE_VIEWS)/rxeq_lane_slow.lib $(LINKFIX_LANE_VIEWS)/rxeq_lane_typical.lib $(LINKFIX_LANE_VIEWS)/rxeq_lane_fast.lib $(HANDOFF)/rxeq_lane/
+	cp constraints/rxeq_lane.sdc constraints/rxeq_lane_shift.sdc $(HANDOFF)/rxeq_lane/
+	cp $(LINKFIX_TOP_RESULTS)/6_final.gds $(HANDOFF)/rxeq_top/rxeq_top.gds
+	cp $(LINKFIX_TOP_RESULTS)/6_final.v $(HANDOFF)/rxeq_top/rxeq_top.v
+	cp $(LINKFIX_TOP_RESULTS)/6_final.spef $(HANDOFF)/rxeq_top/rxeq_top.spef
+	cp $(LINKFIX_TOP_VIEWS)/rxeq_top.lef $(HANDOFF)/rxeq_top/rxeq_top.lef
+	cp $(LINKFIX_TOP_VIEWS)/rxeq_top_slow.lib $(LINKFIX_TOP_VIEWS)/rxeq_top_typical.lib $(LINKFIX_TOP_VIEWS)/rxeq_top_fast.lib $(HANDOFF)/rxeq_top/
+	cp constraints/rxeq_top.sdc constraints/rxeq_top_shift.sdc $(HANDOFF)/rxeq_top/
+	cp $(LINKFIX_CHECKS)/flat_ir/ir_map.csv $(LINKFIX_CHECKS)/flat_ir/ir_map.rst $(LINKFIX_CHECKS)/flat_ir/ir_map_vdd.png $(LINKFIX_CHECKS)/flat_ir/ir_map_vss.png $(HANDOFF)/rxeq_top/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

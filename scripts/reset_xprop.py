@@ -7,6 +7,7 @@ own clock after the assertion to the end of the run.
 """
 
 import argparse
+import os
 import re
 import shutil
 import subprocess
@@ -75,15 +76,15 @@ def elaborate(top, files, work):
     return work / "elaborated.v"
 
 
-def sram_sources(work):
+def sram_sources(work, model, package):
     """The bench's SRAM model and its fault package, or an own copy of the
     package with every fault off where Icarus cannot parse the bench's."""
-    probe = [str(SRAM_PACKAGE), str(SRAM_MODEL)]
+    probe = [str(package), str(model)]
     if run(["iverilog", "-g2012", "-o", str(work / "sram_probe.vvp")] + probe, work / "sram_probe.log") == 0:
         return probe
-    print(f"note     {SRAM_PACKAGE.relative_to(ROOT)} does not compile in Icarus, "
+    print(f"note     {os.path.relpath(package, ROOT)} does not compile in Icarus, "
           f"{(CASES / 'fakeram_fault_pkg.sv').relative_to(ROOT)} used with faults off")
-    return [str(CASES / "fakeram_fault_pkg.sv"), str(SRAM_MODEL)]
+    return [str(CASES / "fakeram_fault_pkg.sv"), str(model)]
 
 
 def ports_of(netlist, top):
@@ -185,6 +186,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--replace", action="append", default=[], metavar="ORIGINAL=COPY",
                         help="simulate a copy of one RTL file in place of the original")
+    parser.add_argument("--sram-model", type=Path, default=SRAM_MODEL)
+    parser.add_argument("--sram-package", type=Path, default=SRAM_PACKAGE)
     args = parser.parse_args()
 
     started = time.time()
@@ -204,7 +207,7 @@ def main():
         controls = write_bench(work / "bench.v", args.top, ports)
         sources = [str(work / "bench.v"), str(netlist), str(CASES / "icg_model.v")]
         if re.search(r"^\s*fakeram_256x128\s", netlist.read_text(), re.M):
-            sources += sram_sources(work)
+            sources += sram_sources(work, ROOT / args.sram_model, ROOT / args.sram_package)
         if run(["iverilog", "-g2012", "-s", "reset_xprop_bench", "-o", str(work / "bench.vvp")] + sources,
                work / "compile.log"):
             raise CheckError(f"compilation failed, see {work / 'compile.log'}")

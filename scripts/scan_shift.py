@@ -12,6 +12,7 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -279,6 +280,143 @@ def simulate(work, phases, jobs):
         return list(pool.map(one, range(len(groups))))
 
 
+def block_pins(netlist, master):
+    """Nets on the scan pins of every instance of a block, by instance and pin."""
+    pins = {}
+    text = Path(netlist).read_text()
+    for match in re.finditer(rf"^\s*{re.escape(master)}\s+(\\\S+ |\w+)\s*\((.*?)\);", text, re.S | re.M):
+        instance = match.group(1).strip().lstrip("\\")
+        for pin in ("scan_in", "scan_out"):
+            connection = re.search(rf"\.{pin}\(\s*(\{{[^}}]*\}}|\S+?)\s*\)", match.group(2))
+            if connection is None:
+                raise CheckError(f"{netlist}: {instance} has no {pin} connection")
+            nets = re.findall(r"\\\S+|[^\s,{}]+", connection.group(1))
+            for bit, net in enumerate(reversed(nets)):
+                pins[(instance, f"{pin}[{bit}]")] = net
+    return pins
+
+
+def names(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def span(ports):
+    if len(ports) == 1:
+        return f"chain {ports[0]}"
+    if len(ports) == 2:
+        return f"chains {ports[0]} and {ports[1]}"
+    return f"chains {ports[0]} to {ports[-1]}"
+
+
+def cell(text):
+    return textwrap.fill(text, 76, initial_indent="     - ", subsequent_indent="       ",
+                         break_long_words=False, break_on_hyphens=False)
+
+
+def write_table(path, traced, blocks, netlist):
+    """The integration notes' scan table with the figures of the traced top.
+
+    The table keeps the notes' wording, so the chains must still follow its
+    plan, and any other stitching fails here."""
+    if len(blocks) != 1:
+        raise CheckError("the scan table takes exactly one block master")
+    master, folder = blocks[0]
+    tile = parse_chains(folder / "chains.txt")["chains"]
+    lane_ports = sorted(port for port, chain in tile.items() if chain["clocks"] == ["clk_lane"])
+    core_ports = sorted(port for port, chain in tile.items() if chain["clocks"] == ["clk_core"])
+    if lane_ports != list(range(len(lane_ports))) or core_ports != [len(lane_ports)]:
+        raise CheckError(f"{master} chains {lane_ports} on clk_lane and {core_ports} on clk_core do not fit the table")
+    core_port = core_ports[0]
+    pins = block_pins(netlist, master)
+    instances = sorted({instance for instance, _ in pins}, key=lambda name: int(re.sub(r"\D", "", name) or 0))
+    chains = traced["chains"]
+
+    # lane chains: tile N's chain i alone
+    width = len(lane_ports)
+    for index, instance in enumerate(instances):
+        for lane_port in lane_ports:
+            port = width * index + lane_port
+            chain = chains.get(port)
+            segment = f"{instance}/scan_in[{lane_port}]"
+            if (chain is None or chain.get("first") != segment or chain.get("last") != segment
+                    or chain["flops"] != tile[lane_port]["flops"]
+                    or chain["inversions"] != tile[lane_port]["inversions"]
+                    or chain["clocks"] != [f"clk_lane{re.sub(r'[^0-9]', '', instance)}"]):
+                raise CheckError(f"chain {port} is not {instance}'s chain {lane_port} alone")
+
+    # core chains: tiles in order along the joins, then the top's own flops
+    first_core = width * len(instances)
+    core = sorted(port for port in chains if port >= first_core)
+    own = {}
+    for position, port in enumerate(core):
+        chain = chains[port]
+        if 2 * position + 1 >= len(instances):
+            raise CheckError(f"chain {port} has no pair of tiles left")
+        first, second = instances[2 * position], instances[2 * position + 1]
+        last = chain.get("last", "").rsplit("/", 1)[0]
+        if (chain.get("first") != f"{first}/scan_in[{core_port}]" or chain["clocks"] != ["clk_core"]
+                or pins.get((first, f"scan_out[{core_port}]"), "") != pins.get((second, f"scan_in[{core_port}]"))
+                or last in instances):
+            raise CheckError(f"chain {port} is not the core chains of {first} and {second} followed by flops "
+                             f"of the top")
+        own[port] = chain["flops"] - 2 * tile[core_port]["flops"]
+    top_flops = traced["counts"]["scan_flops"] - traced["counts"]["unchained"]
+    if len(core) != len(instances) // 2 or sum(own.values()) != top_flops or max(own.values()) - min(own.values()) > 1:
+        raise CheckError(f"the top's {top_flops} chained flops are not shared evenly by chains {core}: "
+                         f"{sorted(own.values())}")
+    share = {2: "a half", 4: "a quarter"}.get(len(core))
+    if share is None:
+        raise CheckError(f"{len(core)} core chains do not fit the table")
+
+    # lengths and polarity
+    lane_names = [f"{width}N" if lane_port == 0 else f"{width}N+{lane_port}" for lane_port in lane_ports]
+    inverting = [name for name, lane_port in zip(lane_names, lane_ports) if tile[lane_port]["inversions"]]
+    keeping = [name for name, lane_port in zip(lane_names, lane_ports) if not tile[lane_port]["inversions"]]
+    if inverting and keeping:
+        sense = (f"{'chain' if len(inverting) == 1 else 'chains'} {names(inverting)} "
+                 f"{'inverts' if len(inverting) == 1 else 'invert'} the shifted data, "
+                 f"{names(keeping)} {'keeps' if len(keeping) == 1 else 'keep'} it")
+    else:
+        sense = f"every chain {'inverts' if inverting else 'keeps'} the shifted data"
+    lane_lengths = names([str(tile[lane_port]["flops"]) for lane_port in lane_ports])
+    groups = []
+    for port in core:
+        key = (chains[port]["flops"], chains[port]["inversions"])
+        if groups and groups[-1][0] == key and groups[-1][1][-1] == port - 1:
+            groups[-1][1].append(port)
+        else:
+            groups.append((key, [port]))
+    core_lengths = ", ".join(f"{flops}{' flip-flops' if number == 0 else ''} for {span(ports)} "
+                             f"({'inverting' if inversions else 'true'})"
+                             for number, ((flops, inversions), ports) in enumerate(groups))
+
+    top = lane_ports[-1]
+    lines = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - chains",
+        "     - ports",
+        "     - clock",
+        "     - path",
+        "     - length and polarity",
+        f"   * - {width}N to {width}N+{top}",
+        "     - north edge above tile N",
+        "     - ``clk_laneN``",
+        cell(f"straight to tile N's chains 0 to {top} (its ``scan_in[{top}:0]`` and ``scan_out[{top}:0]``), "
+             f"with no flip-flop of the top"),
+        cell(f"{lane_lengths} flip-flops; {sense}"),
+        f"   * - {first_core} + k, k = 0 to {len(core) - 1}",
+        "     - east edge",
+        "     - ``clk_core``",
+        cell(f"the core chain of tile 2k, then that of tile 2k + 1 (each tile's ``scan_in[{core_port}]`` to "
+             f"``scan_out[{core_port}]``), then {share} of the top's own core flip-flops"),
+        cell(core_lengths),
+    ]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True)
@@ -291,6 +429,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="Verilog models of macros")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--table", help="integration notes' scan table of a top with its blocks, written on a pass")
     args = parser.parse_args()
     args.blocks = [(block.split("=", 1)[0], Path(block.split("=", 1)[1])) for block in args.block]
 
@@ -299,6 +438,8 @@ def main():
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
+    if args.table:
+        Path(args.table).unlink(missing_ok=True)
     failures = []
     try:
         traced = trace(args, work)
@@ -384,6 +525,10 @@ def main():
         # could pass it.
         tested = sum(1 for index in range(len(gates)) if any(result.get(index) == "1" for result in enables))
         print(f"clock gates {len(gates)}, {tested} of them clocked with the functional enable not 1")
+
+        if args.table and not failures:
+            write_table(args.table, traced, args.blocks, netlist)
+            print(f"table    {args.table}")
     except CheckError as error:
         failures.append(str(error))
 

@@ -9,7 +9,7 @@ variant = "linkfix"
 stage = "6_final"
 
 [files]
-synth = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/base/1_2_yosys.v"
+synth = "build/linkfix/rxeq_lane_synth.v"
 odb = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/$variant/$stage.odb"
 gds = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 
@@ -19,8 +19,22 @@ gds = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 [frozen]
 start = "build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = []
-reason = "the register link ECO: new and removed link registers, the new cones of the changed ones, the renamed registers whose reset value changed, and the dead gates of the old cones"
+except = ["u_link.*"]
+reason = "the register link ECO changes only the link (u_link): its new registers, the new cones of the changed ones, the registers renamed where synthesis names their new reset or enable, the dead gates of the old cones, and the logic of the link's registers that read a changed one"
+
+# the ECO's own targets (section Register link ECO of the specification),
+# from the first trial: 117 cells added, 22 removed, 264 nets rerouted
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 330
 
 [[mode]]
 name = "func"

@@ -78,3 +78,12 @@ hold = { scan_en = 0, "rxeq_lane/scan_in[4]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the core chains through the tiles are added by the flow's own scripts after synthesis"
+
+# the ECO's own targets (section Register link ECO of the specification)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

@@ -1,0 +1,56 @@
+# the own checks on the register link ECO (linkfix); flow/linkfix.mk and the
+# linkfix sign-off runs make their inputs, and these targets do not start them
+LINKFIX_CHECKS ?= build/linkfix/checks
+LINKFIX_LANE_SIGNOFF ?= build/signoff/rxeq_lane_linkfix
+LINKFIX_TOP_SIGNOFF ?= build/signoff/rxeq_top_linkfix
+LINKFIX_CHECK_THREADS ?= 4
+
+.PHONY: linkfix-own-checks linkfix-scan-shift linkfix-reset-xprop linkfix-slvt-share linkfix-wells-check \
+	linkfix-lane-check-routed linkfix-flat-timing linkfix-flat-ir
+
+linkfix-own-checks: linkfix-scan-shift linkfix-reset-xprop linkfix-slvt-share linkfix-wells-check \
+	linkfix-lane-check-routed linkfix-flat-timing linkfix-flat-ir
+
+# scan shift through the patched tile, then the top with it inside, and the
+# integration notes' scan table from the top
+linkfix-scan-shift:
+	$(PYTHON) scripts/scan_shift.py --top rxeq_lane --odb $(LINKFIX_RESULTS)/6_final.odb \
+		--work $(LINKFIX_CHECKS)/scan_shift/rxeq_lane --jobs $(OWN_CHECKS_JOBS)
+	$(PYTHON) scripts/scan_shift.py --top rxeq_top --odb $(LINKFIX_TOP_RESULTS)/6_final.odb \
+		--work $(LINKFIX_CHECKS)/scan_shift/rxeq_top --jobs $(OWN_CHECKS_JOBS) \
+		--block rxeq_lane=$(LINKFIX_CHECKS)/scan_shift/rxeq_lane --model tests/cases/scan_shift/fakeram_256x128.v \
+		--table $(LINKFIX_CHECKS)/scan_table.rst
+
+# four-state reset of the patched RTL at both levels
+linkfix-reset-xprop:
+	$(PYTHON) scripts/reset_xprop.py --top rxeq_lane --files $(LINKFIX_SRC)/files_lane.f \
+		--work $(LINKFIX_CHECKS)/reset_xprop/rxeq_lane
+	$(PYTHON) scripts/reset_xprop.py --top rxeq_top --files $(LINKFIX_SRC)/files_top.f \
+		--work $(LINKFIX_CHECKS)/reset_xprop/rxeq_top \
+		--sram-model $(LINKFIX_SRC)/tb/models/fakeram_256x128.v --sram-package $(LINKFIX_SRC)/tb/models/fakeram_fault_pkg.sv
+
+linkfix-slvt-share:
+	$(MAKE) --no-print-directory slvt-share OWN_CHECKS=$(LINKFIX_CHECKS) \
+		SLVT_TILE_NETLIST=$(LINKFIX_RESULTS)/6_final.v SLVT_TOP_NETLIST=$(LINKFIX_TOP_RESULTS)/6_final.v
+
+linkfix-wells-check:
+	$(MAKE) --no-print-directory wells-check WELLS_CHECK=$(LINKFIX_CHECKS)/wells_check \
+		WELLS_TILE_GDS=$(LINKFIX_RESULTS)/6_final.gds WELLS_TOP_GDS=$(LINKFIX_TOP_RESULTS)/6_final.gds
+
+# The ECO keeps every placement, so the release's placed report stands for
+# the floorplan, and only the routed utilization is the patched tile's.
+linkfix-lane-check-routed:
+	mkdir -p $(LINKFIX_CHECKS)
+	set -o pipefail; $(PYTHON) scripts/check_floorplan.py --config $(LANE_CONFIG) --report $(LANE_REPORTS)/lane_place.json \
+		--routed $(LINKFIX_REPORTS)/lane_6_final.rpt | tee $(LINKFIX_CHECKS)/lane_check_routed.log
+
+# flat timing and IR read the linkfix sign-off runs' folders
+linkfix-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_LANE_OUT=$(LINKFIX_LANE_SIGNOFF) FLAT_TOP_OUT=$(LINKFIX_TOP_SIGNOFF) \
+		FLAT_WORK=$(LINKFIX_CHECKS)/flat_timing FLAT_JOBS=$(LINKFIX_CHECK_THREADS)
+
+linkfix-flat-ir:
+	$(MAKE) --no-print-directory flat-ir FLAT_IR=$(LINKFIX_CHECKS)/flat_ir \
+		FLAT_IR_TOP_ODB=$(LINKFIX_TOP_RESULTS)/6_final.odb FLAT_IR_TILE_ODB=$(LINKFIX_RESULTS)/6_final.odb \
+		FLAT_IR_TOP_SIGNOFF=$(LINKFIX_TOP_SIGNOFF) FLAT_IR_TILE_SIGNOFF=$(LINKFIX_LANE_SIGNOFF) \
+		THREADS=$(LINKFIX_CHECK_THREADS)

@@ -1,0 +1,314 @@
+Bench runs for the register link ECO
+====================================
+
+The register link ECO adds one run to the tile bench and two to the top
+bench, as the bench patch of the ECO (``eco/linkfix/tb.patch``). The runs
+are listed in the bench plusargs of both ECO design files. Each run was
+built with Verilator from the bench and the RTL of two sources, the
+released RTL (``rtl/``) and the RTL with the ECO's RTL patch applied, both
+with the patched bench. Expected values come from the chapter Interface and
+registers (sections Lane tile ports, Register link, Resets, Management
+packets and the register tables) and from the Integration notes (section
+Clock recovery start-up).
+
+Tile run ``+test=fastcore``
+---------------------------
+
+The run drives the port sequence of the run Surviving mutants against the
+frozen RTL, section Link fault of the RTL with a fast core clock. The lane
+clock runs at 0.931 ns from 0.2 ns. The core clock runs at the same period
+and starts on the lane's fifth edge (3.924 ns), so that both clocks rise at
+the same instants from there on, as in most steps of the recorded trace.
+Both raw resets fall at 0.05 ns, before any clock edge, so that the reset
+synchronizers clear. The lane reset is released at 1.5 ns and the core
+reset at 3.0 ns, and the internal resets therefore end a few edges apart.
+
+Three requests are presented back to back, each as soon as the link takes
+the one before it: a write of 0x5a to ``LMS_STEP``, a read of ``LMS_STEP``
+and a read of ``CDR_GAIN``. The first is presented while the core reset is
+still in effect. Because the link takes no request while another is
+outstanding, a response belongs to the request taken last. The run checks
+that ``link_req_ready`` is low while a request is outstanding or returning,
+that every request gets exactly one response (counted until 128 core cycles
+after the last transfer), and that each response carries the data of its
+own access (0 for the write, 0x5a, and the reset value 0x36). It then reads both registers and ``ID``
+again through the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - clocks
+     - outcome
+   * - released
+     - core 0.931 ns
+     - BENCH FAIL, 6 failures
+   * - patched
+     - core 0.931 ns
+     - BENCH PASS
+   * - released
+     - core 1.862 ns (``+core_period_ns=1.862``)
+     - BENCH PASS
+   * - patched
+     - core 1.862 ns
+     - BENCH PASS
+
+On the released RTL the run shows the recorded fault. The write is taken,
+never answered, and the two reads each get the response of the request
+before them::
+
+  note: request 0 (write of 03) taken at core edge 8
+  BENCH FAIL: link_req_ready high while a request is outstanding or returning (at 15.096 ns)
+  note: request 1 (read of 03) taken at core edge 13
+  BENCH FAIL: link_req_ready high while a request is outstanding or returning (at 17.889 ns)
+  note: response at core edge 16 to request 1, error 0, data 00000000
+  BENCH FAIL: read of 03 answered with error 0 and 00000000, its own access gives 0 and 0000005a (at 17.890 ns)
+  note: request 2 (read of 02) taken at core edge 16
+  BENCH FAIL: link_req_ready high while a request is outstanding or returning (at 22.544 ns)
+  note: response at core edge 21 to request 2, error 0, data 0000005a
+  BENCH FAIL: read of 02 answered with error 0 and 0000005a, its own access gives 0 and 00000036 (at 22.545 ns)
+  BENCH FAIL: write of 03 got 0 responses (at 137.058 ns)
+  BENCH FAIL: 6 failures in test fastcore
+
+On the patched RTL::
+
+  note: request 0 (write of 03) taken at core edge 18
+  note: response at core edge 26 to request 0, error 0, data 00000000
+  note: request 1 (read of 03) taken at core edge 31
+  note: response at core edge 39 to request 1, error 0, data 0000005a
+  note: request 2 (read of 02) taken at core edge 44
+  note: response at core edge 52 to request 2, error 0, data 00000036
+  BENCH PASS
+
+The start of the core clock, its period and both release times are
+plusargs of the run (``+core_shift_ns``, ``+core_period_ns``,
+``+lane_release_ns``, ``+core_release_ns``), and the spacing and phase of
+the run were chosen from the sweeps below. Every combination that failed,
+failed on ``link_req_ready`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period
+     - core clock start
+     - raw releases
+     - released RTL fails
+     - patched RTL fails
+   * - 0.931 ns
+     - every 0.05 ns from 0.537 to 6.537 ns, and on each of the lane's
+       second to eighth edges
+     - lane 0.1 to 6 ns, core 0.1 to 6 ns
+     - 33 of 7,680
+     - 0 of 7,680
+   * - 1.862 ns
+     - as above
+     - as above
+     - 0 of 7,680
+     - 0 of 7,680
+   * - 0.80 to 1.00 ns
+     - every 0.05 ns from 0.537 to 3.537 ns
+     - lane 0.1 or 1.0 ns, core 0.1 ns
+     - 22 of 854
+     - 0 of 854
+
+At 0.931 ns every failing case has the core clock starting on a lane edge
+(from the third to the eighth), with the lane reset released 1.9 to 2.8 ns
+before the first core edge. The run's own case moved 0.001 ns off the lane
+edge passed. The failing cases without coinciding edges have a core period
+of 0.80 to 0.90 ns, and a finer sweep in steps of 0.01 ns also failed at
+0.91 and 0.92 ns. At the nominal
+core period of 1.862 ns no case failed, so the run does not fail on the
+released RTL at the nominal frequencies.
+
+The failure depends on the start state. From random start states
+(``+verilator+rand+reset+2``) the released RTL failed with 1 of 5 seeds.
+The patched RTL passed with 10 seeds and from all ones.
+
+Top run ``+test=powerup``
+-------------------------
+
+The run starts from power-up with no lane clock running. The core and all
+eight lane resets fall at 0.05 ns and are released together at 20 ns,
+while only the core clock runs. The lane clocks start one by one, 230 ns
+apart from 500 ns, in the order of lanes 5, 2, 7, 0, 3, 6, 1 and 4. Every
+lane's channel is the study pulse with one of the offsets and start phases
+of the top's ``+test=acquire``, in another order, and lane 3 has noise of
+0.5 sample units. The controller follows the bring-up of the Integration notes,
+section Management stream. It sends the opening no-op, reads ``TOP_ID``
+and reads ``LANE_RESET`` until it is 0. It also reads lane 4's ``ID``
+before its clock starts, which must fail with a timeout and set bit 4 of
+``LANE_TIMEOUT``, and then clears that bit.
+
+Each lane's cycles count from its fourth clock edge, where its reset
+synchronizer releases. The controller writes the start-up sequence to each
+lane's own target at that lane's cycles, the most overdue write first.
+After each group of writes it reads back every register of the group:
+``CONTROL``, ``CDR_GAIN`` and ``LMS_STEP`` against the bench's register
+model, and ``LEVEL`` at exactly 12 while LMS is still frozen. Each written
+value differs from the one before it, so a write that was lost, landed
+twice or went to another lane or register shows. A read-back waits while
+any write falls due within 150 lane cycles, and goes before the next write
+to its own lane at the latest. No read-back goes within 150 ns of a lane
+clock's start. After the last lane's cycle 4,000 the run
+reads all twelve registers of every lane and judges each lane's
+acquisition as the top's ``+test=acquire`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - clocks
+     - outcome
+   * - released
+     - nominal
+     - BENCH PASS
+   * - patched
+     - nominal
+     - BENCH PASS
+
+Lines of the run on the patched RTL::
+
+  note: LANE_RESET reads 0 at 140.3 ns, before any lane clock has started
+  note: read of lane 4 before its clock starts answered after 69 core cycles
+  note: lane 5: 0x01 to 01 for lane cycle 0, presented at 1, answered at 29
+  note: lane 3: 0x88 to 03 for lane cycle 1000, presented at 1001, answered at 1025
+  note: lane 0: -50 ppm, sampling phase 119.54 at cycle 0, lock at lane cycle 178, worst phase error after cycle 3000 1.58 codes
+  note: lane 4: 100 ppm, sampling phase 80.92 at cycle 0, lock at lane cycle 509, worst phase error after cycle 3000 1.94 codes
+  BENCH PASS
+
+The writes were presented up to 119 lane cycles after their cycles and
+answered up to 143 cycles after. Every lane locked by cycle 509 and stayed
+within 2.02 codes after cycle 3,000, with no wrong decision word.
+``LANE_RESET`` reads 0 as soon as the raw resets are released, whether or
+not the lane clocks run, so the bring-up step that polls it does not show a
+lane whose clock has not started.
+
+Top run ``+test=lateresponse``
+------------------------------
+
+The run stops one lane clock under a request until the parser's timeout
+fires, then starts it again, so that the late response arrives while a
+later request waits. Every lane's registers ``CDR_GAIN`` to ``TAP2`` first
+get values that differ between registers and between the lanes compared. In
+each of 24 trials three packets go in back to back: a three-word read of
+the lane from ``CDR_GAIN`` (every fourth trial a two-word write instead), a
+read of ``LMS_STEP`` of the lane three places on, and a read of ``TAP2`` of
+the stopped lane. The lane clock stops 0.3 to 14 ns after the transfer of
+the first header and starts again 110 to 300 ns after it. The restarts
+fall before the first word's timeout, around it, inside the wait of the
+second word and inside that of the third. Lanes 5, 2 and 7 take turns.
+
+Every data word must hold its own register's value or 0, with the status
+counting the zero words as failed accesses. The read of the other lane must
+return its own value without a failure, and the second read of the stopped
+lane its own value or a timeout. ``LANE_TIMEOUT`` must show the stopped lane
+alone, and only after a timeout. After a write, each register must hold the
+written value, or its old value when an access failed. Both lanes are then
+read back against the model. The run fails unless at least 16 accesses time
+out and at least 12 trials see a later word of the stopped lane answered
+after a timeout.
+
+The existing ``+test=lanedown`` stops the clock 0 to 2 core cycles after a
+header, lets a second read time out in full, and restarts during a third
+packet. This run moves the stop across the whole path of the request in
+steps of about one lane cycle, moves the restart across the timeout and
+into the wait of the next word of the same packet, and includes writes
+whose late acknowledge comes while a read waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - clocks
+     - outcome
+   * - released
+     - nominal
+     - BENCH PASS
+   * - patched
+     - nominal
+     - BENCH PASS
+   * - released, parser taking a response for a request that the link has
+       not yet taken
+     - nominal
+     - BENCH FAIL, 13 failures
+
+Both RTLs give the same trials, for example::
+
+  note: trial 6: lane 5 read, clock stopped 5.7 ns after the header and started at 210.0 ns, 1 timeouts, later word answered 1
+  note: trial 8: lane 7 read, clock stopped 7.5 ns after the header and started at 250.0 ns, 2 timeouts, later word answered 1
+  note: 25 accesses timed out, 19 trials answered a later word of the stopped lane
+  BENCH PASS
+
+The check was seen to fail on a copy of the released RTL whose parser also
+takes ``link_rsp_valid`` for a request that the link has not yet taken
+(``lane_answer`` and ``lane_request_next`` in ``mgmt_parser.sv``)::
+
+  BENCH FAIL: trial 1: word 1 of the read of lane 2 is 00000022, its register holds 00000023 (at 4323.154 ns)
+  BENCH FAIL: trial 6: word 1 of the read of lane 5 is 00000012, its register holds 00000053 (at 6535.722 ns)
+
+``+test=lanedown`` also fails on that copy (three failures of its read C).
+
+Existing runs on the patched RTL
+--------------------------------
+
+Every existing run of both benches was run with the patched bench on the
+patched RTL. On the released RTL the existing runs give the same lines with
+the patched bench as without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs
+     - outcome on the patched RTL
+   * - tile
+     - ``workload``, ``latency``, ``lock``, ``registers``, ``eye``,
+       ``link``, ``acquire``, ``acquire +acquire_start=80``
+     - BENCH PASS
+   * - tile
+     - ``resets``
+     - BENCH FAIL, 1 wrong decision word
+   * - top
+     - ``workload``, ``packets``, ``lanedown``, ``hist``,
+       ``backpressure``, ``resets``, ``registers``, ``datapath``,
+       ``acquire``
+     - BENCH PASS
+
+The tile's ``+test=resets`` fails on the patched RTL with the unpatched
+bench too, with the same lines::
+
+  note: decision word 29bc79, sent 45fb19, captured at lane edge 39274
+  note: 2090 responses, 1152 eye results, 37380 decision words checked, 1 wrong
+  note: longest access 20 core cycles from presentation to response
+  BENCH FAIL: decisions differ from the sent symbols (at 37600.498 ns)
+
+On the released RTL the same run checks 34,984 words with none wrong, and
+its longest access is 15 core cycles. The wrong word is captured 86 lane
+edges after the release of the lane reset in iteration 202 of the run's
+reset sweep, while the lane runs at its reset values (loop and LMS on) and
+before the next iteration writes ``CONTROL``. ``phy_phase`` stayed at 0
+through that stretch. With the patched link
+every iteration of the sweep takes 5 to 17 lane edges longer, so each lane
+reset meets the channel and the sweep at other points. The cause was not
+found, and the run stays a listed miss.
+
+Run times
+---------
+
+RUN_TIMES_PLACEHOLDER
+
+Not checked
+-----------
+
+- ``+test=fastcore`` fails on the released RTL only with the two clocks
+  rising at the same instants, where the simulator lets each synchronizer
+  take the value from before the edge, or with a core clock of 0.80 to
+  0.92 ns. It depends on the start state, as above.
+- The two top runs use the nominal clocks only, so neither fails on the
+  released RTL. The top bench has no run with a fast core clock.
+- No design fault was found that ``+test=powerup`` alone catches. Its
+  checks were seen to fail only while the run was written, when the bench
+  did not yet read ``TAPS`` and compared the read-backs and decisions with
+  the wrong tap count.
+- The runs were not run on netlists or under the sign-off command's
+  ``gatesim``, ``coverage`` or ``mutants`` checks.
