@@ -172,6 +172,7 @@ $(LINKFIX_TOP_RESULTS)/6_final.odb: $(LINKFIX_KEYS)/top
 	cp $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb sdc v spef def) $(LINKFIX_TOP_RESULTS)/
 
 $(LINKFIX_TOP_RESULTS)/6_final.gds: $(LINKFIX_TOP_RESULTS)/6_final.odb $(LINKFIX_RESULTS)/6_final.gds
+	mkdir -p $(LINKFIX_TOP_WORK)/logs/asap7/rxeq_top/linkfix $(LINKFIX_TOP_REPORTS)
 	$(LINKFIX_TOP_ORFS) FLOW_VARIANT=linkfix do-gds || { rm -f $@; exit 1; }
 
 linkfix-top: $(LINKFIX_TOP_RESULTS)/6_final.gds
@@ -185,8 +186,15 @@ linkfix-top-report: $(LINKFIX_TOP_REPORTS)/top_6_final.rpt
 
 # benches and coverage of both levels on the patched RTL
 .PHONY: linkfix-bench
-linkfix-bench: linkfix-src
+.PHONY: linkfix-bench-lane linkfix-bench-top
+linkfix-bench: linkfix-bench-lane linkfix-bench-top
+
+linkfix-bench-lane: linkfix-src
 	$(SIGNOFF) run signoff/rxeq_lane_linkfix.toml --only lock,design,bench,coverage --out build/checks/rxeq_lane_linkfix.bench -j $(THREADS)
+
+# The top bench with the new runs takes over an hour to compile, so CI
+# leaves it to the top's sign-off run.
+linkfix-bench-top: linkfix-src
 	$(SIGNOFF) run signoff/rxeq_top_linkfix.toml --only lock,design,bench,coverage --out build/checks/rxeq_top_linkfix.bench -j $(THREADS)
 
 # abstract and timing views of the 1.1 top, one session a corner

@@ -165,7 +165,8 @@ reason = "core reset into its core-clock synchronizer"
 scheme = "synchroniser"
 from = ["u_link.request", "u_link.cancel", "u_link.flush_acknowledge", "u_link.result_acknowledge",
         "u_link.acknowledge", "u_link.refuse", "u_link.noted", "u_link.result_request", "u_link.result_flush"]
-reason = "request, cancel and result handshakes of the register link and the lane's round state, one level each way"
+gated_by = ["u_link.cancel", "u_link.refuse"]
+reason = "request, cancel and result handshakes of the register link and the lane's round state, one level each way; the link reset of each side clears its own receiving synchronizer (request by refuse, acknowledge by cancel), so that no level from before the reset is taken for a new one"
 
 # Held data is stable from before its handshake is raised until the other
 # side has acknowledged it, and is read only under the synchronized request.
