@@ -256,10 +256,11 @@ spacing.
    request's own access. A response has no ready and must be taken when it
    appears.
 3. With both clocks running and no reset, every accepted request is answered
-   within 6 core cycles at the nominal frequencies, and within 16 core cycles
+   within 7 core cycles at the nominal frequencies, and within 20 core cycles
    while neither clock's period is more than three times the other's. A
-   response can come later only while a clock is stopped or slower than
-   that.
+   synchronizer that resolves late can cost a cycle each way, and the bounds
+   are 6 and 16 core cycles when none does. A response can come later only
+   while a clock is stopped or slower than that.
 4. An accepted request is carried out in the lane at most once.
 5. ``link_req_ready`` is high only while the core side is out of reset,
    ``link_lane_reset`` is low, the link is out of the link reset that
@@ -290,6 +291,14 @@ A lane whose clock has stopped holds ``link_req_ready`` low or answers late.
 The late response belongs to the request that the link accepted. The parser
 gives up on it after its timeout and ignores it when it comes (section
 Management packets).
+
+The link reset handshake of the register link ECO does not yet keep rules 3
+and 5 in one case. With the lane clock slower than the core clock, a reset
+of either side that falls in the last edges of a link reset can make the core
+leave its link reset on the lane's state from the earlier round. A request
+accepted then is dropped when the lane enters its next link reset, with no
+access and no response, and the parser fails it on its timeout. No wrong
+data is delivered. At the nominal clock ratio every such request is answered.
 
 In release 1.0 (commit 8fe3373) the link keeps these rules only with the
 nominal clock frequencies. With the core clock as fast as the lane clock and

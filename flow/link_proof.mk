@@ -3,7 +3,9 @@ FORMAL_JOBS ?= 4
 LINK_PROOF := build/formal/link_proof
 PYTHON ?= python3
 LINK_PROOF_TASKS := safety_patch metastable_patch response_patch response_nominal_patch \
-	cover_patch nominal_patch nominal_metastable_patch quiet_patch safety_release
+	response_ratio3_patch response_metastable_patch response_nominal_metastable_patch \
+	live_nominal_patch live_ratio3_patch cover_patch nominal_patch nominal_metastable_patch \
+	quiet_patch safety_release
 
 # summary of a counterexample: chosen signals by step, then the checker's events
 define LINK_TRACE
@@ -63,6 +65,7 @@ export LINK_TRACE
 # sby compares each task with its expect line, so its exit status is the verdict
 link-proof: linkfix-src
 	rm -rf $(addprefix $(LINK_PROOF)_,$(LINK_PROOF_TASKS))
+	mkdir -p $(dir $(LINK_PROOF))
 	@status=0; \
 	sby -f -j $(FORMAL_JOBS) --prefix $(LINK_PROOF) formal/link_proof.sby $(LINK_PROOF_TASKS) > $(LINK_PROOF).log 2>&1 || status=1; \
 	for task in $(LINK_PROOF_TASKS); do \

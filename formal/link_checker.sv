@@ -1,6 +1,7 @@
 `include "link_options.svh"
 
 module link_checker (
+  input  logic        settled,
   input  logic        clk_core,
   input  logic        clk_lane,
   input  logic        core_reset,
@@ -145,6 +146,33 @@ module link_checker (
     cover_access:          cover (access_start);
     cover_response:        cover (response);
     cover_second_response: cover (response && answered_before);
+  end
+`endif
+
+`ifdef LINK_LIVE
+  // after settling: requests accepted then are answered in time, and ready
+  // is never low for LINK_GAP core edges in a row
+  logic       request_settled;
+  logic [7:0] ready_low = 8'd0;
+
+  always_ff @(posedge step) begin
+    if (accept) request_settled <= settled;
+    if (clk_core) ready_low <= (link_req_ready || !settled) ? 8'd0 : (ready_low == 8'hff ? 8'hff : ready_low + 8'd1);
+  end
+
+  always_comb begin
+    if (clk_core && request_open && !response && request_settled) begin
+      live_response: assert (request_age < 8'(`LINK_CYCLES - 1));
+    end
+    if (clk_core && settled) begin
+      live_ready: assert (ready_low < 8'(`LINK_GAP));
+    end
+  end
+`endif
+
+`ifdef LINK_PROBE
+  always_comb begin
+    probe_ready_lane_reset: assert (!(tracking && link_req_ready && lane_reset));
   end
 `endif
 

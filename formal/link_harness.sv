@@ -132,6 +132,7 @@ module link_harness (
   assign access_rdata = access_done ? done_rdata : idle_rdata;
 
   // environment
+  logic settled;
   wire step = 1'b1;
 
   always_comb assume (!scan_en);
@@ -219,7 +220,64 @@ module link_harness (
   end
 `endif
 
+
+`ifdef LINK_RATIO3
+  // no empty steps; at most three edges of either clock per period of the other
+  logic [2:0] core_since_lane = 3'd0;
+  logic [2:0] lane_since_core = 3'd0;
+  logic [2:0] core_now;
+  logic [2:0] lane_now;
+
+  assign core_now = core_since_lane + 3'(clk_core);
+  assign lane_now = lane_since_core + 3'(clk_lane);
+
+  always_ff @(posedge step) begin
+    core_since_lane <= clk_lane ? 3'd0 : core_now;
+    lane_since_core <= clk_core ? 3'd0 : lane_now;
+  end
+
+  always_comb begin
+    assume (clk_core || clk_lane);
+    assume (core_now <= 3'(`LINK_MAXCORE));
+    assume (lane_now <= 3'(`LINK_MAXLANE));
+  end
+`endif
+
+`ifdef LINK_LATE_QUIET
+  // resets anywhere until quiet, none after; clocks fair after quiet
+  (* anyseq *) logic go_quiet;
+  logic quiet = 1'b0;
+  logic [2:0] quiet_core = 3'd0;
+  logic [2:0] quiet_lane = 3'd0;
+  logic [3:0] core_gap = 4'd0;
+  logic [3:0] lane_gap = 4'd0;
+
+  always_ff @(posedge step) begin
+    quiet <= quiet || go_quiet;
+    if (quiet && clk_core && quiet_core != 3'd7) quiet_core <= quiet_core + 3'd1;
+    if (quiet && clk_lane && quiet_lane != 3'd7) quiet_lane <= quiet_lane + 3'd1;
+    core_gap <= clk_core ? 4'd0 : core_gap + 4'd1;
+    lane_gap <= clk_lane ? 4'd0 : lane_gap + 4'd1;
+  end
+
+  assign settled = quiet && quiet_core >= 3'd5 && quiet_lane >= 3'd5;
+
+  always_comb begin
+    if (quiet || go_quiet) begin
+      assume (rst_core_n && rst_lane_n);
+      assume (!access_wait);
+`ifndef LINK_RATIO3
+      assume (clk_core || core_gap < 4'(`LINK_TICK - 1));
+      assume (clk_lane || lane_gap < 4'(`LINK_TICK - 1));
+`endif
+    end
+  end
+`else
+  assign settled = 1'b1;
+`endif
+
   link_checker u_checker (
+    .settled        (settled),
     .clk_core       (clk_core),
     .clk_lane       (clk_lane),
     .core_reset     (core_reset),

@@ -9,8 +9,12 @@ of the RTL with a fast core clock). The linkfix copy, with the link reset
 handshake of the specification (Resets and the link), proves every safety
 property unbounded at any clock ratio, with and without metastable
 synchronizers, and answers every request within 16 core cycles (6 at the
-nominal ratio). The first candidates of the change failed here, and their
-traces decided the handshake (section Candidate designs).
+nominal ratio) when no reset comes after power-up. With resets until a
+quiet point and the lane clock slower than the core clock, a request
+accepted after the quiet point can go unanswered (task
+``live_ratio3_patch``, a listed miss, section Liveness after late resets).
+The first candidates of the change failed here, and their traces decided
+the handshake (section Candidate designs).
 
 Model
 -----
@@ -145,7 +149,7 @@ that prove, and rule 3 of the Register link section gives these figures.
 Tasks and results
 -----------------
 
-``formal/link_proof.sby`` has nine tasks. The unbounded tasks use ``abc
+``formal/link_proof.sby`` has fourteen tasks. The unbounded tasks use ``abc
 pdr``. k-induction with ``smtbmc`` cannot close here, because a step
 without a clock edge repeats any state, and on ``quiet_patch`` it returned
 an induction trace at depth 30 where ``pdr`` proves. The release task is a
@@ -168,23 +172,50 @@ task                            engine       expected   outcome
 ``safety_release``              smtbmc 40    fail       FAIL
 ==============================  ===========  =========  =========
 
+Five tasks were added after the review of the new handshake (section Review
+of the new link handshake of the review table). Each runs with ``abc pdr``:
+
+=====================================  =========  =========
+task                                   expected   outcome
+=====================================  =========  =========
+``response_ratio3_patch``              pass       PASS
+``response_metastable_patch``          pass       PASS
+``response_nominal_metastable_patch``  pass       PASS
+``live_nominal_patch``                 pass       PASS
+``live_ratio3_patch``                  fail       FAIL
+=====================================  =========  =========
+
+``response_ratio3_patch`` replaces the K = 3 clock model with an edge count
+(no step without an edge, at most three edges of either clock between two
+edges of the other), which is a ratio of up to three at any phase, and
+proves N = 16. The K = 3 model covers a ratio of three only with
+coincident edges. The two metastable response tasks prove N = 20 (K = 3)
+and N = 7 (nominal), which rule 3 of the Register link section now gives.
+
 The target runs SymbiYosys with ``-j $(FORMAL_JOBS)``, and its exit status
 is the verdict, since SymbiYosys compares each task with its ``expect``
 line. A time-out (600 s a task), an error or an unexpected result stops the
 target. For every task it prints the status, the failed assertion and the
 trace, as a table of the handshake signals and a list of the checker's
-events. At eight jobs the nine tasks took about 30 s (wall). The target's
+events. At six jobs the fourteen tasks took 42 s (wall). The target's
 last lines::
 
-  link-proof: safety_patch PASS 0 14
-  link-proof: metastable_patch PASS 0 78
-  link-proof: response_patch PASS 0 54
-  link-proof: response_nominal_patch PASS 0 19
-  link-proof: cover_patch PASS 0 44
-  link-proof: nominal_patch PASS 0 33
-  link-proof: nominal_metastable_patch PASS 0 64
-  link-proof: quiet_patch PASS 0 26
-  link-proof: safety_release FAIL 0 9
+  link-proof: safety_patch PASS 0 8
+  link-proof: metastable_patch PASS 0 30
+  link-proof: response_patch PASS 0 19
+  link-proof: response_nominal_patch PASS 0 25
+  link-proof: response_ratio3_patch PASS 0 69
+  link-proof: response_metastable_patch PASS 0 87
+  link-proof: response_nominal_metastable_patch PASS 0 39
+  link-proof: live_nominal_patch PASS 0 132
+  link-proof: live_ratio3_patch FAIL 0 108
+  ... summary:   failed assertion link_harness.\u_checker.live_response at link_checker.sv:165.7-165.66 step 48
+  link-proof: cover_patch PASS 0 14
+  link-proof: nominal_patch PASS 0 53
+  link-proof: nominal_metastable_patch PASS 0 44
+  link-proof: quiet_patch PASS 0 34
+  link-proof: safety_release FAIL 0 47
+  ... summary:   failed assertion link_harness.\u_checker.response_data at link_checker.sv:116.7-116.103 step 24
   link-proof: every task ended as expected
 
 The cover task reaches a second response only after step 39, so its depth
@@ -192,6 +223,54 @@ is 60. The bounded response proves with N = 16 at K = 3 and N = 6 at the
 nominal ratio, and a run with N = 15 and N = 5 failed ``response_in_time``
 on both, so both bounds are the smallest that prove. ``pdr`` traces are not
 the shortest and change from run to run.
+
+Liveness after late resets
+--------------------------
+
+The ``live`` tasks let both raw resets move freely until a free quiet
+point, after which there is no reset and each clock is fair. Once each
+clock has had five edges after the quiet point, every request accepted
+from then on must be answered within N core cycles (``live_response``),
+and ``link_req_ready`` must never stay low for 48 core edges
+(``live_ready``). At the nominal ratio the patch proves both. With the
+ratio model it fails ``live_response`` at step 48, so the target expects
+it to fail and it stays in as a listed miss.
+
+The trace of ``make link-proof``, steps 10 to 40 of the handshake signals::
+
+  step               10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40
+  rst_core_n          .  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1
+  rst_lane_n          1  1  .  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1
+  lane_reset          .  .  .  .  .  .  .  .  1  1  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .
+  cancel              1  1  1  1  1  1  1  1  1  1  1  1  1  .  1  1  1  1  1  1  .  .  .  .  .  .  .  .  .  1  1
+  cancel_seen         .  1  1  1  1  1  1  1  1  .  .  .  1  1  1  1  1  .  .  .  1  1  1  1  1  1  .  .  .  .  .
+  refuse              1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  .  .  .  .  .  .  1  1  1  1  1
+  noted               .  .  .  .  .  1  1  1  1  .  .  .  .  .  1  1  1  1  1  1  1  1  1  .  .  .  .  .  .  .  .
+  noted_seen          .  .  .  .  .  .  .  1  1  1  1  1  1  .  .  .  1  1  1  1  1  1  1  1  1  .  .  .  .  .  .
+  core_awake          .  .  .  .  .  .  .  .  1  2  3  3  3  3  .  .  .  1  2  3  3  3  3  3  3  3  3  3  3  .  .
+  request             .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  1  1  1  1  1  1  .  .
+  link_req_ready      .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  1  .  .  .  .  .  .  .  .
+  step  32  accept    data 0x00000000
+
+A raw core reset at step 10 and a raw lane reset at step 12 come during the
+power-up round. The lane's own reset (``lane_reset`` at steps 18 and 19)
+clears its noted state after the core has seen it, so the core drops
+``cancel`` at step 23 on that old state, then sees the lane's reset state
+and raises ``cancel`` again at step 24. The lane notes the new round at
+step 24, but the one-cycle low of ``cancel`` reaches its synchronizer late
+(``cancel_seen`` low at steps 27 to 29). The lane takes it for the end of
+the round and leaves at step 30. The core, which has seen the lane's noted
+state since step 26, drops ``cancel`` at step 30, sees the lane left at step
+32 and accepts a request. The lane then sees the high of ``cancel`` from
+steps 24 to 29 (``cancel_seen`` at steps 30 to 35), takes it for a new
+round and enters link reset at step 36. The request is never carried out or
+answered, and the parser fails it on its timeout.
+
+The core cannot tell from the lane's two lines whether a noted state
+answers its own ``cancel``, and a one-cycle low of ``cancel`` can reach the
+lane after the core has raised it again. A fix needs a release state of the
+core that a core reset cannot produce, and its own proof. It is not part of
+this record.
 
 Released RTL
 ------------
