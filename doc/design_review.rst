@@ -464,7 +464,7 @@ each fix says.
        link's changed cells as exceptions with their reason, and bounds the
        cells added and removed and the nets rerouted.
      - Whole ECO sign-off runs of both levels, check ``frozen``.
-     - LINKFIX_STATUS_16
+     - passes: tile ``frozen`` 7 of 7 (111 cells added, 16 removed, 264 nets rerouted, none resized or moved) in run Register link ECO of the tile; the top run was not completed
    * - 17
      - The top's design file names ``rtl/lane_link.sv``, so its bench,
        coverage, mutants, gate simulation and four-state reset simulation
@@ -479,7 +479,7 @@ each fix says.
      - Top ECO sign-off ``bench``, ``gatesim`` and ``mutants``, the
        four-state reset simulation and the scan shift simulation on the 1.1
        file lists and databases.
-     - LINKFIX_STATUS_17
+     - open: the tile's ``bench``, ``gatesim`` and ``mutants`` pass on the patched copy; the top's whole run, the four-state reset simulation and the scan shift on 1.1 were not completed
    * - 18
      - A new scan link or synchronizer stage a few microns from its
        neighbour is a hold path at FF, with +6.7 ps of hold left in the
@@ -493,7 +493,7 @@ each fix says.
        slack targets are the limits, with the release's figures beside them.
      - Tile ECO sign-off ``timing`` and ``equiv``, and the ECO run record
        with slack before and after.
-     - LINKFIX_STATUS_18
+     - passes: tile ``timing`` and ``equiv`` pass, setup +17.6 ps at SS and hold +10.0 ps at FF (release +17.8 and +6.7 ps), run Register link ECO of the tile
    * - 19
      - With free clocks a lane clock that stops after a request is accepted
        never answers it, so "exactly one response" fails on any correct
@@ -586,3 +586,75 @@ every case.
      - Rule 6 reworded as in 22.
      - ``make link-proof``, assertion ``response_data``.
      - passes: every task of ``make link-proof`` ends as expected
+
+Second review of the new link handshake
+---------------------------------------
+
+The link reset handshake of the specification, as patched, was given with
+the interface chapter's rules and the proof to a second reader who had no
+part in it. The proof's safety tasks were run again with free resets and
+both synchronizer models, and pass. The findings below stand against the
+patch as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 25
+     - Lane clock slower than the core clock (ratio up to three). A reset
+       of either side in the last edges of a link reset makes the core drop
+       ``cancel`` for one cycle and raise it again. The lane sees the low
+       late, leaves, and then takes the high for a new round. The core has
+       meanwhile opened and accepted a request, which is dropped with no
+       access and no response, with no reset after the accept. Rules 3 and
+       5 of the Register link section fail. No wrong data is delivered.
+     - high
+     - A release state of the core that a core reset cannot produce, so
+       that the lane leaves its link reset only on the core's release and
+       never on a low of ``cancel``. Not yet designed.
+     - ``make link-proof``, task ``live_ratio3_patch`` (fails at step 48,
+       kept as a listed miss); ``live_nominal_patch`` proves the nominal
+       ratio.
+     - open
+   * - 26
+     - With a synchronizer that resolves late, a response takes up to 20
+       core cycles within a ratio of three and 7 at the nominal ratio, more
+       than the 16 and 6 of rule 3.
+     - low
+     - Rule 3 gives 7 and 20 core cycles, and 6 and 16 when no synchronizer
+       resolves late.
+     - ``make link-proof``, tasks ``response_metastable_patch`` and
+       ``response_nominal_metastable_patch``.
+     - passes: both prove
+   * - 27
+     - The response task's clock model (each clock within three steps)
+       covers a ratio of three only with coincident edges.
+     - low
+     - An edge-count model of a ratio of up to three at any phase.
+     - ``make link-proof``, task ``response_ratio3_patch`` (N = 16).
+     - passes
+   * - 28
+     - ``link_req_ready`` can rise while the lane's internal reset is still
+       asserted, before that reset's link reset, when the lane clock is
+       stopped or slow around a raw lane reset. Rule 6 drops such a request,
+       but rule 5 and the text under the rules say ready waits for the link
+       reset.
+     - low
+     - As 25.
+     - A probe assertion of the review (ready and lane reset together);
+       not yet in ``make link-proof``.
+     - open
+   * - 29
+     - A response decided on the edge before ``link_lane_reset`` rises
+       appears while it is high, although rule 6 says such a request gets no
+       response. The parser ignores it, as in release 1.0.
+     - low
+     - Reword rule 6, or gate ``link_rsp_valid`` with ``link_lane_reset``.
+     - Reading of the rule against ``lane_link`` and the parser.
+     - open

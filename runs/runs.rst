@@ -257,3 +257,13 @@ cell area in um2 with taps.
      - 0
      - 0
      - 2,821.1 (tile, 57.8%); 1,042.8 (top's own cells)
+   * - Register link ECO of the tile
+     - f824ed7
+     - functional ECO of the released tile (linkfix), tile sign-off SIGNOFF
+       PASS; the top's run not completed
+     - tile +17.6
+     - 0.0 / 0.0
+     - tile +10.0
+     - 0
+     - 0
+     - 2,795.0 (tile, 58.0%)

@@ -81,7 +81,7 @@ Closed:
 - Clock recovery start-up: a sequence of register writes that acquires
   every case of the study, in the integration notes, with two tile bench
   runs and a top bench run that follow it.
-- Hand-off views (`make handoff`), with the per-instance IR map.
+- Hand-off views of release 1.0 (`make handoff-1.0`), with the per-instance IR map.
 - Release 1.0 at commit 8fe3373 (see Release).
 
 Open:
@@ -99,7 +99,8 @@ Open:
   frequencies) and the power-up resets of both domains a few edges apart:
   the core abandons an accepted request on a stale refusal while the lane
   carries it out, so the request gets no response (rules 2 and 3 of the
-  Register link section). It is listed, not fixed.
+  Register link section). Release 1.0 keeps it, and the fix is the
+  register link ECO below, which is not yet complete.
 - The top bench's start-up run (`+test=acquire`: all eight lanes at +/-50
   and +/-100 ppm, latest lock at cycle 509, no decision errors after cycle
   3,000) came after the release commit, at f73cc47. The release's top
@@ -142,7 +143,7 @@ Every figure of both reports was compared with those of the recorded runs
 and equals them, apart from the wall time of the RTL simulation. The tile's
 bench had nine runs in it, its recorded run eight.
 
-It delivers the views that `make handoff` collects in `build/handoff/`,
+It delivers the views that `make handoff-1.0` collects in `build/handoff/`,
 listed with their corners and checks in the integration notes, section
 Hand-off views, and with their SHA256 sums in the run record:
 
@@ -155,6 +156,39 @@ A rebuild gives the same views except for the dates in the GDS and SPEF
 files and the order of lines in the top's Liberty views. The commits after
 8fe3373 add the top bench's start-up run (f73cc47) and change records and
 documents only.
+
+## Register link ECO
+
+The fault of the register link listed under Open is being fixed as a
+functional ECO of the tile (`linkfix`), to become release 1.1. The patch in
+`eco/linkfix/` is applied to a copy of `rtl/` in `build/linkfix/src`, which
+every ECO design file, bench and proof reads. The flow starts from the
+released routed tile, copies the changed cones, adds the new registers to
+their scan chains, runs the release's repair round and keeps every other
+cell in place (`flow/linkfix.mk`).
+
+| item | result | run | commit |
+|---|---|---|---|
+| `make link-proof` | every task ends as expected: the release fails `response_data` at step 24, the patch proves safety unbounded at any clock ratio and stop, answers within 16 core cycles (ratio up to three) and 6 (nominal), 20 and 7 with metastable synchronizers, and `live_ratio3_patch` fails as a listed miss | Register link proof | 7aa5214 |
+| tile ECO | 5 registers added, 11 changed, 41 cells added and 16 removed by the edit; 111 added, 16 removed, 0 moved, 264 nets rerouted in all | Register link ECO of the tile | 665897e |
+| tile timing | setup +17.6 ps at SS, hold +10.0 ps at FF (release +17.8 and +6.7 ps) | Register link ECO of the tile | f824ed7 |
+| tile abstract | equal to release 1.0 (pins, pin order, outline) | Register link ECO of the tile | f824ed7 |
+| tile sign-off, `signoff/rxeq_lane_linkfix.toml` | SIGNOFF PASS, 28 checks, `--record` | Register link ECO of the tile | f824ed7 |
+| tile bench runs on the patch | 10 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | 665897e |
+
+Open in the ECO:
+- Finding 25 of the review table: with the lane clock slower than the core
+  clock, a reset in the last edges of a link reset can leave an accepted
+  request without access or response (`live_ratio3_patch`). The handshake
+  needs a core release state and a new proof, and then the ECO has to be
+  run again. Findings 28 and 29 are open beside it.
+- The top's sign-off run on 1.1 was not completed. Its bench with the new
+  runs takes over an hour to compile, and CI leaves those runs out.
+- Own checks on 1.1, the scan-chain table from the 1.1 databases, the
+  placement picture by unit (`flow/rxeq_lane/unit_picture.tcl`, not yet
+  run), mutants of the patched link without killing tests (four survivors),
+  a clean-clone `make signoff` pass and `signoff run --release` on both ECO
+  configurations.
 
 ## Building and testing
 
@@ -172,17 +206,23 @@ fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine with
 nothing else running, and on commit 75e041b (the top bench's start-up run)
 in 28.6 minutes beside the release run (run CI run).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, ECO stages
-included, runs `signoff run` on the tile and then on the top, and the own
-checks: `make flat-timing`, `make handoff` (which runs `make flat-ir`),
-`make wells-check`, `make scan-shift`, `make reset-xprop`, `make
-lane-check-routed` and `make slvt-share`. After `.ci/run` has made the
-`venv`, call it as `make signoff PYTHON=build/venv/bin/python LANE_THREADS=8
-TOP_THREADS=8 SIGNOFF_THREADS=8 THREADS=8`. It fails unless every step
-passes, and only SIGNOFF PASS passes a sign-off step. `make handoff` collects
-the hand-off views in `build/handoff/`: both levels' GDS, abstracts, Liberty
-views for SS, TT and FF, final netlists, parasitics and constraints, and the
-per-instance IR map (`ir_map.csv`, `ir_map.rst` and a picture per rail). The
+`make signoff-1.0` rebuilds release 1.0: both levels from a clean checkout
+to GDS, ECO stages included, `signoff run` on the tile and then on the top,
+and the own checks (`make flat-timing`, `make handoff-1.0`, which runs `make
+flat-ir`, `make wells-check`, `make scan-shift`, `make reset-xprop`, `make
+lane-check-routed` and `make slvt-share`). After `.ci/run` has made the
+`venv`, call it as `make signoff-1.0 PYTHON=build/venv/bin/python
+LANE_THREADS=8 TOP_THREADS=8 SIGNOFF_THREADS=8 THREADS=8`. It fails unless
+every step passes, and only SIGNOFF PASS passes a sign-off step. `make
+handoff-1.0` collects the hand-off views of release 1.0 in `build/handoff/`:
+both levels' GDS, abstracts, Liberty views for SS, TT and FF, final
+netlists, parasitics and constraints, and the per-instance IR map
+(`ir_map.csv`, `ir_map.rst` and a picture per rail).
+
+`make signoff` and `make handoff` are the targets of release 1.1 (register
+link ECO, section Register link ECO below): release 1.0 rebuilt, the ECO on
+its tile, both ECO sign-off runs and the own checks on 1.1. They are not yet
+a release. The
 top's stages read the tile's views of its repaired, routed database
 (`build/rxeq_lane/views_final`); CI and `make top-early-synth` read the
 placed tile's (`build/rxeq_lane/views_placed`).
