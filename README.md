@@ -204,7 +204,9 @@ on the top's synthesized netlist, the scan shift simulation of the placed
 tile and the failing cases of the own checks). On a clean clone of commit
 fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine with
 nothing else running, and on commit 75e041b (the top bench's start-up run)
-in 28.6 minutes beside the release run (run CI run).
+in 28.6 minutes beside the release run (run CI run). On commit 7aa5214,
+with the link proof and the tile's ECO bench runs, it passed in 13.3
+minutes on a clean clone with an empty HOME.
 
 `make signoff-1.0` rebuilds release 1.0: both levels from a clean checkout
 to GDS, ECO stages included, `signoff run` on the tile and then on the top,
