@@ -56,7 +56,7 @@ scan-shift own-checks-test: lane-place
 
 # the checks that run on every landing, in three independent parts
 ci: ci-function ci-mutants ci-flow
-ci-function: doc-check model-test model-compare bench reset-xprop mutant-proofs linkfix-bench-lane link-proof
+ci-function: doc-check model-test model-compare bench reset-xprop mutant-proofs linkfix-bench-lane link-proof link-review
 ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 

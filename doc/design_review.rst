@@ -615,13 +615,16 @@ patch as built.
        access and no response, with no reset after the accept. Rules 3 and
        5 of the Register link section fail. No wrong data is delivered.
      - high
-     - A release state of the core that a core reset cannot produce, so
-       that the lane leaves its link reset only on the core's release and
-       never on a low of ``cancel``. Not yet designed.
-     - ``make link-proof``, task ``live_ratio3_patch`` (fails at step 48,
-       kept as a listed miss); ``live_nominal_patch`` proves the nominal
-       ratio.
-     - open
+     - A round number: the core's ``episode``, which the lane copies into
+       ``echo`` when it notes the round. The lane leaves only on a low of
+       ``cancel`` with the noted ``episode``, the core leaves only on a
+       noted state with its own, a core that enters after leaving takes the
+       other ``episode``, and after a core reset the core chooses it from
+       the lane's ``echo`` (section Resets and the link of the
+       specification).
+     - ``make link-proof``, task ``live_ratio3_patch`` (failed at step 48 on
+       the first form of the patch).
+     - passes: ``live_ratio3_patch`` and ``live_nominal_patch`` prove
    * - 26
      - With a synchronizer that resolves late, a response takes up to 20
        core cycles within a ratio of three and 7 at the nominal ratio, more
@@ -646,15 +649,86 @@ patch as built.
        but rule 5 and the text under the rules say ready waits for the link
        reset.
      - low
-     - As 25.
-     - A probe assertion of the review (ready and lane reset together);
-       not yet in ``make link-proof``.
-     - open
+     - Ready can be high when the lane's reset begins, since the core sees
+       it two core edges later. Rule 5 now says so, and that ready does not
+       rise again, once ``link_lane_reset`` has risen, until the lane's
+       reset has ended and both sides have been through their link reset.
+     - ``make link-proof``, task ``probe_patch``, assertion
+       ``probe_ready_lane_reset`` (failed at step 39 on the first form of
+       the patch).
+     - passes: ``probe_patch`` proves
    * - 29
      - A response decided on the edge before ``link_lane_reset`` rises
        appears while it is high, although rule 6 says such a request gets no
        response. The parser ignores it, as in release 1.0.
      - low
-     - Reword rule 6, or gate ``link_rsp_valid`` with ``link_lane_reset``.
-     - Reading of the rule against ``lane_link`` and the parser.
+     - ``link_rsp_valid`` is gated with ``link_lane_reset``, and rule 6
+       says that no response appears while it is high.
+     - ``make link-proof``, assertion ``response_lane_up`` (failed at step
+       46 of ``safety_patch`` on the first form of the patch).
+     - passes: every safety task proves it
+
+Third review of the link handshake
+----------------------------------
+
+The round number that answers finding 25 was given, with the specification
+and the interface rules, to a third reader who had no part in it. The
+reader's probes are in ``make link-review`` (``formal/link_review.sby``):
+ready after a lane reset that the core has seen and after a core reset,
+the core leaving only on a real noted state, the held data steady while it
+is read, and a raw lane reset that reaches the lane a step late. Every probe
+proves on the patch with both synchronizer models, and fails on two mutants
+of the patch (``chosen`` kept through a core reset, ready without
+``refuse_seen``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 30
+     - Eye result stream, unchanged since release 1.0. After a lane reset
+       the lane can end its flush on a flush acknowledge still high from
+       the one before, and a core that takes the cut result late sends an
+       acknowledge that the lane reads as that of the next result. A result
+       can then be lost, offered twice, or taken on the edge where the lane
+       reloads the held result, which the interface chapter rules out.
+       With no reset after power-up the stream keeps its rules.
+     - high
+     - Not designed. Two trials of the review, with the result
+       synchronizers held clear during the link reset, each failed one
+       probe; a round number on the result handshake, as on the link, is
+       the likely fix.
+     - ``make link-review``, tasks ``eye`` (offered twice), ``eye_open``
+       (lost) and ``data`` (taken while reloaded), kept as listed misses;
+       ``eye_quiet`` proves.
      - open
+   * - 31
+     - A short raw lane reset with a fast core clock ends
+       ``link_lane_reset`` before the lane's own reset acts, and the core
+       can leave on the round that the lane noted just before it. The lane
+       then resets, the core sees it enter, and the round repeats. Ready
+       does not rise in between.
+     - low
+     - The specification says that the core can leave on a noted state
+       from before a lane reset that has not yet acted, and that the next
+       round follows.
+     - ``make link-review``, task ``stale`` (fails as expected); tasks
+       ``probes`` and ``probes_late`` prove that ready stays low.
+     - fixed in the specification
+   * - 32
+     - The specification said the lane's state changes one line at a time,
+       which a lane reset does not keep; it said a side reads the other's
+       lines only from its fourth edge, while the core's first sample of a
+       noted state is taken at the third; its table left out the choice of
+       ``episode`` after a core reset; the synchronizer comment of
+       ``lane_link`` said every synchronizer resets to "other side busy".
+     - low
+     - Text and comment corrected.
+     - Reading of the specification against ``lane_link``.
+     - fixed in the specification and the patch

@@ -265,12 +265,16 @@ spacing.
 5. ``link_req_ready`` is high only while the core side is out of reset,
    ``link_lane_reset`` is low, the link is out of the link reset that
    follows every reset (below) and no earlier request is outstanding or
-   returning.
+   returning. It can still be high in the first core edges of a lane reset,
+   before ``link_lane_reset`` rises, and once that has risen it does not rise
+   again until the lane's internal reset has ended and both sides have been
+   through their link reset.
 6. A request still outstanding when ``link_lane_reset`` rises gets no
    response, and was carried out whole before the lane's reset or not at
-   all. A request accepted while the lane domain's internal reset is asserted
-   (the core can see the raw reset late when the core clock is slow or
-   stopped) is neither carried out nor answered.
+   all. No response appears while ``link_lane_reset`` is high. A request
+   accepted while the lane domain's internal reset is asserted (the core can
+   see the raw reset late when the core clock is slow or stopped) is neither
+   carried out nor answered.
 7. If the core side is reset while a request is outstanding, the request is
    either carried out whole in the lane or not at all, and no response is
    given. Held request data is never reloaded by a reset.
@@ -292,13 +296,10 @@ The late response belongs to the request that the link accepted. The parser
 gives up on it after its timeout and ignores it when it comes (section
 Management packets).
 
-The link reset handshake of the register link ECO does not yet keep rules 3
-and 5 in one case. With the lane clock slower than the core clock, a reset
-of either side that falls in the last edges of a link reset can make the core
-leave its link reset on the lane's state from the earlier round. A request
-accepted then is dropped when the lane enters its next link reset, with no
-access and no response, and the parser fails it on its timeout. No wrong
-data is delivered. At the nominal clock ratio every such request is answered.
+With the clocks running and no reset, ``link_req_ready`` rises again within
+48 core cycles of both clocks' fifth edge after the last reset at the nominal
+frequencies, and within 128 core cycles while neither clock's period is
+more than three times the other's.
 
 In release 1.0 (commit 8fe3373) the link keeps these rules only with the
 nominal clock frequencies. With the core clock as fast as the lane clock and
@@ -314,6 +315,12 @@ it is taken, across a lane reset too. A reset of the core side withdraws the
 offer, and that result is lost. No result is ever offered twice. While
 ``eye_ready`` is low the monitor waits at its finished point, so the top's
 back-pressure slows the sweep and loses nothing.
+
+These rules hold with no reset after power-up. Around a lane reset the
+stream can lose a result, offer one twice or take one while it is
+reloaded, in release 1.0 and in release 1.1 alike (finding 30 of the design
+review, tasks ``eye``, ``eye_open`` and ``data`` of ``make link-review``).
+A controller that needs every result must sweep again after a lane reset.
 
 Resets
 ------

@@ -186,8 +186,10 @@ the handshake that reads it has ended.
 
 Resets and stopped clocks are handled by a link reset that both sides go
 through together. The core side's link reset is ``cancel`` and the lane
-side's is ``refuse``, and the lane shows its progress on a second line,
-``noted``:
+side's is ``refuse``. The lane shows its progress on a second line,
+``noted``, and the two sides name each round of the link reset by one bit:
+the core's ``episode``, which the lane copies into its ``echo`` when it notes
+the round.
 
 .. list-table:: Lane link reset states
    :header-rows: 1
@@ -198,14 +200,16 @@ side's is ``refuse``, and the lane shows its progress on a second line,
      - core, on seeing it
    * - 1, 0
      - in link reset
-     - after its own reset, or on seeing ``cancel`` while open; waits for
-       ``cancel``
+     - after its own reset, on seeing ``cancel`` while open, or on seeing
+       ``cancel`` with an ``episode`` other than its ``echo`` while noted;
+       waits for ``cancel``, then copies ``episode`` into ``echo``
      - enters its link reset, dropping an outstanding request
    * - 1, 1
      - noted
-     - has seen ``cancel``; waits for ``cancel`` low with no access or
-       acknowledge of its own
-     - leaves its link reset
+     - has seen ``cancel``; waits for ``cancel`` low with the ``episode``
+       that it holds in ``echo``, and no access or acknowledge of its own
+     - leaves its link reset if ``echo`` equals its ``episode``; after a
+       core reset, first takes the ``episode`` that differs from ``echo``
    * - 0, 1
      - left
      - one lane cycle, then open
@@ -216,24 +220,52 @@ side's is ``refuse``, and the lane shows its progress on a second line,
      - may accept a request
 
 The core enters its link reset on its own reset, on ``link_lane_reset`` and on
-seeing the lane in link reset, and the lane enters on its own reset and on
-seeing ``cancel`` while open. The core leaves only once it has seen the lane
-note its ``cancel``, and the lane leaves only once it has seen the core out,
-so both sides are in link reset at one time after every reset. The lane's
-request synchronizer is held clear while the lane is in link reset, and the
-core's acknowledge synchronizer while the core is, so no request or
-acknowledge from before that time reaches the link. A side reads the other
-side's lines only from its fourth edge in link reset, when its synchronizers
-can no longer hold a value from before it entered. The lane's state changes
-one line at a time, so the core never reads a state that the lane was not
-in.
+seeing the lane in link reset while it is open, and the lane enters on its
+own reset and on seeing ``cancel`` while open. The core leaves only once it
+has seen the lane note the current round, and the lane leaves only on seeing
+the core leave that round, so both sides are in link reset at one time after
+every reset.
+
+A core that enters after it has left a round takes the other ``episode``.
+The lane may already have seen that core leave, or may see it later, and it
+holds the old round in ``echo``, so neither the lane's noted state nor the
+core's leaving can be taken for the new round: the lane enters again, notes
+the new round, and only then does the core leave. A core reset clears
+``episode`` to 0 and forgets which round the core had left. After it, the
+core first waits for the lane to show a noted state and then takes the
+``episode`` that differs from that state's ``echo``, so the lane must note
+once more before the core leaves. A lane reset clears ``echo`` to 0.
+
+The lane's request synchronizer is held clear while the lane is in link
+reset, and the core's acknowledge synchronizer while the core is, so no
+request or acknowledge from before that time reaches the link. A side acts
+on the other side's lines only from its fourth edge in link reset, when its
+synchronizers can no longer hold a value from before it entered. The lane's
+state changes one line at a time, apart from a lane reset, which the core
+learns of through ``link_lane_reset``. The core acts on a lane state only
+after it has seen it at two core edges in a row, when every line of that
+state, ``echo`` included, has passed its synchronizer, even one that
+resolves a cycle late.
+
+A short raw lane reset with a fast core clock can end ``link_lane_reset``
+before the lane's own reset acts. The core can then leave on the round that
+the lane noted just before that reset. The lane's reset follows, the core
+sees the lane enter, and the next round runs. ``link_req_ready`` stays low
+throughout.
+
+A response that the core has decided on the edge before ``link_lane_reset``
+rises is dropped, so no response appears while ``link_lane_reset`` is high.
 
 In release 1.0 the lane had no ``noted`` line. It refused while it saw
 ``cancel`` and after its own reset, and the core dropped ``cancel`` on any
 refusal, so a refusal raised for the lane's own reset could end the
 handshake before the lane had seen the cancel (section Register link of the
-interface chapter). The change is made as an ECO of the released tile
-(section `Register link ECO`_).
+interface chapter). A first form of the change had ``noted`` but no
+``episode``: a reset that made the core leave and enter again within a few
+cycles let the lane take the leaving late, while the core took the lane's
+noted state from the earlier round, and a request accepted then was dropped.
+The change is made as an ECO of the released tile (section `Register link
+ECO`_).
 
 A reset of the lane domain alone returns the taps, loop and monitor to their
 defaults and drops ``dec_valid``. The tile brings its raw lane reset through a
@@ -457,8 +489,9 @@ so the tile's abstract and the top floorplan stand.
      - routed tile of release 1.0
      - placement, clock tree, logic, pins, pin order, outline; the link's
        cells (``u_link``) are an exception, since the change is theirs
-     - cells added at most 150, cells removed at most 30, nets rerouted at
-       most 330; slack limits as in release 1.0
+     - cells added at most 105, cells removed at most 22, nets rerouted at
+       most 230, a quarter above the first trial of the final handshake
+       (82, 17 and 182); slack limits as in release 1.0
    * - top
      - final netlist of the top of release 1.0
      - ports, netlist, logic; no cell added or removed

@@ -5,14 +5,18 @@ PYTHON ?= python3
 LINK_PROOF_TASKS := safety_patch metastable_patch response_patch response_nominal_patch \
 	response_ratio3_patch response_metastable_patch response_nominal_metastable_patch \
 	live_nominal_patch live_ratio3_patch cover_patch nominal_patch nominal_metastable_patch \
-	quiet_patch safety_release
+	quiet_patch probe_patch safety_release
+# liveness with the ratio model and late synchronizers: over ten minutes,
+# so it runs by its own target and not in CI
+LINK_PROOF_LONG_TASKS := live_ratio3_metastable_patch
 
 # summary of a counterexample: chosen signals by step, then the checker's events
 define LINK_TRACE
 import sys
 rows = ["clk_core", "clk_lane", "rst_core_n", "rst_lane_n", "core_reset", "lane_reset",
         "link_lane_reset", "u_link.cancel", "u_link.cancel_seen", "u_link.refuse",
-        "u_link.noted", "u_link.refuse_seen", "u_link.noted_seen", "u_link.core_awake",
+        "u_link.noted", "u_link.echo", "u_link.episode", "u_link.episode_seen", "u_link.echo_seen",
+        "u_link.refuse_seen", "u_link.noted_seen", "u_link.core_awake", "u_link.chosen",
         "u_link.request", "u_link.request_seen", "u_link.accessing", "u_link.acknowledge",
         "u_link.acknowledge_seen", "link_req_ready", "link_rsp_valid"]
 events = [("accept", "u_checker.accept", "link_req_wdata"),
@@ -60,21 +64,48 @@ for number, step in enumerate(steps):
 endef
 export LINK_TRACE
 
-.PHONY: link-proof
+.PHONY: link-proof link-proof-long
 
 # sby compares each task with its expect line, so its exit status is the verdict
-link-proof: linkfix-src
-	rm -rf $(addprefix $(LINK_PROOF)_,$(LINK_PROOF_TASKS))
-	mkdir -p $(dir $(LINK_PROOF))
+# link_proof_run(prefix, tasks, sby file)
+define link_proof_run
+	rm -rf $(addprefix $(1)_,$(2))
+	mkdir -p $(dir $(1))
 	@status=0; \
-	sby -f -j $(FORMAL_JOBS) --prefix $(LINK_PROOF) formal/link_proof.sby $(LINK_PROOF_TASKS) > $(LINK_PROOF).log 2>&1 || status=1; \
-	for task in $(LINK_PROOF_TASKS); do \
-		folder=$(LINK_PROOF)_$$task; \
+	sby -f -j $(FORMAL_JOBS) --prefix $(1) $(3) $(2) > $(1).log 2>&1 || status=1; \
+	for task in $(2); do \
+		folder=$(1)_$$task; \
 		echo "link-proof: $$task $$(cat $$folder/status 2>/dev/null || echo 'NO STATUS')"; \
 		grep -h "summary: .*failed assertion\|summary: .*unreached cover\|ERROR" $$folder/logfile.txt 2>/dev/null; \
 		if [ -f $$folder/engine_0/trace.vcd ]; then \
 			$(PYTHON) -c "$$LINK_TRACE" $$folder/engine_0/trace.vcd || status=1; \
 		fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "link-proof: a task did not end as expected (log in $(LINK_PROOF).log)"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "link-proof: a task did not end as expected (log in $(1).log)"; exit 1; fi
 	@echo "link-proof: every task ended as expected"
+endef
+
+link-proof: linkfix-src
+	$(call link_proof_run,$(LINK_PROOF),$(LINK_PROOF_TASKS),formal/link_proof.sby)
+
+link-proof-long: linkfix-src
+	$(call link_proof_run,$(LINK_PROOF)_long,$(LINK_PROOF_LONG_TASKS),formal/link_proof.sby)
+
+# probes of the third review of the handshake, with two mutants of the patch
+# that they must catch, and the eye result stream's listed miss
+LINK_REVIEW := build/formal/link_review
+LINK_REVIEW_MUTANTS := build/formal/link_review_mutants
+LINK_REVIEW_TASKS := probes probes_metastable probes_late probes_late_metastable safety_late \
+	safety_late_metastable data_link data_link_metastable stale sanity_ready mutant_chosen_kept \
+	mutant_ready_refuse eye_quiet eye eye_open data
+
+.PHONY: link-review
+
+link-review: linkfix-src
+	rm -rf $(LINK_REVIEW_MUTANTS)
+	for mutant in chosen_kept ready_refuse; do \
+		mkdir -p $(LINK_REVIEW_MUTANTS)/$$mutant && \
+		patch -s -F 0 -o - $(LINKFIX_SRC)/rtl/lane_link.sv formal/patches/link_$$mutant.patch \
+			> $(LINK_REVIEW_MUTANTS)/$$mutant/lane_link.sv || exit 1; \
+	done
+	$(call link_proof_run,$(LINK_REVIEW),$(LINK_REVIEW_TASKS),formal/link_review.sby)

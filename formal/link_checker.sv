@@ -2,6 +2,7 @@
 
 module link_checker (
   input  logic        settled,
+  input  logic        rst_lane_n,
   input  logic        clk_core,
   input  logic        clk_lane,
   input  logic        core_reset,
@@ -115,6 +116,7 @@ module link_checker (
       response_single:    assert (!request_answered);
       response_data:      assert (link_rsp_rdata == request_wdata && link_rsp_error == request_write);
       response_not_reset: assert (!request_in_reset);
+      response_lane_up:   assert (!link_lane_reset);
     end
   end
 
@@ -171,8 +173,22 @@ module link_checker (
 `endif
 
 `ifdef LINK_PROBE
+  // once the core has seen a raw lane reset (link_lane_reset high after the
+  // raw reset fell), ready does not rise while the lane's own reset is high;
+  // before that it can, since the core learns of a raw lane reset only two
+  // core edges after it
+  logic ready_before = 1'b1;
+  logic raw_lane_before = 1'b0;
+  logic lane_reset_told = 1'b0;
+
+  always_ff @(posedge step) begin
+    ready_before    <= link_req_ready;
+    raw_lane_before <= rst_lane_n;
+    lane_reset_told <= (raw_lane_before && !rst_lane_n) ? 1'b0 : (lane_reset_told || link_lane_reset);
+  end
+
   always_comb begin
-    probe_ready_lane_reset: assert (!(tracking && link_req_ready && lane_reset));
+    probe_ready_lane_reset: assert (!(tracking && link_req_ready && !ready_before && lane_reset && lane_reset_told));
   end
 `endif
 

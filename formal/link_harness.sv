@@ -278,6 +278,7 @@ module link_harness (
 
   link_checker u_checker (
     .settled        (settled),
+    .rst_lane_n     (rst_lane_n),
     .clk_core       (clk_core),
     .clk_lane       (clk_lane),
     .core_reset     (core_reset),

@@ -90,9 +90,7 @@ the held request data that the lane reads changes only on an accept.
 
 A request is forgotten (may no longer be answered) at a core edge with
 ``core_reset`` or ``link_lane_reset`` high. A lane edge with ``lane_reset``
-high closes it to further accesses, but a response that the core had
-decided before ``link_lane_reset`` rose is still allowed, because the raw
-reset reaches the two sides through separate synchronizers. Accepting a new
+high closes it to further accesses. Accepting a new
 request replaces the old one, so a late response of an abandoned request
 shows up as a response with the wrong data.
 
@@ -132,9 +130,17 @@ shows up as a response with the wrong data.
    * - ``access_alone``
      - the register file has no other access open
      - 4
+   * - ``response_lane_up``
+     - no response while ``link_lane_reset`` is high
+     - 6
    * - ``ready_in_reset``
      - ``link_req_ready`` is low while ``core_reset`` or
        ``link_lane_reset`` is high, at every step
+     - 5
+   * - ``probe_ready_lane_reset``
+     - once ``link_lane_reset`` has been high after the raw lane reset
+       fell, ``link_req_ready`` does not rise while ``lane_reset`` is
+       high (``probe_patch`` only)
      - 5
    * - ``response_in_time``
      - an accepted request is answered at one of the first N core edges
@@ -231,12 +237,14 @@ The ``live`` tasks let both raw resets move freely until a free quiet
 point, after which there is no reset and each clock is fair. Once each
 clock has had five edges after the quiet point, every request accepted
 from then on must be answered within N core cycles (``live_response``),
-and ``link_req_ready`` must never stay low for 48 core edges
-(``live_ready``). At the nominal ratio the patch proves both. With the
-ratio model it fails ``live_response`` at step 48, so the target expects
-it to fail and it stays in as a listed miss.
+and ``link_req_ready`` must never stay low for G core edges in a row
+(``live_ready``), with G = 48 at the nominal ratio and G = 128 with the
+ratio model. The handshake of the specification proves both in both
+models.
 
-The trace of ``make link-proof``, steps 10 to 40 of the handshake signals::
+The first form of the patch had no ``episode`` and failed
+``live_ratio3_patch`` at step 48 (finding 25 of the review). Steps 10 to 40
+of its trace::
 
   step               10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40
   rst_core_n          .  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1
@@ -264,13 +272,56 @@ state since step 26, drops ``cancel`` at step 30, sees the lane left at step
 32 and accepts a request. The lane then sees the high of ``cancel`` from
 steps 24 to 29 (``cancel_seen`` at steps 30 to 35), takes it for a new
 round and enters link reset at step 36. The request is never carried out or
-answered, and the parser fails it on its timeout.
+answered.
 
-The core cannot tell from the lane's two lines whether a noted state
-answers its own ``cancel``, and a one-cycle low of ``cancel`` can reach the
-lane after the core has raised it again. A fix needs a release state of the
-core that a core reset cannot produce, and its own proof. It is not part of
-this record.
+The core could not tell from the lane's two lines whether a noted state
+answered its own ``cancel``, and a one-cycle low of ``cancel`` could reach
+the lane after the core had raised it again. The round number answers
+both: a core that enters after leaving takes the other ``episode``, the
+lane leaves only on a low of ``cancel`` with the ``episode`` that it noted,
+and the core leaves only on a noted state with its own ``episode``.
+
+Four forms of the round number were run through the tasks before the one
+in the specification. The probe of ready against the lane's reset was
+narrowed twice meanwhile (section Properties), and each step below is that
+of the probe of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - failed
+     - cause
+   * - on every entry, ``episode`` set to the complement of the lane's
+       ``echo``, with the ``echo`` synchronizer cleared by
+       ``link_lane_reset``
+     - ``probe_patch`` at step 32
+     - the core saw ``link_lane_reset`` and cleared the synchronizer before
+       the lane's own reset had acted, so it took ``echo`` as 0 while the
+       lane still held 1, chose the same ``episode`` again and left on the
+       lane's noted state of the earlier round
+   * - as above, with no reset on the ``echo`` synchronizer
+     - ``probe_patch`` at step 33, ``live_ratio3_patch`` at step 48
+     - a lane that was about to note the old ``episode`` still showed the
+       ``echo`` from before, so the complement was the old ``episode``
+   * - toggled on entry after a release, set to 0 while both resets are
+       high
+     - ``probe_patch`` at step 35, ``live_ratio3_metastable_patch`` at
+       step 59
+     - both resets together undid the toggle while the release of the
+       round numbered 0 was still on its way to the lane
+   * - toggled on entry after a release, no reset (a register without a
+       reset, against the plan's reset rule and the four-state reset
+       simulation)
+     - ``live_ratio3_metastable_patch`` at step 83 (``live_ready``)
+     - with a late synchronizer, the core read the lane's step from noted to
+       left (``refuse`` falls, then ``noted``) as a lane in link reset, and
+       entered again on every round
+   * - the specification's form: toggled on entry after a release, set to 0
+       by a core reset, chosen again after a core reset from a noted state
+       of the lane, and every lane state read at two core edges in a row
+     - none
+     - (see Tasks and results)
 
 Released RTL
 ------------
@@ -339,11 +390,11 @@ reads the other's lines only from its fourth edge in link reset, and the
 request and acknowledge synchronizers are held clear while their side is in
 link reset.
 
-A response can follow a lane reset by a core edge or two when the core had
-decided it before ``link_lane_reset`` rose. A cover run with an added cover
-statement reached it at step 27, with the right data and one access. The
-first sentence of rule 6 therefore holds only from the core's view of the
-reset, which is how the checker applies it.
+In the first form of the patch a response could follow a lane reset by a
+core edge when the core had decided it before ``link_lane_reset`` rose
+(finding 29). ``link_rsp_valid`` is now gated by ``link_lane_reset``, and
+``response_lane_up`` failed on that first form (``safety_patch``, step 46)
+and proves on the final one.
 
 Not modelled
 ------------

@@ -19,22 +19,23 @@ gds = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 [frozen]
 start = "build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = ["u_link.*"]
-reason = "the register link ECO changes only the link (u_link): its new registers, the new cones of the changed ones, the registers renamed where synthesis names their new reset or enable, the dead gates of the old cones, and the logic of the link's registers that read a changed one"
+except = ["u_link.*", "link_rsp_valid", "output1149"]
+reason = "the register link ECO changes only the link (u_link): its new registers, the new cones of the changed ones, the registers renamed where synthesis names their new reset or enable, the dead gates of the old cones, and the logic of the link's registers that read a changed one; link_rsp_valid is now gated by link_lane_reset, so its port buffer (output1149) gives way to the new cone's driver"
 
 # the ECO's own targets (section Register link ECO of the specification),
-# from the first trial: 117 cells added, 22 removed, 264 nets rerouted
+# from the first trial of the handshake with its round number: 82 cells
+# added, 17 removed, 182 nets rerouted
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 105
 
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 22
 
 [[goal]]
 figure = "nets_rerouted"
-max = 330
+max = 230
 
 [[mode]]
 name = "func"

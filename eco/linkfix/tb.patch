@@ -209,7 +209,7 @@
      int slowest;
      bit lanes_out;
  
-@@ -2369,32 +2397,331 @@
+@@ -2369,40 +2397,344 @@
      acquire_watch = 1'b0;
  
      // TAP1 to FREQ of each lane
@@ -291,31 +291,7 @@
 +    rst_core_n = 1'b0;
 +    for (int k = 0; k < LANES; k++)
 +      clock_ns[order[k]] = 500.0 + 230.0 * k;
-     for (int n = 0; n < LANES; n++) begin
--      read_packet(n, ADDR_TAP1, 7, response);
--      lock = acquire_last_outside[n] + 1;
--      $display("note: lane %0d: %0.0f ppm, sampling phase %0.2f at cycle 0, lock at lane cycle %0d, worst phase error after cycle %0d %0.2f codes",
--               n, acquire_ppm[n], acquire_start[n], lock, ACQUIRE_SETTLE, acquire_worst_settled[n]);
--      $display("note: lane %0d: %0d decision words after cycle %0d, %0d wrong, last wrong word at cycle %0d",
--               n, acquire_words[n], ACQUIRE_SETTLE, acquire_errors[n], acquire_last_error[n]);
--      if (response.size() == 9)
--        $display("note: lane %0d: FREQ %0d (offset alone needs %0.0f), TAP1 %0d, TAP2 %0d, LEVEL %0d", n,
--                 int'(response[7]), -acquire_ppm[n] * 1.0e-6 * 24.0 * 128.0 * 4096.0 * 256.0, int'(response[1]),
--                 int'(response[2]), int'(response[4]));
--
--      if (acquire_phase_edges[n] != ACQUIRE_CYCLES)
--        fail($sformatf("lane %0d: phase error taken at %0d lane cycles of %0d", n, acquire_phase_edges[n],
--                       ACQUIRE_CYCLES));
--      if (lock > ACQUIRE_LOCK_LIMIT)
--        fail($sformatf("lane %0d: phase error beyond %0.0f codes until lane cycle %0d", n, ACQUIRE_LOCK_BOUND, lock));
--      if (acquire_worst_settled[n] > ACQUIRE_SETTLED_BOUND)
--        fail($sformatf("lane %0d: phase error %0.2f codes after lane cycle %0d", n, acquire_worst_settled[n],
--                       ACQUIRE_SETTLE));
--      if (acquire_words[n] != ACQUIRE_CYCLES - ACQUIRE_SETTLE)
--        fail($sformatf("lane %0d: %0d decision words after lane cycle %0d", n, acquire_words[n], ACQUIRE_SETTLE));
--      if (acquire_errors[n] != 0)
--        fail($sformatf("lane %0d: %0d decision words differ from PRBS31 after lane cycle %0d", n, acquire_errors[n],
--                       ACQUIRE_SETTLE));
++    for (int n = 0; n < LANES; n++) begin
 +      pulse_setting[n] = PULSE_STUDY;
 +      origin_setting[n] = start[n];
 +      noise_setting[n] = noise[n];
@@ -419,12 +395,36 @@
 +      core_cycle();
 +    acquire_watch = 1'b0;
 +
-+    for (int n = 0; n < LANES; n++) begin
+     for (int n = 0; n < LANES; n++) begin
+-      read_packet(n, ADDR_TAP1, 7, response);
+-      lock = acquire_last_outside[n] + 1;
+-      $display("note: lane %0d: %0.0f ppm, sampling phase %0.2f at cycle 0, lock at lane cycle %0d, worst phase error after cycle %0d %0.2f codes",
+-               n, acquire_ppm[n], acquire_start[n], lock, ACQUIRE_SETTLE, acquire_worst_settled[n]);
+-      $display("note: lane %0d: %0d decision words after cycle %0d, %0d wrong, last wrong word at cycle %0d",
+-               n, acquire_words[n], ACQUIRE_SETTLE, acquire_errors[n], acquire_last_error[n]);
+-      if (response.size() == 9)
+-        $display("note: lane %0d: FREQ %0d (offset alone needs %0.0f), TAP1 %0d, TAP2 %0d, LEVEL %0d", n,
+-                 int'(response[7]), -acquire_ppm[n] * 1.0e-6 * 24.0 * 128.0 * 4096.0 * 256.0, int'(response[1]),
+-                 int'(response[2]), int'(response[4]));
+-
+-      if (acquire_phase_edges[n] != ACQUIRE_CYCLES)
+-        fail($sformatf("lane %0d: phase error taken at %0d lane cycles of %0d", n, acquire_phase_edges[n],
+-                       ACQUIRE_CYCLES));
+-      if (lock > ACQUIRE_LOCK_LIMIT)
+-        fail($sformatf("lane %0d: phase error beyond %0.0f codes until lane cycle %0d", n, ACQUIRE_LOCK_BOUND, lock));
+-      if (acquire_worst_settled[n] > ACQUIRE_SETTLED_BOUND)
+-        fail($sformatf("lane %0d: phase error %0.2f codes after lane cycle %0d", n, acquire_worst_settled[n],
+-                       ACQUIRE_SETTLE));
+-      if (acquire_words[n] != ACQUIRE_CYCLES - ACQUIRE_SETTLE)
+-        fail($sformatf("lane %0d: %0d decision words after lane cycle %0d", n, acquire_words[n], ACQUIRE_SETTLE));
+-      if (acquire_errors[n] != 0)
+-        fail($sformatf("lane %0d: %0d decision words differ from PRBS31 after lane cycle %0d", n, acquire_errors[n],
+-                       ACQUIRE_SETTLE));
 +      read_packet(n, ADDR_ID, 12, response);
 +      acquire_results(n);
-+    end
-+  endtask
-+
+     end
+   endtask
+ 
 +  // a lane clock stopped under a request until the parser's timeout fires, then
 +  // started again so that the late response comes while a later request waits
 +  // for that lane, in the same packet or the next, or for another lane
@@ -556,16 +556,21 @@
 +      end
 +      read_packet(target, ADDR_CDR_GAIN, 4, response);
 +      read_packet(neighbour, ADDR_CDR_GAIN, 4, response);
-     end
++    end
 +    $display("note: %0d accesses timed out, %0d trials answered a later word of the stopped lane", timeouts,
 +             recovered);
 +    if (timeouts < 16 || recovered < 12)
 +      fail("too few late responses with a later request waiting");
 +    read_all_lanes();
-   endtask
- 
++  endtask
++
++  // set for the tests that run from their own initial blocks (below)
++  bit run_powerup = 1'b0;
++  bit run_lateresponse = 1'b0;
++
    initial begin
-@@ -2403,6 +2730,7 @@
+     if ($value$plusargs("test=%s", test_name) == 0)
+       test_name = "workload";
      case (test_name)
        "workload": watchdog_ns = 60000.0;
        "acquire": watchdog_ns = 20000.0;
@@ -573,12 +578,31 @@
        default: watchdog_ns = 150000.0;
      endcase
      case (test_name)
-@@ -2415,6 +2743,8 @@
+@@ -2415,8 +2747,27 @@
        "registers": test_registers();
        "datapath": test_datapath();
        "acquire": test_acquire();
-+      "powerup": test_powerup();
-+      "lateresponse": test_lateresponse();
++      "powerup": run_powerup = 1'b1;
++      "lateresponse": run_lateresponse = 1'b1;
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++    if (!run_powerup && !run_lateresponse)
++      finish_run();
++  end
++
++  // The tests of the register link ECO run from initial blocks of their own.
++  // The bench's simulator builds each initial block, with the tasks that it
++  // calls, as one coroutine, and with these tests in the block above the C++
++  // compile of that coroutine took over an hour.
++  initial begin
++    wait (run_powerup);
++    test_powerup();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_lateresponse);
++    test_lateresponse();
      finish_run();
+   end
+ 

@@ -79,29 +79,58 @@ while {[llength $pending]} {
 puts "linkfix: $swept dead cells removed"
 
 # new cells go beside the cells that they connect to
-set added 0
+# A new cell whose neighbours are all new takes its place from those placed
+# before it, pass by pass, so that no cell stays at the origin of the core.
+set unplaced {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![dict exists $before [$neighbour getName]]} continue
-      lassign [$neighbour getLocation] x y
-      lappend xs $x
-      lappend ys $y
+  if {![dict exists $before [$inst getName]]} {
+    lappend unplaced $inst
+  }
+}
+set added [llength $unplaced]
+set anchors {}
+while {[llength $unplaced]} {
+  set waiting {}
+  set placed_now {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $before $name]} {
+          lassign [$neighbour getLocation] x y
+        } elseif {[dict exists $anchors $name]} {
+          lassign [dict get $anchors $name] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lappend placed_now $inst [list $x $y]
+    } else {
+      lappend waiting $inst
     }
   }
-  if {[llength $xs]} {
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setLocation $x $y
+  if {![llength $placed_now]} {
+    puts "linkfix: [llength $waiting] new cells with no placed neighbour"
+    exit 1
   }
-  $inst setPlacementStatus PLACED
-  incr added
+  foreach {inst location} $placed_now {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict set anchors [$inst getName] $location
+  }
+  set unplaced $waiting
 }
 puts "linkfix: $added cells added"
 
