@@ -215,3 +215,17 @@ $(LINKFIX_TOP_VIEWS)/rxeq_top.lef $(LINKFIX_TOP_VIEWS)/rxeq_top_slow.lib &: $(LI
 $(LINKFIX_TOP_VIEWS)/rxeq_top_typical.lib $(LINKFIX_TOP_VIEWS)/rxeq_top_fast.lib: $(LINKFIX_TOP_VIEWS)/rxeq_top_%.lib: $(LINKFIX_TOP_RESULTS)/6_final.odb $(LINKFIX_LANE_VIEWS)/key
 	mkdir -p $(LINKFIX_TOP_VIEWS)
 	$(LINKFIX_TOP_VIEW_ORFS) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$* || { rm -f $@; exit 1; }
+
+# placement of the patched tile by unit, with pins and straps and the ECO's
+# cells marked
+LINKFIX_PICTURE := $(LINKFIX_DIR)/unit_picture.png
+
+.PHONY: linkfix-picture
+linkfix-picture: $(LINKFIX_PICTURE)
+
+$(LINKFIX_DIR)/eco_cells.txt: $(LINKFIX_RESULTS)/6_final.odb flow/rxeq_lane/eco_cells.py
+	$(PYTHON) flow/rxeq_lane/eco_cells.py --start $(LANE_ECO_RESULTS)/6_final.v --final $(LINKFIX_RESULTS)/6_final.v --out $@
+
+$(LINKFIX_PICTURE): $(LINKFIX_DIR)/eco_cells.txt flow/rxeq_lane/unit_picture.tcl
+	PICTURE_ODB=$(LINKFIX_RESULTS)/6_final.odb PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_ECO_CELLS=$< \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -exit flow/rxeq_lane/unit_picture.tcl

@@ -19,8 +19,8 @@ gds = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 [frozen]
 start = "build/rxeq_lane/results/asap7/rxeq_lane/eco/6_final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = ["u_link.*", "link_rsp_valid", "output1149"]
-reason = "the register link ECO changes only the link (u_link): its new registers, the new cones of the changed ones, the registers renamed where synthesis names their new reset or enable, the dead gates of the old cones, and the logic of the link's registers that read a changed one; link_rsp_valid is now gated by link_lane_reset, so its port buffer (output1149) gives way to the new cone's driver"
+except = ["u_link.*", "link_rsp_valid"]
+reason = "the register link ECO changes only the link (u_link): its new registers, the new cones of the changed ones, the registers renamed where synthesis names their new reset or enable, the dead gates of the old cones, and the logic of the link's registers that read a changed one; link_rsp_valid is now gated by link_lane_reset, so its port buffer is driven by the new cone"
 
 # the ECO's own targets (section Register link ECO of the specification),
 # from the first trial of the handshake with its round number: 82 cells
@@ -165,9 +165,10 @@ reason = "core reset into its core-clock synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.request", "u_link.cancel", "u_link.flush_acknowledge", "u_link.result_acknowledge",
-        "u_link.acknowledge", "u_link.refuse", "u_link.noted", "u_link.result_request", "u_link.result_flush"]
+        "u_link.acknowledge", "u_link.refuse", "u_link.noted", "u_link.echo", "u_link.episode",
+        "u_link.result_request", "u_link.result_flush"]
 gated_by = ["u_link.cancel", "u_link.refuse"]
-reason = "request, cancel and result handshakes of the register link and the lane's round state, one level each way; the link reset of each side clears its own receiving synchronizer (request by refuse, acknowledge by cancel), so that no level from before the reset is taken for a new one"
+reason = "request, cancel and result handshakes of the register link, the lane's round state and the round number each way (episode, echo), one level each; the core acts on echo only when it has seen the same lane state at two edges in a row, so its skew against noted is covered; the link reset of each side clears its own receiving synchronizer (request by refuse, acknowledge by cancel), so that no level from before the reset is taken for a new one"
 
 # Held data is stable from before its handshake is raised until the other
 # side has acknowledged it, and is read only under the synchronized request.

@@ -411,6 +411,14 @@ def main():
         net = new_boundary[name]
         source = driver(net)
         lines.append("set target [linkfix_net %s]" % tcl_name(name))
+        # a port buffer of the routed tile stays, and the new driver takes its input
+        lines.append("foreach iterm [$target getITerms] {")
+        lines.append("  set inst [$iterm getInst]")
+        lines.append("  if {[$iterm isOutputSignal] && ![string match \"%s*\" [$inst getName]]"
+                     " && [string match BUF* [[$inst getMaster] getName]]} {" % args.scope)
+        lines.append("    set target [[$inst findITerm A] getNet]")
+        lines.append("  }")
+        lines.append("}")
         lines.append("foreach iterm [$target getITerms] {")
         lines.append("  if {[$iterm isOutputSignal]} { set old [$iterm getInst]; $iterm disconnect; lappend linkfix_swept [list inst [$old getName]] }")
         lines.append("}")

@@ -25,8 +25,21 @@ if {![gui::enabled]} {
     set eco [split [string trim [read $file]] "\n"]
     close $file
   }
+  # the netlist names buses plainly, the database escapes their brackets
   set eco_set [dict create]
-  foreach name $eco { dict set eco_set $name 1 }
+  set eco_insts {}
+  foreach name $eco {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "unit picture: ECO cell $name is not in the database"
+      exit 1
+    }
+    dict set eco_set [$inst getName] 1
+    lappend eco_insts $inst
+  }
 
   set counts [dict create]
   foreach inst [$block getInsts] {
@@ -42,12 +55,8 @@ if {![gui::enabled]} {
     }
   }
   set marked 0
-  foreach name $eco {
-    if {[$block findInst $name] eq "NULL"} {
-      puts "unit picture: ECO cell $name is not in the database"
-      exit 1
-    }
-    gui::highlight_inst $name 7
+  foreach inst $eco_insts {
+    gui::highlight_inst [$inst getName] 7
     incr marked
   }
   foreach {group prefixes} $units {
@@ -62,7 +71,6 @@ if {![gui::enabled]} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Shape Types/Special Routing/*" visible true
-  gui::set_display_controls "Shape Types/Pins/*" visible true
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
