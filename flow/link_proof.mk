@@ -97,15 +97,15 @@ LINK_REVIEW := build/formal/link_review
 LINK_REVIEW_MUTANTS := build/formal/link_review_mutants
 LINK_REVIEW_TASKS := probes probes_metastable probes_late probes_late_metastable safety_late \
 	safety_late_metastable data_link data_link_metastable stale sanity_ready mutant_chosen_kept \
-	mutant_ready_refuse eye_quiet eye eye_open data
+	mutant_ready_refuse mutant_episode_kept mutant_acknowledge_kept eye_quiet eye eye_open data
 
 .PHONY: link-review
 
 link-review: linkfix-src
 	rm -rf $(LINK_REVIEW_MUTANTS)
-	for mutant in chosen_kept ready_refuse; do \
+	for mutant in chosen_kept ready_refuse episode_kept acknowledge_kept; do \
 		mkdir -p $(LINK_REVIEW_MUTANTS)/$$mutant && \
-		patch -s -F 0 -o - $(LINKFIX_SRC)/rtl/lane_link.sv formal/patches/link_$$mutant.patch \
+		patch -s -F 0 -o - $(LINKFIX_SRC)/rtl/lane_link.sv formal/link_mutants/$$mutant.patch \
 			> $(LINK_REVIEW_MUTANTS)/$$mutant/lane_link.sv || exit 1; \
 	done
 	$(call link_proof_run,$(LINK_REVIEW),$(LINK_REVIEW_TASKS),formal/link_review.sby)

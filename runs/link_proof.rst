@@ -6,15 +6,14 @@ rules of the Register link section (Interface and registers) with
 SymbiYosys. The released RTL fails, as expected, with the fault already
 described in Surviving mutants against the frozen RTL (section Link fault
 of the RTL with a fast core clock). The linkfix copy, with the link reset
-handshake of the specification (Resets and the link), proves every safety
-property unbounded at any clock ratio, with and without metastable
-synchronizers, and answers every request within 16 core cycles (6 at the
-nominal ratio) when no reset comes after power-up. With resets until a
-quiet point and the lane clock slower than the core clock, a request
-accepted after the quiet point can go unanswered (task
-``live_ratio3_patch``, a listed miss, section Liveness after late resets).
-The first candidates of the change failed here, and their traces decided
-the handshake (section Candidate designs).
+handshake of the specification (Resets and the link) and its round number,
+proves every safety property unbounded at any clock ratio, with and without
+metastable synchronizers, answers every request within 16 core cycles (6
+at the nominal ratio) when no reset comes after power-up, and after resets
+until a quiet point answers every later request and raises ready again in
+time, with the ratio model and at the nominal ratio. The first form of the
+patch failed that last task (section Liveness after late resets), and the
+candidates before it failed the safety tasks (section Candidate designs).
 
 Model
 -----
@@ -155,80 +154,82 @@ that prove, and rule 3 of the Register link section gives these figures.
 Tasks and results
 -----------------
 
-``formal/link_proof.sby`` has fourteen tasks. The unbounded tasks use ``abc
+``formal/link_proof.sby`` has sixteen tasks. The unbounded tasks use ``abc
 pdr``. k-induction with ``smtbmc`` cannot close here, because a step
 without a clock edge repeats any state, and on ``quiet_patch`` it returned
 an induction trace at depth 30 where ``pdr`` proves. The release task is a
 bounded run (``smtbmc yices``, depth 40), which gives the shortest trace.
-``cover_patch`` reaches an access at step 21, a response at step 26 and a
-second response at step 39, so the response assumptions leave whole
-handshakes possible.
+``cover_patch`` reaches an access, a response and a second response within
+its depth of 60, so the response assumptions leave whole handshakes
+possible.
 
-==============================  ===========  =========  =========
-task                            engine       expected   outcome
-==============================  ===========  =========  =========
-``safety_patch``                pdr          pass       PASS
-``metastable_patch``            pdr          pass       PASS
-``response_patch``              pdr          pass       PASS
-``response_nominal_patch``      pdr          pass       PASS
-``cover_patch``                 smtbmc 60    pass       PASS
-``nominal_patch``               pdr          pass       PASS
-``nominal_metastable_patch``    pdr          pass       PASS
-``quiet_patch``                 pdr          pass       PASS
-``safety_release``              smtbmc 40    fail       FAIL
-==============================  ===========  =========  =========
-
-Five tasks were added after the review of the new handshake (section Review
-of the new link handshake of the review table). Each runs with ``abc pdr``:
+``response_ratio3_patch`` and the ``ratio3`` live tasks replace the K = 3
+clock model with an edge count (no step without an edge, at most three
+edges of either clock between two edges of the other), which is a ratio of
+up to three at any phase. The K = 3 model covers a ratio of three only with
+coincident edges. The two metastable response tasks prove N = 20 (K = 3)
+and N = 7 (nominal), which rule 3 of the Register link section gives.
 
 =====================================  =========  =========
 task                                   expected   outcome
 =====================================  =========  =========
+``safety_patch``                       pass       PASS
+``metastable_patch``                   pass       PASS
+``response_patch``                     pass       PASS
+``response_nominal_patch``             pass       PASS
 ``response_ratio3_patch``              pass       PASS
 ``response_metastable_patch``          pass       PASS
 ``response_nominal_metastable_patch``  pass       PASS
 ``live_nominal_patch``                 pass       PASS
-``live_ratio3_patch``                  fail       FAIL
+``live_ratio3_patch``                  pass       PASS
+``cover_patch``                        pass       PASS
+``nominal_patch``                      pass       PASS
+``nominal_metastable_patch``           pass       PASS
+``quiet_patch``                        pass       PASS
+``probe_patch``                        pass       PASS
+``safety_release``                     fail       FAIL
+``live_ratio3_metastable_patch``       pass       PASS
 =====================================  =========  =========
 
-``response_ratio3_patch`` replaces the K = 3 clock model with an edge count
-(no step without an edge, at most three edges of either clock between two
-edges of the other), which is a ratio of up to three at any phase, and
-proves N = 16. The K = 3 model covers a ratio of three only with
-coincident edges. The two metastable response tasks prove N = 20 (K = 3)
-and N = 7 (nominal), which rule 3 of the Register link section now gives.
+The last task runs by ``make link-proof-long``, since it took about 20
+minutes alone, and the others by ``make link-proof``. The target runs
+SymbiYosys with ``-j $(FORMAL_JOBS)``, and its exit status is the verdict,
+since SymbiYosys compares each task with its ``expect`` line. A time-out
+(3,600 s a task, 5,400 s for the long one), an error or an unexpected
+result stops the target. For every task it prints the status, the failed
+assertion and the trace, as a table of the handshake signals and a list of
+the checker's events. At four jobs, beside a sign-off run and a flow, the
+fifteen tasks took 18 min 42 s (wall), ``live_ratio3_patch`` 1,402 s of it.
+The target's last lines on commit 4cbc137 (time-out then 1,800 s)::
 
-The target runs SymbiYosys with ``-j $(FORMAL_JOBS)``, and its exit status
-is the verdict, since SymbiYosys compares each task with its ``expect``
-line. A time-out (600 s a task), an error or an unexpected result stops the
-target. For every task it prints the status, the failed assertion and the
-trace, as a table of the handshake signals and a list of the checker's
-events. At six jobs the fourteen tasks took 42 s (wall). The target's
-last lines::
-
-  link-proof: safety_patch PASS 0 8
-  link-proof: metastable_patch PASS 0 30
-  link-proof: response_patch PASS 0 19
-  link-proof: response_nominal_patch PASS 0 25
-  link-proof: response_ratio3_patch PASS 0 69
-  link-proof: response_metastable_patch PASS 0 87
-  link-proof: response_nominal_metastable_patch PASS 0 39
-  link-proof: live_nominal_patch PASS 0 132
-  link-proof: live_ratio3_patch FAIL 0 108
-  ... summary:   failed assertion link_harness.\u_checker.live_response at link_checker.sv:165.7-165.66 step 48
-  link-proof: cover_patch PASS 0 14
-  link-proof: nominal_patch PASS 0 53
-  link-proof: nominal_metastable_patch PASS 0 44
-  link-proof: quiet_patch PASS 0 34
-  link-proof: safety_release FAIL 0 47
+  link-proof: safety_patch PASS 0 32
+  link-proof: metastable_patch PASS 0 86
+  link-proof: response_patch PASS 0 21
+  link-proof: response_nominal_patch PASS 0 13
+  link-proof: response_ratio3_patch PASS 0 57
+  link-proof: response_metastable_patch PASS 0 147
+  link-proof: response_nominal_metastable_patch PASS 0 38
+  link-proof: live_nominal_patch PASS 0 308
+  link-proof: live_ratio3_patch PASS 0 1402
+  link-proof: cover_patch PASS 0 115
+  link-proof: nominal_patch PASS 0 175
+  link-proof: nominal_metastable_patch PASS 0 159
+  link-proof: quiet_patch PASS 0 183
+  link-proof: probe_patch PASS 0 204
+  link-proof: safety_release FAIL 0 118
   ... summary:   failed assertion link_harness.\u_checker.response_data at link_checker.sv:116.7-116.103 step 24
   link-proof: every task ended as expected
 
-The cover task reaches a second response only after step 39, so its depth
-is 60. The bounded response proves with N = 16 at K = 3 and N = 6 at the
-nominal ratio, and a run with N = 15 and N = 5 failed ``response_in_time``
-on both, so both bounds are the smallest that prove. ``pdr`` traces are not
-the shortest and change from run to run.
+The bounded response proves with N = 16 at K = 3 and N = 6 at the nominal
+ratio. On the first form of the patch a run with N = 15 and N = 5 failed
+``response_in_time`` on both; that run was not repeated on the final form.
+``pdr`` traces are not the shortest and change from run to run.
+
+The probes of the third review (``make link-review``,
+``formal/link_review.sby``, with ``formal/link_review_harness.sv`` in place
+of the harness) are listed in the design review (section Third review of
+the link handshake). Each of their mutants is a patch in
+``formal/link_mutants``.
 
 Liveness after late resets
 --------------------------

@@ -273,6 +273,27 @@ def main():
              "  set net [[ord::get_db_block] findNet $name]",
              "  if {$net eq \"NULL\"} { utl::error FLW 953 \"linkfix: no net $name\" }",
              "  return $net",
+             "}",
+             "# the net behind buffers and inverters that feeds the next scan input or scan port",
+             "proc linkfix_scan_net {net} {",
+             "  set pending [list $net]",
+             "  set seen {}",
+             "  while {[llength $pending]} {",
+             "    set pending [lassign $pending n]",
+             "    if {[dict exists $seen [$n getName]]} continue",
+             "    dict set seen [$n getName] 1",
+             "    foreach iterm [$n getITerms] { if {[[$iterm getMTerm] getName] eq \"SI\"} { return $n } }",
+             "    foreach bterm [$n getBTerms] { if {[string match scan_out* [$bterm getName]]} { return $n } }",
+             "    foreach iterm [$n getITerms] {",
+             "      if {![$iterm isInputSignal]} continue",
+             "      set master [[[$iterm getInst] getMaster] getName]",
+             "      if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} continue",
+             "      foreach out [[$iterm getInst] getITerms] {",
+             "        if {[$out isOutputSignal] && [$out getNet] ne \"NULL\"} { lappend pending [$out getNet] }",
+             "      }",
+             "    }",
+             "  }",
+             "  return $net",
              "}"]
 
     renames = []
@@ -456,7 +477,7 @@ def main():
                        key=lambda name: sum(feeds(new_registers[other], new_registers[name]) for other in groups[prefix] if other != name))
         first = group[0]
         lines.append("set neighbour [linkfix_inst %s]" % tcl_name(neighbours[first]))
-        lines.append("set link [[$neighbour findITerm QN] getNet]")
+        lines.append("set link [linkfix_scan_net [[$neighbour findITerm QN] getNet]]")
         lines.append("set next {}")
         lines.append("foreach iterm [$link getITerms] { if {[[$iterm getMTerm] getName] eq \"SI\"} { lappend next $iterm } }")
         lines.append("set next_ports [$link getBTerms]")
