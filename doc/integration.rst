@@ -843,6 +843,44 @@ top with the tile's chains inside. It checks each chain's length against
 the database and that a random pattern passes intact, and the record of
 the final databases is the run Own checks on the final databases.
 
+Release 1.1
+~~~~~~~~~~~
+
+The register link ECO of release 1.1 adds fifteen flip-flops to each tile:
+six on the lane clock, which join tile chain 1, and nine on the core clock,
+which join tile chain 4 after the link's ``cancel`` register. The table
+below replaces the one above for release 1.1. It is the output of ``make
+linkfix-scan-shift`` (``scripts/scan_shift.py --table``) on the 1.1
+databases, which shifted every chain intact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - path
+     - length and polarity
+   * - 4N to 4N+3
+     - north edge above tile N
+     - ``clk_laneN``
+     - straight to tile N's chains 0 to 3 (its ``scan_in[3:0]`` and
+       ``scan_out[3:0]``), with no flip-flop of the top
+     - 701, 708, 699 and 700 flip-flops; chains 4N and 4N+2 invert the
+       shifted data, 4N+1 and 4N+3 keep it
+   * - 32 + k, k = 0 to 3
+     - east edge
+     - ``clk_core``
+     - the core chain of tile 2k, then that of tile 2k + 1 (each tile's
+       ``scan_in[4]`` to ``scan_out[4]``), then a quarter of the top's own
+       core flip-flops
+     - 421 flip-flops for chain 32 (inverting), 422 for chains 33 to 35
+       (true)
+
+The lane chains keep their polarity. Each tile's core chain (chain 4) is
+127 flip-flops long and inverts, and the top's core chains keep the
+polarity of release 1.0.
+
 Hand-off views
 --------------
 
@@ -916,3 +954,28 @@ several corners loaded, the fast view takes the slow clock-to-output and
 hides hold misses at the chip, and a driving cell on the clock port is
 counted into every arc. The reset pins carry recovery checks, and the
 supply pins are left to the abstract.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes only the register link inside each tile (section
+Register link ECO of the specification). For the integrator:
+
+- Pins, pin order, outline and the tile's abstract are those of release
+  1.0, so the floorplan, keep-outs, routing layers, power grid and bumps
+  above stand unchanged. The top is the released top's layout with the new
+  tiles merged in, with no cell added or removed.
+- The tile's Liberty views and GDS, and the top's, are new files (``make
+  handoff``). The tile's worst paths are within 1 ps of release 1.0 in
+  every mode and corner apart from setup at TT and FF, which gained 2 to
+  4 ps (run Register link ECO of the tile).
+- The scan chains are longer (section Scan, Release 1.1).
+- After any reset both sides of the link go through a link reset with a
+  round number, so ``link_req_ready`` rises a few cycles later than in
+  release 1.0. The parser's timeout and the management stream are
+  unchanged, and the start-up sequence of section Management stream needs
+  no change.
+- No response appears while ``link_lane_reset`` is high.
+- The eye result stream keeps release 1.0's behaviour, including its fault
+  around a lane reset (section Eye result stream of the interface chapter):
+  sweep the eye again after a lane reset.

@@ -70,15 +70,21 @@ before them::
   BENCH FAIL: write of 03 got 0 responses (at 137.058 ns)
   BENCH FAIL: 6 failures in test fastcore
 
-On the patched RTL::
+On the patched RTL with the round number (the tile's bench run on commit
+f86f65f)::
 
-  note: request 0 (write of 03) taken at core edge 18
-  note: response at core edge 26 to request 0, error 0, data 00000000
-  note: request 1 (read of 03) taken at core edge 31
-  note: response at core edge 39 to request 1, error 0, data 0000005a
-  note: request 2 (read of 02) taken at core edge 44
-  note: response at core edge 52 to request 2, error 0, data 00000036
+  note: request 0 (write of 03) taken at core edge 27
+  note: response at core edge 35 to request 0, error 0, data 00000000
+  note: request 1 (read of 03) taken at core edge 40
+  note: response at core edge 48 to request 1, error 0, data 0000005a
+  note: request 2 (read of 02) taken at core edge 53
+  note: response at core edge 61 to request 2, error 0, data 00000036
   BENCH PASS
+
+The first request is taken nine core edges later than with the first form
+of the patch, since the core now waits for the lane to note its round at
+two edges in a row. The sweeps below were run on the first form of the
+patch and were not repeated on the final one.
 
 The start of the core clock, its period and both release times are
 plusargs of the run (``+core_shift_ns``, ``+core_period_ns``,

@@ -1,111 +1,145 @@
 Register link ECO of the tile
 =============================
 
-The register link ECO was built on a clone of commit 665897e with an empty
-HOME and an empty ``build/``, by ``make signoff`` at eight threads. Release
-1.0 was rebuilt first, and the ECO started from its repaired, routed tile
-(``eco/6_final``). The tile's sign-off run was repeated on commit f824ed7,
-after the link's synchronizer clears were listed in the configuration, on
-the same build. The top's merge, views and sign-off run did not complete in
-this run (see What was not run).
+The register link ECO with the round number of the link reset (section
+Resets and the link of the specification) was run on this machine's build
+of release 1.0, which ``make lane-eco lane-views-final`` and ``make
+top-final-views`` rebuilt at eight threads from commit 4e0cc67 (the release
+1.0 sources). The ECO and the tile's sign-off run are those of commit
+8a80f2f, the top's are in section Sign-off of the top.
 
-Edit, repair and names
-----------------------
+Edit
+----
 
 The cone copy (``flow/rxeq_lane/linkfix_cones.py``) compared the patched
-synthesis with the routed tile and changed only ``u_link``. The tool's own
-lines::
+synthesis with the routed tile and changed only ``u_link`` and the driver of
+``link_rsp_valid``, which is now gated by ``link_lane_reset``. The tool's
+own lines::
 
-  linkfix: 5 registers added, 0 removed, 11 changed, 0 boundary nets changed, 36 cone cells
+  linkfix: 15 registers added, 0 removed, 11 changed, 1 boundary nets changed, 67 cone cells
   linkfix: 16 dead cells removed
-  linkfix: 41 cells added
-  linkfix: 71 nets to route again
+  linkfix: 82 cells added
+  linkfix: 117 nets to route again
 
-The release's repair round (``flow/rxeq_lane/eco.tcl``, unchanged) ran
-twice. The first round fixed the new slew and hold paths and left one setup
-path on ``u_link/noted``, which the second round closed with VT swaps::
+Three faults of the ECO flow showed on this larger change and were fixed
+before the run of record:
 
-  eco: worst setup 18.6 ps, worst hold 7.1 ps, 18 slew and 0 capacitance violations
-  [INFO RSZ-0039] Resized 3 instances.
-  [INFO RSZ-0038] Inserted 18 buffers in 12 nets.
-  [INFO RSZ-0032] Inserted 50 hold buffers.
-  eco: 133 nets to route again
-  eco: worst setup -156.5 ps, worst hold 9.6 ps, 0 slew and 0 capacitance violations
+- New cells whose neighbours were all new kept the core's origin as their
+  location, so the legalizer put 16 of them in the south-west corner,
+  130 um from the link. The release's repair round then met timing at its
+  estimate and missed it after routing (setup -167.5 ps before the second
+  round, -71.4 ps at the end, on ``lane_aged`` to ``echo``). The edit now
+  places such cells from their new neighbours placed before them, pass by
+  pass (``flow/rxeq_lane/linkfix.tcl``).
+- The cone copy replaced the port buffer of ``link_rsp_valid``, which
+  sign-off's ``port_buffers`` check failed. The port buffer now stays and
+  takes the new cone's output.
+- New registers joined their chain at the neighbour's output net, but the
+  core chain runs from ``cancel`` through an inverter, so chain 4 branched
+  after its 46th flop (``make linkfix-scan-shift``). They now join at the
+  net that feeds the next scan input.
 
-  [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
-  [INFO RSZ-0032] Inserted 2 hold buffers.
-  eco: 12 nets to route again
-  eco: worst setup 17.6 ps, worst hold 10.0 ps, 0 slew and 0 capacitance violations
+With the new cells beside their logic the edit meets timing as routed, and
+both rounds of the release's repair script keep the database::
 
-The names stage gave six changed registers back their start names
-(``linkfix-names: 6 registers renamed``), and the synthesis netlist that the
-equivalence check reads was renamed to match. The final report::
+  eco: worst setup 17.1 ps, worst hold 6.7 ps, 0 slew and 0 capacitance violations
+  eco: nothing to repair, the routed database is kept
 
-  6_final: 20221 cells, 2794.3 um2, utilization 57.3%, SLVT 20.5%
+The names stage gave the changed registers back their start names, and the
+synthesis netlist that the equivalence check reads was renamed to match.
+The final report::
+
+  6_final: 20192 cells, 2793.7 um2, utilization 57.3%, SLVT 20.6%
   taps: 36.8 um2, utilization with taps 58.0%
 
 ``make linkfix-abstract`` found the new abstract equal to the released one
-apart from dates, so pins, pin order and outline stand.
+apart from dates, so pins, pin order and outline stand. The placement by
+unit, with the straps and the ECO's 82 cells, is
+``runs/rxeq_lane_linkfix_units.png`` (``make linkfix-picture``).
 
 Sign-off of the tile
 --------------------
 
-``signoff run signoff/rxeq_lane_linkfix.toml -j 6 --record``::
+``signoff run signoff/rxeq_lane_linkfix.toml -j 4 --record`` on commit
+8a80f2f::
 
   SIGNOFF PASS rxeq_lane_linkfix: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
-The first run, on commit 665897e, failed ``crossings`` because the request
-and acknowledge synchronizers are cleared by the link reset (``refuse`` and
-``cancel``), which the configuration did not list. Both are registers of
-the receiving domain. The entry now names them in ``gated_by``.
-
-``frozen`` passed with 111 cells added, 16 removed, none resized or moved
-and 264 nets rerouted, inside the targets of 150, 30 and 330.
+``frozen`` passed with 82 cells added, 16 removed, none resized or moved
+and 184 nets rerouted, inside the targets of 105, 22 and 230, which were set
+from the first trial of the final handshake (82, 17 and 182). An earlier
+run failed ``crossings`` until ``echo`` and ``episode`` were listed as
+synchronizer crossings.
 
 Worst path of each mode and corner, before (release 1.0) and after::
 
   mode   corner  check   release   ECO
-  func   SS      setup   17.8 ps   17.6 ps
-  func   SS      hold    23.0 ps   26.2 ps
-  func   TT      setup  121.2 ps  122.9 ps
-  func   TT      hold    15.7 ps   16.0 ps
-  func   FF      setup  169.4 ps  172.6 ps
-  func   FF      hold     6.7 ps   10.0 ps
-  shift  SS      setup  393.3 ps  392.8 ps
-  shift  SS      hold    23.0 ps   26.2 ps
-  shift  TT      setup  564.3 ps  564.1 ps
-  shift  TT      hold    15.7 ps   16.0 ps
-  shift  FF      setup  646.6 ps  645.6 ps
-  shift  FF      hold     6.7 ps   10.0 ps
+  func   SS      setup   17.8 ps   17.1 ps
+  func   SS      hold    23.0 ps   23.0 ps
+  func   TT      setup  121.2 ps  123.6 ps
+  func   TT      hold    15.7 ps   15.7 ps
+  func   FF      setup  169.4 ps  173.5 ps
+  func   FF      hold     6.7 ps    6.7 ps
+  shift  SS      setup  393.3 ps  393.5 ps
+  shift  SS      hold    23.0 ps   23.0 ps
+  shift  TT      setup  564.3 ps  564.5 ps
+  shift  TT      hold    15.7 ps   15.7 ps
+  shift  FF      setup  646.6 ps  645.9 ps
+  shift  FF      hold     6.7 ps    6.7 ps
 
-The release column is run Tile at the 58% outline, the ECO column ``scripts/timing_excerpt.py`` on this run.
-Other figures: IR drop 0.437% of VDD, power 12.156 mW, router 0
-violations, DRC 0, coverage 98.6% of lines and 93.7% of branches, mutants
-93.3% and 90.0% of control mutants.
+The release column is run Tile at the 58% outline, the ECO column
+``scripts/timing_excerpt.py`` on this run. Other figures: IR drop 0.437% of
+VDD, power 12.162 mW, router 0 violations, DRC 0, coverage 99.3% of lines
+and 94.9% of branches, mutants 96.7% and 85.0% of control mutants.
 
 Mutants of the patched link that survive::
 
-  survivor 23 (all): lane_link.sv:333: u_link.lane_awake[1] stuck at 1
-  survivor 26 (all): lane_link.sv:255: the value after 'noted <= 1'b1;' inverted
-  survivor 93 (control): lane_link.sv:279: u_link.lane_enter stuck at 0 as the condition of 'acknowledge <= 1'b0;'
-  survivor 95 (control): lane_link.sv:334: bit 0 of a constant inverted in 'if (lane_reset) begin'
+  survivor 23 (all): lane_link.sv:406: u_link.lane_awake[1] stuck at 1
+  survivor 93 (control): lane_link.sv:352: 'lane_enter || lane_renew' stuck at 0 as the condition of 'acknowledge <= 1'b0;'
+  survivor 95 (control): lane_link.sv:212: u_link.episode stuck at 1 in '!episode'
+  survivor 97 (control): lane_link.sv:407: bit 0 of a constant inverted in 'if (lane_reset) begin'
 
-None of them has a killing test yet, and none was proved equivalent.
+Survivor 95 keeps ``episode`` at 0 on an entry after a release. The bench
+does not kill it, and ``make link-review`` does: task
+``mutant_episode_kept`` fails a probe (``review_leave_noted`` at step 54 in the CI trial on commit 8a80f2f; ``pdr`` may report another of the probes). Survivor 93
+leaves ``acknowledge`` to be cleared a lane cycle later by the request
+synchronizer, which is held clear in link reset, and task
+``mutant_acknowledge_kept`` proves every safety property and probe with it,
+so no test can kill it through the link's ports in those models; it stays
+listed. Survivors 23 and 97 are the eye result stream's flush guard, which
+the release has too (finding 30 of the design review); they stay listed.
+
+Own checks on 1.1
+-----------------
+
+``make linkfix-scan-shift linkfix-reset-xprop linkfix-slvt-share
+linkfix-wells-check linkfix-lane-check-routed`` on the databases of commit
+8a80f2f::
+
+  chain  1  clk_lane     708 flops in the database,   708 simulated, true     161 of 161 bits intact  pass
+  chain  4  clk_core     127 flops in the database,   127 simulated, inverted 161 of 161 bits intact  pass
+  PASS scan shift rxeq_lane (11 s)
+  chain 32  clk_core     421 flops in the database,   421 simulated, inverted 162 of 162 bits intact  pass
+  PASS scan shift rxeq_top (59 s)
+  PASS reset xprop rxeq_lane (2 s)
+  PASS reset xprop rxeq_top (23 s)
+  PASS: SLVT share at most 28% of logic cells at every level
+  PASS: all 252 n-well regions reach a tap cell (1.2 s)
+  PASS: all 2744 n-well regions reach a tap cell (7.9 s)
+  check_floorplan: passed (placed utilization 55.3%, routed 58.0%, 518 pins, 5 chains of 2920 flops)
+
+Every chain of both levels shifted intact; the scan table of the
+integration notes (section Scan, Release 1.1) is this run's output. The
+floorplan check reads the release's placed report, since the ECO keeps
+every placement, and its chain count is that of the placed tile.
 
 What was not run
 ----------------
 
-- The top's merge failed in the ``make signoff`` run because the merge step
-  had no log folder. It passed after the fix, and ``linkfix-top-views`` and
-  ``linkfix-top-report`` were written, but they were not read for this
-  record.
-- The top's sign-off run was stopped while its bench compiled. The top
-  bench with the new runs (``+test=powerup``, ``+test=lateresponse``) takes
-  over an hour to compile at ``-O1``, where the released bench takes
-  minutes, and the cause was not found. CI runs the tile's new bench runs
-  only.
-- The own checks on 1.1 (flat timing and IR, scan shift, four-state reset,
-  n-well taps, SLVT share) and ``make handoff`` were not run.
-- Finding 25 of the review table (a request dropped after a late reset with
-  a slow lane clock) is open, so the handshake is not final and release 1.1
-  was not made.
+- The top's sign-off run on 1.1 had not ended when this record was
+  written, and flat timing and flat IR on 1.1 read its folder.
+- ``make handoff`` of 1.1, a clean-clone ``make signoff`` and ``signoff run
+  --release`` on both ECO configurations.
+- The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the
+  released RTL were run on the first form of the patch only (run Bench runs
+  for the register link ECO).

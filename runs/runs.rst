@@ -258,12 +258,13 @@ cell area in um2 with taps.
      - 0
      - 2,821.1 (tile, 57.8%); 1,042.8 (top's own cells)
    * - Register link ECO of the tile
-     - f824ed7
-     - functional ECO of the released tile (linkfix), tile sign-off SIGNOFF
-       PASS; the top's run not completed
-     - tile +17.6
+     - 8a80f2f
+     - functional ECO of the released tile (linkfix) with the round number
+       of the link reset, tile sign-off SIGNOFF PASS, own checks on 1.1;
+       the top's run not yet recorded
+     - tile +17.1
      - 0.0 / 0.0
-     - tile +10.0
+     - tile +6.7
      - 0
      - 0
-     - 2,795.0 (tile, 58.0%)
+     - 2,794.5 (tile, 58.0%)

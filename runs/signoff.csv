@@ -16,19 +16,19 @@ rxeq_lane,timed_endpoints,11996
 rxeq_lane,wire_length_um,108344
 rxeq_lane_linkfix,bench_cdr_latency_cycles,9
 rxeq_lane_linkfix,bench_symbols_per_cycle,24
-rxeq_lane_linkfix,cell_area_um2,2795.04
+rxeq_lane_linkfix,cell_area_um2,2794.48
 rxeq_lane_linkfix,core_area_um2,4879.28
 rxeq_lane_linkfix,die_area_um2,5036.52
-rxeq_lane_linkfix,excepted_endpoints,644
+rxeq_lane_linkfix,excepted_endpoints,652
 rxeq_lane_linkfix,exceptions,10
-rxeq_lane_linkfix,hold_slack_ns,0.010006
+rxeq_lane_linkfix,hold_slack_ns,0.006692
 rxeq_lane_linkfix,max_delays_ns,2.793
 rxeq_lane_linkfix,period_ns,0.931
-rxeq_lane_linkfix,power_mw,12.1565
-rxeq_lane_linkfix,setup_slack_ns,0.017586
-rxeq_lane_linkfix,synth_cells,19133
-rxeq_lane_linkfix,timed_endpoints,12016
-rxeq_lane_linkfix,wire_length_um,110648
+rxeq_lane_linkfix,power_mw,12.1621
+rxeq_lane_linkfix,setup_slack_ns,0.017125
+rxeq_lane_linkfix,synth_cells,19360
+rxeq_lane_linkfix,timed_endpoints,12056
+rxeq_lane_linkfix,wire_length_um,108761
 rxeq_top,bench_cdr_latency_cycles,9
 rxeq_top,bench_symbols_per_cycle,24
 rxeq_top,cell_area_um2,1042.83

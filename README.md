@@ -159,36 +159,46 @@ documents only.
 
 ## Register link ECO
 
-The fault of the register link listed under Open is being fixed as a
-functional ECO of the tile (`linkfix`), to become release 1.1. The patch in
+The fault of the register link listed under Open is fixed as a functional
+ECO of the tile (`linkfix`), to become release 1.1. The patch in
 `eco/linkfix/` is applied to a copy of `rtl/` in `build/linkfix/src`, which
-every ECO design file, bench and proof reads. The flow starts from the
-released routed tile, copies the changed cones, adds the new registers to
-their scan chains, runs the release's repair round and keeps every other
-cell in place (`flow/linkfix.mk`).
+every ECO design file, bench and proof reads. The link reset handshake now
+carries a round number (the core's `episode`, the lane's `echo`), which
+answers finding 25 of the design review, and `link_rsp_valid` is gated by
+`link_lane_reset` (finding 29). The flow starts from the released routed
+tile, copies the changed cones, adds the new registers to their scan
+chains, runs the release's repair round and keeps every other cell in place
+(`flow/linkfix.mk`).
 
 | item | result | run | commit |
 |---|---|---|---|
-| `make link-proof` | every task ends as expected: the release fails `response_data` at step 24, the patch proves safety unbounded at any clock ratio and stop, answers within 16 core cycles (ratio up to three) and 6 (nominal), 20 and 7 with metastable synchronizers, and `live_ratio3_patch` fails as a listed miss | Register link proof | 7aa5214 |
-| tile ECO | 5 registers added, 11 changed, 41 cells added and 16 removed by the edit; 111 added, 16 removed, 0 moved, 264 nets rerouted in all | Register link ECO of the tile | 665897e |
-| tile timing | setup +17.6 ps at SS, hold +10.0 ps at FF (release +17.8 and +6.7 ps) | Register link ECO of the tile | f824ed7 |
-| tile abstract | equal to release 1.0 (pins, pin order, outline) | Register link ECO of the tile | f824ed7 |
-| tile sign-off, `signoff/rxeq_lane_linkfix.toml` | SIGNOFF PASS, 28 checks, `--record` | Register link ECO of the tile | f824ed7 |
-| tile bench runs on the patch | 10 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | 665897e |
+| `make link-proof` | every task ends as expected: the release fails `response_data` at step 24; the patch proves safety unbounded at any clock ratio and stop, with and without metastable synchronizers, answers within 16 core cycles (ratio up to three) and 6 (nominal), 20 and 7 with metastable synchronizers, and after resets until a quiet point answers every request and raises ready again (`live_ratio3_patch`, `live_nominal_patch`, `probe_patch`) | Register link proof | 4cbc137 |
+| `make link-proof-long` | `live_ratio3_metastable_patch` proves (about 20 minutes) | Register link proof | f86f65f |
+| `make link-review` | the third review's probes prove on the patch and fail on two mutants; the eye result stream fails as a listed miss (finding 30) | Register link proof, design review | 8a80f2f |
+| tile ECO | 15 registers added, 11 changed, 82 cells added and 16 removed, no repair needed; frozen: 82 added, 16 removed, 0 resized or moved, 184 nets rerouted (targets 105, 22, 230) | Register link ECO of the tile | 8a80f2f |
+| tile timing | setup +17.1 ps at SS, hold +6.7 ps at FF (release +17.8 and +6.7 ps) | Register link ECO of the tile | 8a80f2f |
+| tile abstract | equal to release 1.0 (pins, pin order, outline) | Register link ECO of the tile | 8a80f2f |
+| tile sign-off, `signoff/rxeq_lane_linkfix.toml` | SIGNOFF PASS, 28 checks, `--record` | Register link ECO of the tile | 8a80f2f |
+| own checks on 1.1 | scan shift (5 tile and 36 top chains, new lengths), four-state reset at both levels, n-well taps of tile and top, SLVT share, routed utilization 58.0%: all pass | Register link ECO of the tile | 8a80f2f |
+| tile bench runs on the patch | 14 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | f86f65f |
+| CI | `bash .ci/run` on a clean clone with an empty HOME: pass in 30.4 minutes beside the tile's sign-off run and flow | Building and testing | 8a80f2f |
 
 Open in the ECO:
-- Finding 25 of the review table: with the lane clock slower than the core
-  clock, a reset in the last edges of a link reset can leave an accepted
-  request without access or response (`live_ratio3_patch`). The handshake
-  needs a core release state and a new proof, and then the ECO has to be
-  run again. Findings 28 and 29 are open beside it.
-- The top's sign-off run on 1.1 was not completed. Its bench with the new
-  runs takes over an hour to compile, and CI leaves those runs out.
-- Own checks on 1.1, the scan-chain table from the 1.1 databases, the
-  placement picture by unit (`flow/rxeq_lane/unit_picture.tcl`, not yet
-  run), mutants of the patched link without killing tests (four survivors),
-  a clean-clone `make signoff` pass and `signoff run --release` on both ECO
-  configurations.
+- The top's sign-off run on 1.1 (`signoff/rxeq_top_linkfix.toml`), and
+  with it flat timing and flat IR on 1.1, which read its folder.
+- A clean-clone `make signoff` pass, `signoff run --release` on both ECO
+  configurations and `make handoff` of 1.1, so release 1.1 is not made.
+- Finding 30 of the design review: the eye result stream, unchanged since
+  release 1.0, can lose a result, offer one twice or take one while it is
+  reloaded around a lane reset. Not designed; kept as listed misses of
+  `make link-review`.
+- Mutant survivors of the patched link: `acknowledge` cleared a cycle
+  later (proved harmless to every property of the proof, listed), and the
+  eye stream's `lane_awake` guard (two, as in release 1.0). The third,
+  `episode` kept at 0, is killed by `make link-review`, not by the bench.
+- The top bench runs `+test=powerup` and `+test=lateresponse` were last
+  judged on the first form of the patch; on the final form they run in the
+  top's sign-off run.
 
 ## Building and testing
 
@@ -206,7 +216,12 @@ fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine with
 nothing else running, and on commit 75e041b (the top bench's start-up run)
 in 28.6 minutes beside the release run (run CI run). On commit 7aa5214,
 with the link proof and the tile's ECO bench runs, it passed in 13.3
-minutes on a clean clone with an empty HOME.
+minutes on a clean clone with an empty HOME. On commit 8a80f2f, which adds
+the link proof's live tasks with the ratio model and `make link-review` to
+`make ci-function`, it passed in 30.4 minutes (`ci-function` 1,823 s,
+`ci-mutants` 794 s, `ci-flow` 414 s) on a clean clone with an empty HOME,
+beside the tile's ECO flow and sign-off run; `make ci-function` lists the
+steps.
 
 `make signoff-1.0` rebuilds release 1.0: both levels from a clean checkout
 to GDS, ECO stages included, `signoff run` on the tile and then on the top,
