@@ -128,6 +128,21 @@ linkfix-wells-check linkfix-lane-check-routed`` on the databases of commit
   PASS: all 2744 n-well regions reach a tap cell (7.9 s)
   check_floorplan: passed (placed utilization 55.3%, routed 58.0%, 518 pins, 5 chains of 2920 flops)
 
+``make linkfix-flat-timing``, with the tile's sign-off run of commit
+8a80f2f and the parasitics of the top's 1.1 sign-off run, both final
+netlists flat, at SS and FF in both modes::
+
+  mode   corner ends in   setup ns   hold ns
+  func   SS     tile        0.0558    0.0230
+  func   SS     top         0.0455    0.0349
+  func   FF     tile        0.3628    0.0067
+  func   FF     top         0.2235    0.0173
+  shift  SS     tile        0.3935    0.0230
+  shift  SS     top         6.8809    0.0349
+  shift  FF     tile        0.6459    0.0067
+  shift  FF     top         7.2310    0.0173
+  PASS flat timing
+
 Every chain of both levels shifted intact; the scan table of the
 integration notes (section Scan, Release 1.1) is this run's output. The
 floorplan check reads the release's placed report, since the ECO keeps
@@ -137,7 +152,7 @@ What was not run
 ----------------
 
 - The top's sign-off run on 1.1 had not ended when this record was
-  written, and flat timing and flat IR on 1.1 read its folder.
+  written, and flat IR on 1.1 reads its folder.
 - ``make handoff`` of 1.1, a clean-clone ``make signoff`` and ``signoff run
   --release`` on both ECO configurations.
 - The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the

@@ -179,13 +179,13 @@ chains, runs the release's repair round and keeps every other cell in place
 | tile timing | setup +17.1 ps at SS, hold +6.7 ps at FF (release +17.8 and +6.7 ps) | Register link ECO of the tile | 8a80f2f |
 | tile abstract | equal to release 1.0 (pins, pin order, outline) | Register link ECO of the tile | 8a80f2f |
 | tile sign-off, `signoff/rxeq_lane_linkfix.toml` | SIGNOFF PASS, 28 checks, `--record` | Register link ECO of the tile | 8a80f2f |
-| own checks on 1.1 | scan shift (5 tile and 36 top chains, new lengths), four-state reset at both levels, n-well taps of tile and top, SLVT share, routed utilization 58.0%: all pass | Register link ECO of the tile | 8a80f2f |
+| own checks on 1.1 | scan shift (5 tile and 36 top chains, new lengths), four-state reset at both levels, n-well taps of tile and top, SLVT share, routed utilization 58.0%, flat timing (least setup +45.5 ps, hold +6.7 ps): all pass | Register link ECO of the tile | 8a80f2f |
 | tile bench runs on the patch | 14 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | f86f65f |
 | CI | `bash .ci/run` on a clean clone with an empty HOME: pass in 30.4 minutes beside the tile's sign-off run and flow | Building and testing | 8a80f2f |
 
 Open in the ECO:
 - The top's sign-off run on 1.1 (`signoff/rxeq_top_linkfix.toml`), and
-  with it flat timing and flat IR on 1.1, which read its folder.
+  with it flat IR on 1.1, which reads its folder.
 - A clean-clone `make signoff` pass, `signoff run --release` on both ECO
   configurations and `make handoff` of 1.1, so release 1.1 is not made.
 - Finding 30 of the design review: the eye result stream, unchanged since
