@@ -318,3 +318,18 @@ Not checked
   the wrong tap count.
 - The runs were not run on netlists or under the sign-off command's
   ``gatesim``, ``coverage`` or ``mutants`` checks.
+
+Build time of the top bench
+---------------------------
+
+The simulator builds each initial block of a bench, with every task that it
+calls, as one C++ coroutine. The top bench's test block, with all its runs,
+gave one function of about 1.15 million lines in one 91 MB file. With the
+two new runs moved into initial blocks of their own it is still 1.04 million
+lines, since the released runs (``+test=acquire`` included, which came after
+release 1.0) stay in it. Built by hand with the simulator's default
+optimization (``-Os``) beside the ECO flow, the released bench took 61 min
+35 s and the patched one 61 min 40 s, nearly all of it in that one file.
+The top's sign-off run of release 1.0, before ``+test=acquire``, took 58
+minutes in all. Splitting the test block further would shorten the build;
+it was not tried.

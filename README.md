@@ -198,7 +198,10 @@ Open in the ECO:
   `episode` kept at 0, is killed by `make link-review`, not by the bench.
 - The top bench runs `+test=powerup` and `+test=lateresponse` were last
   judged on the first form of the patch; on the final form they run in the
-  top's sign-off run.
+  top's sign-off run. The top bench takes about an hour to build, because
+  its test block is one coroutine of about a million C++ lines (run Bench
+  runs for the register link ECO, section Build time of the top bench), so
+  a top sign-off run now takes well over an hour.
 
 ## Building and testing
 
