@@ -151,8 +151,16 @@ every placement, and its chain count is that of the placed tile.
 What was not run
 ----------------
 
-- The top's sign-off run on 1.1 had not ended when this record was
-  written, and flat IR on 1.1 reads its folder.
+- The top's sign-off run on 1.1 (``signoff run signoff/rxeq_top_linkfix.toml
+  -j 8 --record``, checkout 5d864c6) had not ended when this record was
+  written. These checks had passed: lock, size, structure, frozen (no cell
+  added or removed), parasitics, electrical, slack (42 items), placement,
+  equiv, crossings, corners, design, grid, routing, clocks, exceptions,
+  constrained, sdc and lvs. Six bench runs had passed (``workload``,
+  ``packets``, ``lanedown``, ``backpressure``, ``registers`` and
+  ``powerup``), and the bench, gate simulation, coverage, mutants, DRC, IR
+  and goals had not ended. Flat IR on 1.1 reads its folder and was not
+  run.
 - ``make handoff`` of 1.1, a clean-clone ``make signoff`` and ``signoff run
   --release`` on both ECO configurations.
 - The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the

@@ -197,8 +197,11 @@ Open in the ECO:
   eye stream's `lane_awake` guard (two, as in release 1.0). The third,
   `episode` kept at 0, is killed by `make link-review`, not by the bench.
 - The top bench runs `+test=powerup` and `+test=lateresponse` were last
-  judged on the first form of the patch; on the final form they run in the
-  top's sign-off run. The top bench takes about an hour to build, because
+  judged in full on the first form of the patch. In the top's sign-off run
+  on 5d864c6, which had not ended when this README was written, the checks
+  up to `lvs` passed (slack, crossings, equivalence, DRC-free routing, sdc
+  among them) and six bench runs had passed on the final form,
+  `+test=powerup` included; `+test=lateresponse` had not yet run. The top bench takes about an hour to build, because
   its test block is one coroutine of about a million C++ lines (run Bench
   runs for the register link ECO, section Build time of the top bench), so
   a top sign-off run now takes well over an hour.
