@@ -152,7 +152,7 @@ What was not run
 ----------------
 
 - The top's sign-off run on 1.1 (``signoff run signoff/rxeq_top_linkfix.toml
-  -j 8 --record``, checkout 5d864c6) had not ended when this record was
+  -j 8 --record``, checkout 8a80f2f) had not ended when this record was
   written. These checks had passed: lock, size, structure, frozen (no cell
   added or removed), parasitics, electrical, slack (42 items), placement,
   equiv, crossings, corners, design, grid, routing, clocks, exceptions,

@@ -198,7 +198,7 @@ Open in the ECO:
   `episode` kept at 0, is killed by `make link-review`, not by the bench.
 - The top bench runs `+test=powerup` and `+test=lateresponse` were last
   judged in full on the first form of the patch. In the top's sign-off run
-  on 5d864c6, which had not ended when this README was written, the checks
+  on 8a80f2f, which had not ended when this README was written, the checks
   up to `lvs` passed (slack, crossings, equivalence, DRC-free routing, sdc
   among them) and six bench runs had passed on the final form,
   `+test=powerup` included; `+test=lateresponse` had not yet run. The top bench takes about an hour to build, because
