@@ -2,9 +2,9 @@ Release 1.0 from a clean checkout
 =================================
 
 Release 1.0 is commit 8fe3373. ``make signoff`` was run once on a fresh
-clone of that commit, with an empty HOME, ``../shared`` beside the clone and
-``build/`` as a link to an empty folder. The Python packages were installed
-as ``.ci/run`` installs them (``python3 -m venv build/venv``, then
+clone of that commit, with an empty HOME, the locked sign-off limits
+available to ``signoff lock`` and ``build/`` as a link to an empty folder.
+The Python packages were installed as ``.ci/run`` installs them (``python3 -m venv build/venv``, then
 ``numpy``, ``pytest`` and ``docutils``), and the target was called as::
 
   make signoff PYTHON=build/venv/bin/python LANE_THREADS=8 TOP_THREADS=8 SIGNOFF_THREADS=8 THREADS=8
