@@ -54,9 +54,10 @@ doc-check:
 # the own checks that read the placed tile
 scan-shift own-checks-test: lane-place
 
-# the checks that run on every landing, in three independent parts
-ci: ci-function ci-mutants ci-flow
-ci-function: doc-check model-test model-compare bench reset-xprop mutant-proofs linkfix-bench-lane link-proof link-review
+# the checks that run on every landing, in four independent parts
+ci: ci-function ci-formal ci-mutants ci-flow
+ci-function: doc-check model-test model-compare bench reset-xprop linkfix-bench-lane
+ci-formal: link-proof link-review mutant-proofs
 ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 

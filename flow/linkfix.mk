@@ -6,17 +6,18 @@ LINKFIX_PATCHES := $(sort $(wildcard eco/linkfix/*.patch))
 
 .PHONY: linkfix-src
 
+# Each call patches in a folder of its own, so that parts of CI that call it
+# side by side don't share one; rsync -c then writes only changed files.
 linkfix-src:
-	rm -rf $(LINKFIX_DIR)/src.new
-	mkdir -p $(LINKFIX_DIR)/src.new $(LINKFIX_SRC)
-	cp -r rtl tb $(LINKFIX_DIR)/src.new/
-	@for patch in $(LINKFIX_PATCHES); do \
-		patch -s -p1 -F 0 -r - -d $(LINKFIX_DIR)/src.new < $$patch || { echo "linkfix-src: $$patch does not apply"; exit 1; }; \
-	done
-	sed 's#^rtl/#$(LINKFIX_SRC)/rtl/#' rtl/files_lane.f > $(LINKFIX_DIR)/src.new/files_lane.f
-	sed 's#^rtl/#$(LINKFIX_SRC)/rtl/#' rtl/files_top.f > $(LINKFIX_DIR)/src.new/files_top.f
-	rsync -rc --delete $(LINKFIX_DIR)/src.new/ $(LINKFIX_SRC)/
-	rm -rf $(LINKFIX_DIR)/src.new
+	@mkdir -p $(LINKFIX_DIR) $(LINKFIX_SRC)
+	@set -e; new=$$(mktemp -d $(LINKFIX_DIR)/src.new.XXXXXX); trap 'rm -rf "$$new"' EXIT; \
+	cp -r rtl tb $$new/; \
+	for patch in $(LINKFIX_PATCHES); do \
+		patch -s -p1 -F 0 -r - -d $$new < $$patch || { echo "linkfix-src: $$patch does not apply"; exit 1; }; \
+	done; \
+	sed 's#^rtl/#$(LINKFIX_SRC)/rtl/#' rtl/files_lane.f > $$new/files_lane.f; \
+	sed 's#^rtl/#$(LINKFIX_SRC)/rtl/#' rtl/files_top.f > $$new/files_top.f; \
+	rsync -rc --delete $$new/ $(LINKFIX_SRC)/
 
 # synthesis of the patched tile with the release's settings
 LINKFIX_LANE_WORK := $(LINKFIX_DIR)/rxeq_lane
