@@ -56,7 +56,7 @@ scan-shift own-checks-test: lane-place
 
 # the checks that run on every landing, in four independent parts
 ci: ci-function ci-formal ci-mutants ci-flow
-ci-function: doc-check model-test model-compare bench reset-xprop linkfix-bench-lane
+ci-function: doc-check model-test model-compare bench reset-xprop linkfix-bench-lane linkfix-bench-top
 ci-formal: link-proof link-review mutant-proofs
 ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test

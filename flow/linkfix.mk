@@ -193,8 +193,9 @@ linkfix-bench: linkfix-bench-lane linkfix-bench-top
 linkfix-bench-lane: linkfix-src
 	$(SIGNOFF) run signoff/rxeq_lane_linkfix.toml --only lock,design,bench,coverage --out build/checks/rxeq_lane_linkfix.bench -j $(THREADS)
 
-# The top bench with the new runs takes over an hour to compile, so CI
-# leaves it to the top's sign-off run.
+# The top bench runs each test from an initial block of its own, so that it
+# compiles in minutes (run Bench runs for the register link ECO, section
+# Build time of the top bench); CI runs it.
 linkfix-bench-top: linkfix-src
 	$(SIGNOFF) run signoff/rxeq_top_linkfix.toml --only lock,design,bench,coverage --out build/checks/rxeq_top_linkfix.bench -j $(THREADS)
 

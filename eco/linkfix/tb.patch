@@ -162,7 +162,51 @@
      finish_run();
 --- a/tb/rxeq_top_tb.sv
 +++ b/tb/rxeq_top_tb.sv
-@@ -2282,6 +2282,36 @@
+@@ -2033,6 +2033,18 @@
+   endtask
+ 
+   // output stalls and histogram back-pressure
++  // The stall of +test=backpressure runs beside its reads from a block of its
++  // own rather than from a fork inside the task: the bench's simulator, once it
++  // splits the test's coroutine, loses the fork's join.
++  bit backpressure_stall_on = 1'b0;
++
++  initial begin : backpressure_stall
++    wait (backpressure_stall_on);
++    core_cycles(500);
++    output_mode = 1;
++    backpressure_stall_on = 1'b0;
++  end
++
+   task automatic test_backpressure();
+     logic [31:0] response [$];
+     logic [31:0] point;
+@@ -2062,18 +2074,13 @@
+       read_packet(round % 8, ADDR_ID, 4, response);
+     end
+ 
+-    // a long stall stops the input
++    // a long stall stops the input; the block backpressure_stall ends it after
++    // 500 core cycles while the reads go in
+     output_mode = 0;
+-    fork
+-      begin
+-        for (int n = 0; n < LANES; n++)
+-          read_packet(n, ADDR_CDR_GAIN, 3, response);
+-      end
+-      begin
+-        core_cycles(500);
+-        output_mode = 1;
+-      end
+-    join
++    backpressure_stall_on = 1'b1;
++    for (int n = 0; n < LANES; n++)
++      read_packet(n, ADDR_CDR_GAIN, 3, response);
++    wait (!backpressure_stall_on);
+     output_mode = 1;
+     write_one(TARGET_ALL, ADDR_CONTROL, 32'h0);
+     lane_cycles(300);
+@@ -2282,6 +2289,36 @@
          fail($sformatf("lane %0d: %0d decision words wrong", lane, wrong_words[lane]));
    endtask
  
@@ -199,7 +243,7 @@
    // clock recovery start-up on every lane, over the management stream
    // A write is presented once its lane cycle has passed on every lane, which
    // is the count of the slowest lane clock, and the write before it is answered.
-@@ -2313,9 +2343,7 @@
+@@ -2313,9 +2350,7 @@
      real start [LANES] = '{88.0, 80.0, 24.0, 104.0, 0.0, 56.0, 112.0, 120.0};
      real noise [LANES] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.5};
      bit reset_values;
@@ -209,7 +253,7 @@
      int slowest;
      bit lanes_out;
  
-@@ -2369,40 +2397,344 @@
+@@ -2369,54 +2404,456 @@
      acquire_watch = 1'b0;
  
      // TAP1 to FREQ of each lane
@@ -308,17 +352,12 @@
 +      lane_reset_model(n);
 +    acquire_watch = 1'b1;
 +
-+    // bring-up, with a read of the last lane before its clock starts; a lane's
-+    // cycles count from its fourth edge, where its reset synchronizer releases
-+    fork
-+      for (int k = 0; k < LANES; k++) begin
-+        while ($realtime < clock_ns[order[k]])
-+          #1;
-+        acquire_origin[order[k]] = lane_edge[order[k]] + 4;
-+        ppm_setting[order[k]] = ppm[order[k]];
-+        lane_clock_run[order[k]] = 1'b1;
-+      end
-+    join_none
++    // bring-up, with a read of the last lane before its clock starts; the
++    // block powerup_clocks below starts the lane clocks meanwhile
++    powerup_clock_ns = clock_ns;
++    powerup_order = order;
++    powerup_ppm = ppm;
++    powerup_clocks_go = 1'b1;
 +    core_cycles(12);
 +    open_stream();
 +    read_packet(TARGET_TOP, TOP_ID, 1, response);
@@ -395,6 +434,36 @@
 +      core_cycle();
 +    acquire_watch = 1'b0;
 +
++    for (int n = 0; n < LANES; n++) begin
++      read_packet(n, ADDR_ID, 12, response);
++      acquire_results(n);
++    end
++  endtask
++
++  // a lane clock stopped under a request until the parser's timeout fires, then
++  // started again so that the late response comes while a later request waits
++  // for that lane, in the same packet or the next, or for another lane
++  task automatic test_lateresponse();
++    int lanes [3] = '{5, 2, 7};
++    real stops [12] = '{0.3, 1.2, 2.1, 3.0, 3.9, 4.8, 5.7, 6.6, 7.5, 9.0, 11.0, 14.0};
++    real restarts [10] = '{110.0, 118.0, 124.0, 128.0, 140.0, 170.0, 210.0, 240.0, 250.0, 300.0};
++    logic [31:0] first [$];
++    logic [31:0] other [$];
++    logic [31:0] again [$];
++    logic [31:0] response [$];
++    logic [31:0] expected [4];
++    logic [31:0] written [2];
++    logic [31:0] value;
++    bit write;
++    bit sent;
++    int target;
++    int neighbour;
++    int failed;
++    int timeouts;
++    int recovered;
++    bit late;
++    string kind;
++
      for (int n = 0; n < LANES; n++) begin
 -      read_packet(n, ADDR_TAP1, 7, response);
 -      lock = acquire_last_outside[n] + 1;
@@ -420,36 +489,6 @@
 -      if (acquire_errors[n] != 0)
 -        fail($sformatf("lane %0d: %0d decision words differ from PRBS31 after lane cycle %0d", n, acquire_errors[n],
 -                       ACQUIRE_SETTLE));
-+      read_packet(n, ADDR_ID, 12, response);
-+      acquire_results(n);
-     end
-   endtask
- 
-+  // a lane clock stopped under a request until the parser's timeout fires, then
-+  // started again so that the late response comes while a later request waits
-+  // for that lane, in the same packet or the next, or for another lane
-+  task automatic test_lateresponse();
-+    int lanes [3] = '{5, 2, 7};
-+    real stops [12] = '{0.3, 1.2, 2.1, 3.0, 3.9, 4.8, 5.7, 6.6, 7.5, 9.0, 11.0, 14.0};
-+    real restarts [10] = '{110.0, 118.0, 124.0, 128.0, 140.0, 170.0, 210.0, 240.0, 250.0, 300.0};
-+    logic [31:0] first [$];
-+    logic [31:0] other [$];
-+    logic [31:0] again [$];
-+    logic [31:0] response [$];
-+    logic [31:0] expected [4];
-+    logic [31:0] written [2];
-+    logic [31:0] value;
-+    bit write;
-+    bit sent;
-+    int target;
-+    int neighbour;
-+    int failed;
-+    int timeouts;
-+    int recovered;
-+    bit late;
-+    string kind;
-+
-+    for (int n = 0; n < LANES; n++) begin
 +      pulse_setting[n] = PULSE_DIRECT;
 +      idle_setting[n] = alternating(12);
 +    end
@@ -556,15 +595,48 @@
 +      end
 +      read_packet(target, ADDR_CDR_GAIN, 4, response);
 +      read_packet(neighbour, ADDR_CDR_GAIN, 4, response);
-+    end
+     end
 +    $display("note: %0d accesses timed out, %0d trials answered a later word of the stopped lane", timeouts,
 +             recovered);
 +    if (timeouts < 16 || recovered < 12)
 +      fail("too few late responses with a later request waiting");
 +    read_all_lanes();
-+  endtask
+   endtask
+ 
++  // Starts the lane clocks of +test=powerup in their order, beside the task;
++  // a lane's cycles count from its fourth edge, where its reset synchronizer
++  // releases. It is a block of its own rather than a fork that outlives the
++  // task, so that the bench's simulator needs no class to keep the task's
++  // variables.
++  real powerup_clock_ns [LANES];
++  int powerup_order [LANES];
++  real powerup_ppm [LANES];
++  bit powerup_clocks_go = 1'b0;
 +
-+  // set for the tests that run from their own initial blocks (below)
++  initial begin : powerup_clocks
++    wait (powerup_clocks_go);
++    for (int k = 0; k < LANES; k++) begin
++      while ($realtime < powerup_clock_ns[powerup_order[k]])
++        #1;
++      acquire_origin[powerup_order[k]] = lane_edge[powerup_order[k]] + 4;
++      ppm_setting[powerup_order[k]] = powerup_ppm[powerup_order[k]];
++      lane_clock_run[powerup_order[k]] = 1'b1;
++    end
++  end
++
++  // Each test runs from an initial block of its own, started by its bit. The
++  // bench's simulator builds each initial block, with the tasks that it calls,
++  // as one coroutine; with every test in one block, the C++ compile of that
++  // coroutine took from four minutes to over an hour.
++  bit run_workload = 1'b0;
++  bit run_packets = 1'b0;
++  bit run_lanedown = 1'b0;
++  bit run_hist = 1'b0;
++  bit run_backpressure = 1'b0;
++  bit run_resets = 1'b0;
++  bit run_registers = 1'b0;
++  bit run_datapath = 1'b0;
++  bit run_acquire = 1'b0;
 +  bit run_powerup = 1'b0;
 +  bit run_lateresponse = 1'b0;
 +
@@ -578,22 +650,88 @@
        default: watchdog_ns = 150000.0;
      endcase
      case (test_name)
-@@ -2415,8 +2747,27 @@
-       "registers": test_registers();
-       "datapath": test_datapath();
-       "acquire": test_acquire();
+-      "workload": test_workload();
+-      "packets": test_packets();
+-      "lanedown": test_lanedown();
+-      "hist": test_hist();
+-      "backpressure": test_backpressure();
+-      "resets": test_resets();
+-      "registers": test_registers();
+-      "datapath": test_datapath();
+-      "acquire": test_acquire();
+-      default: fail($sformatf("unknown test %s", test_name));
++      "workload": run_workload = 1'b1;
++      "packets": run_packets = 1'b1;
++      "lanedown": run_lanedown = 1'b1;
++      "hist": run_hist = 1'b1;
++      "backpressure": run_backpressure = 1'b1;
++      "resets": run_resets = 1'b1;
++      "registers": run_registers = 1'b1;
++      "datapath": run_datapath = 1'b1;
++      "acquire": run_acquire = 1'b1;
 +      "powerup": run_powerup = 1'b1;
 +      "lateresponse": run_lateresponse = 1'b1;
-       default: fail($sformatf("unknown test %s", test_name));
++      default: begin
++        fail($sformatf("unknown test %s", test_name));
++        finish_run();
++      end
      endcase
-+    if (!run_powerup && !run_lateresponse)
-+      finish_run();
 +  end
 +
-+  // The tests of the register link ECO run from initial blocks of their own.
-+  // The bench's simulator builds each initial block, with the tasks that it
-+  // calls, as one coroutine, and with these tests in the block above the C++
-+  // compile of that coroutine took over an hour.
++  initial begin
++    wait (run_workload);
++    test_workload();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_packets);
++    test_packets();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_lanedown);
++    test_lanedown();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_hist);
++    test_hist();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_backpressure);
++    test_backpressure();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_resets);
++    test_resets();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_registers);
++    test_registers();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_datapath);
++    test_datapath();
++    finish_run();
++  end
++
++  initial begin
++    wait (run_acquire);
++    test_acquire();
++    finish_run();
++  end
++
 +  initial begin
 +    wait (run_powerup);
 +    test_powerup();
