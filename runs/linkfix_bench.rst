@@ -323,13 +323,43 @@ Build time of the top bench
 ---------------------------
 
 The simulator builds each initial block of a bench, with every task that it
-calls, as one C++ coroutine. The top bench's test block, with all its runs,
-gave one function of about 1.15 million lines in one 91 MB file. With the
-two new runs moved into initial blocks of their own it is still 1.04 million
-lines, since the released runs (``+test=acquire`` included, which came after
-release 1.0) stay in it. Built by hand with the simulator's default
-optimization (``-Os``) beside the ECO flow, the released bench took 61 min
-35 s and the patched one 61 min 40 s, nearly all of it in that one file.
-The top's sign-off run of release 1.0, before ``+test=acquire``, took 58
-minutes in all. Splitting the test block further would shorten the build;
-it was not tried.
+calls inlined, as one C++ coroutine. The top bench's test block, with all
+its runs, gave one function of about 1.15 million lines in one 91 MB file.
+With the two new runs moved into initial blocks of their own it was still
+1.04 million lines, since the released runs (``+test=acquire`` included,
+which came after release 1.0) stayed in it.
+
+The compile time of that one function was erratic. With the sign-off run's
+own command (``-O1``, four jobs) on this machine beside other runs, the
+released bench's file compiled in 220 s, while the file of the patched bench
+of commit 8a80f2f, with the same 24,832 local variables and 39 more
+suspension points, had not compiled after 1,500 s and was stopped. The
+patched bench's whole build took 37 minutes in ``make linkfix-bench-top``
+and 63 minutes in the top's sign-off run. A stack sample of the compiler
+showed it in SSA renaming after a control-flow clean-up, which grows faster
+than the function's size. The fork in ``+test=powerup`` outlived its task,
+so the simulator kept the task's variables in a class and built the bench's
+module apart from the root; with that fork moved out alone, the module was
+built into the root again, and the file had still not compiled after 30
+minutes.
+
+Since commit 2f97a12 each test of the top bench runs from an initial block
+of its own, started by a bit that the test's name sets:
+
+- the coroutines total 115,000 lines and the largest is 41,000;
+- the whole bench builds in 179 s with the sign-off run's command and four
+  jobs, beside other runs;
+- the lane clocks of ``+test=powerup`` start from a block of their own,
+  where a fork had outlived its task;
+- the stall of ``+test=backpressure`` ends from a block of its own, where a
+  fork had run inside the task. Once the simulator split the test's
+  coroutine into functions of at most 1,000 statements, the fork's join
+  named a variable of another function and the build failed.
+
+Every one of the eleven runs (``workload``, ``packets``, ``lanedown``,
+``backpressure``, ``registers``, ``powerup``, ``lateresponse``,
+``acquire``, ``datapath``, ``hist``, ``resets``) was run with the sign-off
+run's plusargs on the bench of 8a80f2f and on the split bench. The output
+of each is the same line for line, ``SIGNOFF`` lines of clock edges and
+resets included, apart from the simulator's wall time. CI now runs the
+top's ECO bench (``make linkfix-bench-top`` in ``make ci-function``).

@@ -209,25 +209,27 @@ Open in the ECO:
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs the Python packages that the
-model and the checks use into `build/venv`, then runs three parts side by
-side, each at a fixed thread count: `make ci-function` (document check,
-model tests, model-to-RTL comparison, `signoff run --only
-lock,design,bench,coverage` at both levels, the four-state reset simulation
-and `make mutant-proofs`), `make ci-mutants` (the mutants at both levels)
-and `make ci-flow` (the tile flow through placement with
-`scripts/check_floorplan.py`, `signoff run --early` on the placed tile and
-on the top's synthesized netlist, the scan shift simulation of the placed
-tile and the failing cases of the own checks). On a clean clone of commit
-fbe13f8 with an empty HOME it passed in 22.5 minutes on this machine with
-nothing else running, and on commit 75e041b (the top bench's start-up run)
-in 28.6 minutes beside the release run (run CI run). On commit 7aa5214,
-with the link proof and the tile's ECO bench runs, it passed in 13.3
-minutes on a clean clone with an empty HOME. On commit 8a80f2f, which adds
-the link proof's live tasks with the ratio model and `make link-review` to
-`make ci-function`, it passed in 30.4 minutes (`ci-function` 1,823 s,
-`ci-mutants` 794 s, `ci-flow` 414 s) on a clean clone with an empty HOME,
-beside the tile's ECO flow and sign-off run; `make ci-function` lists the
-steps.
+model and the checks use into `build/venv`, then runs four parts side by
+side, each at a fixed thread count:
+
+- `make ci-function`: document check, model tests, model-to-RTL
+  comparison, `signoff run --only lock,design,bench,coverage` at both
+  levels of release 1.0 and of the register link ECO, and the four-state
+  reset simulation;
+- `make ci-formal`: the register link proof (`make link-proof`), the
+  review's probes (`make link-review`) and `make mutant-proofs`;
+- `make ci-mutants`: the mutants of release 1.0 at both levels;
+- `make ci-flow`: the tile flow through placement with
+  `scripts/check_floorplan.py`, `signoff run --early` on the placed tile
+  and on the top's synthesized netlist, the scan shift simulation of the
+  placed tile and the failing cases of the own checks.
+
+Earlier forms of CI, in three parts: on a clean clone of commit fbe13f8
+with an empty HOME it passed in 22.5 minutes on this machine with nothing
+else running, and on commit 8a80f2f, with the link proof and the review's
+probes in `make ci-function`, in 30.4 minutes (`ci-function` 1,823 s,
+`ci-mutants` 794 s, `ci-flow` 414 s) beside the tile's ECO flow and
+sign-off run (run CI run).
 
 `make signoff-1.0` rebuilds release 1.0: both levels from a clean checkout
 to GDS, ECO stages included, `signoff run` on the tile and then on the top,
