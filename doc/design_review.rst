@@ -732,3 +732,39 @@ of the patch (``chosen`` kept through a core reset, ready without
      - Text and comment corrected.
      - Reading of the specification against ``lane_link``.
      - fixed in the specification and the patch
+
+Sign-off of the top on release 1.1
+----------------------------------
+
+The top's sign-off run of the ECO found one more fault, which no reader
+raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 33
+     - Start-up from power-up with random register contents: after the
+       controller's start-up sequence one lane can settle at a false lock
+       (``TAP2`` negative, 31.8 codes from the lock point) and never lock.
+       The patched link answers the first access after a reset 22 lane
+       cycles later, which moves the whole start-up schedule; the run that
+       fails parts from a run of the released RTL, which locks, where
+       ``CONTROL`` starts LMS. The reference model locks at the same write
+       times from the reset state.
+     - high
+     - Not designed. The mechanism of the false lock is not known, nor
+       whether the released design reaches it from other states or write
+       times.
+     - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
+       1 on both netlists); the bench at RTL with
+       ``+verilator+rand+reset+2``, seed 2 of 33 (run Bench runs for the
+       register link ECO, section Top run ``+test=powerup`` from random
+       start states).
+     - open

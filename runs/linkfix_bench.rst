@@ -257,6 +257,12 @@ takes ``link_rsp_valid`` for a request that the link has not yet taken
 Existing runs on the patched RTL
 --------------------------------
 
+This section was run on the first form of the patch (commit 665897e). On
+the final handshake (code of commit 8a80f2f) every run of both benches
+passes at RTL in the sign-off runs: the tile's ten runs (``resets``
+included) in its run of commit 8a80f2f, the top's eleven in its run of
+commit 2f97a12 (run Register link ECO of the tile).
+
 Every existing run of both benches was run with the patched bench on the
 patched RTL. On the released RTL the existing runs give the same lines with
 the patched bench as without it.
@@ -301,7 +307,11 @@ found, and the run stays a listed miss.
 Run times
 ---------
 
-RUN_TIMES_PLACEHOLDER
+The simulator's wall time of each run in the sign-off runs of the final
+handshake, on this machine beside other runs: the tile's runs (commit
+8a80f2f) took 0.003 s (``fastcore``) to 1.4 s (``lock``); the top's runs
+(commit 2f97a12) took 0.8 s (``lanedown``) to 4.6 s (``workload``),
+``powerup`` 2.4 s and ``lateresponse`` 1.2 s.
 
 Not checked
 -----------
@@ -316,8 +326,77 @@ Not checked
   checks were seen to fail only while the run was written, when the bench
   did not yet read ``TAPS`` and compared the read-backs and decisions with
   the wrong tap count.
-- The runs were not run on netlists or under the sign-off command's
-  ``gatesim``, ``coverage`` or ``mutants`` checks.
+- The sign-off runs judge these runs on the netlists too. The top's run of
+  commit 2f97a12 fails ``gatesim`` with ``+test=powerup`` (section Top run
+  ``+test=powerup`` from random start states).
+
+Top run ``+test=powerup`` from random start states
+--------------------------------------------------
+
+The top's sign-off run of commit 2f97a12 fails ``gatesim``: ``+test=powerup``
+from the start state of seed 1 fails on both the synthesized and the final
+netlist, and passes from all ones and from seeds 2 and 3. Lane 0 does not
+lock::
+
+  note: lane 0: -50 ppm, sampling phase 35.54 at cycle 0, lock at lane cycle 4000, worst phase error after cycle 3000 31.79 codes
+  note: lane 0: 1000 decision words after cycle 3000, 1000 wrong, last wrong word at cycle 3999
+  note: lane 0: FREQ 166368 (offset alone needs 161061), TAP1 4, TAP2 -5, LEVEL 11
+  BENCH FAIL: lane 0: phase error beyond 12 codes until lane cycle 4000 (at 6127.506 ns)
+
+Every other lane locks by lane cycle 509. The bench's channel moves its
+sampling phase with every step of ``phy_phase``, so the code from before
+the reset, which is random here, shifts each lane's start phase: lane 0
+starts at 35.54 codes instead of 119.54.
+
+The same failure shows at RTL. The split bench of commit 2f97a12, built as
+the sign-off run builds it and run with ``+verilator+rand+reset+2``, was
+run from seeds 1 to 33 on the patched RTL and, with ``rtl/`` in place of
+the patched copy, on the released RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - seeds
+     - outcome
+   * - patched
+     - 1 to 33
+     - 32 pass; seed 2 fails as above on lane 0, which starts at 14.54 codes
+       and ends with the same figures
+   * - released
+     - 1 to 33
+     - 33 pass; from seed 2 lane 0 also starts at 14.54 codes and locks at
+       lane cycle 171
+
+The patched link takes 22 more lane cycles over the first access after a
+reset (the write of cycle 0 answered at cycle 46 instead of 24), and the
+controller's whole schedule moves with it. To see where the runs part, a
+copy of the bench holds back lane 0's first write until its cycle 22, so
+that on the released RTL too the writes of cycle 0 are answered at 46, 70
+and 94, and prints lane 0's registers, loop state and decisions on every
+edge. From seed 2 that released run locks at lane cycle 182. It and the
+patched run go through the same 1,070 lane edges and part when the writes
+of cycle 1000 (``LMS_STEP`` 0x88 and ``CONTROL`` 0x3, which starts LMS)
+land: at lane cycles 1161 and 1185 on the released RTL and 1209 and 1233
+on the patched (1085 and 1109 in the released run without the hold-back).
+After LMS starts, the patched run's ``TAP2`` turns negative by lane cycle
+1570 and the loop settles at a false lock, 31.8 codes from the lock point.
+
+The reference model, with the writes landing at the patched run's cycles
+(46, 70, 94, 1209, 1233, 1716, 2607) and start phases of 13.5 to 15 and
+35.54 codes at -50 ppm, locks by cycle 142 in every case. The model starts
+from the reset state, while the RTL's pipelines without reset hold random
+data for the first edges after a lane reset that lasts three edges,
+since the lane clock starts after the raw reset has ended.
+
+What is known: the start-up sequence can end in a false lock from a start
+state that the acquisition study does not cover, depending on where the
+loop stands when LMS starts; the patched link's later first access moved
+this run onto such a point. What is not known: the mechanism of the false
+lock, and whether the released design reaches it from other states or
+write times. The run stays in the bench as it is, the top's 1.1 sign-off
+run is SIGNOFF FAIL on ``gatesim`` alone, and release 1.1 is not made (design
+review, finding 33).
 
 Build time of the top bench
 ---------------------------

@@ -148,21 +148,59 @@ integration notes (section Scan, Release 1.1) is this run's output. The
 floorplan check reads the release's placed report, since the ECO keeps
 every placement, and its chain count is that of the placed tile.
 
+Sign-off of the top
+-------------------
+
+``signoff run signoff/rxeq_top_linkfix.toml -j 6 --record`` on checkout
+2f97a12 (the released top's final database with the patched tiles merged,
+the top bench split into one initial block per test) ran every check in
+42 minutes and ended::
+
+  FAIL  gatesim      20 of 22 items passed, 842 s
+          fail synth/test=powerup: fails from seed1: BENCH FAIL: lane 0: phase error beyond 12 codes until lane cycle 4000 (at 6127.506 ns) ...
+          fail final/test=powerup: fails from seed1: BENCH FAIL: lane 0: phase error beyond 12 codes until lane cycle 4000 (at 6127.506 ns) ...
+  SIGNOFF FAIL rxeq_top_linkfix (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+
+The failure is finding 33 of the design review (run Bench runs for the
+register link ECO, section Top run ``+test=powerup`` from random start
+states). Every other check passed, with these figures:
+
+- frozen: no cell added or removed, ports, netlist and logic kept;
+- slack: setup +49.0 ps at SS (``u_lane6/dec_data[16]`` to
+  ``dec6_data[16]``), hold +17.3 ps at FF (``mgmt_in_data[29]`` into the
+  parser), as in release 1.0 to within 0.7 ps;
+- clocks: core clock mean arrival 514.7 ps at SS, port skew 20.4 ps, slew
+  39.6 ps;
+- IR drop 0.695% VDD and 0.539% VSS (limit 1.04%), each tile at the 12.16 mW
+  of its own run; power 111.6 mW;
+- bench: all eleven runs pass, ``powerup`` and ``lateresponse`` among them;
+  coverage 98.96% of lines and 95.24% of branches; mutants 96.7% (29 of 30)
+  and 85% of control mutants (17 of 20);
+- DRC, LVS, equivalence, crossings, sdc and levels (the tile's run of
+  commit 8a80f2f) pass.
+
+The run wrote its figures to the project's record file, which was not
+committed, since the run failed.
+
+``make linkfix-flat-ir`` read that run and the tile's: flat static IR drop
+0.991% at 1.0 x and 1.238% at 1.25 x the workload (``u_lane2``, VDD), as in
+release 1.0, and every instance passes::
+
+  instance  rail % at 1.00 % at 1.25  worst cell                             result
+  u_lane2   VDD      0.991     1.238  u_lane2/clkbuf_2_0_0_clk_lane_regs     pass
+  flat_ir_map: PASS
+
+The tile's sign-off with the release bars, ``signoff run
+signoff/rxeq_lane_linkfix.toml --release --out build/release/rxeq_lane_linkfix
+-j 4`` on checkout 4ce63ee, whose tile inputs are those of 8a80f2f and
+2f97a12, ended ``SIGNOFF PASS rxeq_lane_linkfix: 29 passed`` with every
+figure equal to the recorded run (``record`` 17 of 17).
+
 What was not run
 ----------------
 
-- The top's sign-off run on 1.1 (``signoff run signoff/rxeq_top_linkfix.toml
-  -j 8 --record``, checkout 8a80f2f) had not ended when this record was
-  written. These checks had passed: lock, size, structure, frozen (no cell
-  added or removed), parasitics, electrical, slack (42 items), placement,
-  equiv, crossings, corners, design, grid, routing, clocks, exceptions,
-  constrained, sdc and lvs. Six bench runs had passed (``workload``,
-  ``packets``, ``lanedown``, ``backpressure``, ``registers`` and
-  ``powerup``), and the bench, gate simulation, coverage, mutants, DRC, IR
-  and goals had not ended. Flat IR on 1.1 reads its folder and was not
-  run.
-- ``make handoff`` of 1.1, a clean-clone ``make signoff`` and ``signoff run
-  --release`` on both ECO configurations.
+- ``make handoff`` of 1.1 and ``signoff run --release`` on the top's ECO
+  configuration, since the top's run fails.
 - The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the
   released RTL were run on the first form of the patch only (run Bench runs
   for the register link ECO).
