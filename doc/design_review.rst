@@ -754,14 +754,15 @@ raised.
        controller's start-up sequence one lane can settle at a false lock
        (``TAP2`` negative, 31.8 codes from the lock point) and never lock.
        The patched link answers the first access after a reset 22 lane
-       cycles later, which moves the whole start-up schedule; the run that
-       fails parts from a run of the released RTL, which locks, where
-       ``CONTROL`` starts LMS. The reference model locks at the same write
+       cycles later, which moves the whole start-up schedule, and in the
+       failing run LMS starts 233 cycles after its cycle. The released RTL
+       reaches the same false lock from the same state when its LMS start
+       is held back as late. The reference model locks at the same write
        times from the reset state.
      - high
-     - Not designed. The mechanism of the false lock is not known, nor
-       whether the released design reaches it from other states or write
-       times.
+     - Not designed. The mechanism of the false lock is not known, nor how
+       late LMS may start from which states; the start-up sequence of the
+       integration notes is shown only with writes up to 128 cycles late.
      - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
        1 on both netlists); the bench at RTL with
        ``+verilator+rand+reset+2``, seed 2 of 33 (run Bench runs for the

@@ -1,6 +1,23 @@
 CI run
 ======
 
+Since commit 374feb9 ``.ci/run`` runs four parts side by side, each at a
+fixed thread count: ``make ci-function`` (four threads: document check,
+model tests, model-to-RTL comparison, the benches of release 1.0 and of the
+register link ECO at both levels, the four-state reset simulation), ``make
+ci-formal`` (four jobs: ``make link-proof``, ``make link-review``, ``make
+mutant-proofs``), ``make ci-mutants`` (four) and ``make ci-flow`` (three,
+with four for the flow's stages). On a clean clone of commit 7e3aa1a with
+an empty HOME, beside ``make signoff`` of a clean clone at eight threads,
+``bash .ci/run`` exited 0 after 1,183 s (19.7 minutes, wall):
+``ci-function`` 1,183 s, with the top's ECO bench (eleven runs, built in
+minutes since the split of commit 2f97a12) now in it; ``ci-formal``
+1,048 s, of which ``live_ratio3_patch`` took 1,092 s of solver time;
+``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
+ended as expected, the listed misses failing.
+
+Earlier, in three parts:
+
 ``.ci/run`` runs three parts side by side, each at a fixed thread count:
 ``make ci-function`` (four threads), ``make ci-mutants`` (five) and ``make
 ci-flow`` (four, with six for the flow's stages). On a clean clone of commit

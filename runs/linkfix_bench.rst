@@ -382,6 +382,17 @@ on the patched (1085 and 1109 in the released run without the hold-back).
 After LMS starts, the patched run's ``TAP2`` turns negative by lane cycle
 1570 and the loop settles at a false lock, 31.8 codes from the lock point.
 
+The released RTL reaches the same false lock. With a further copy of the
+bench that also holds back lane 0's writes of cycle 1000 until its cycle
+1185, they land at 1285 and 1309, and from seed 2 the released RTL ends
+with lane 0 31.79 codes off, ``TAP2`` -6 and ``LEVEL`` 11. The fault is
+therefore one of the release's loop and start-up sequence from this state,
+which the patched link's slower first access brings out. The integration
+notes (section Clock recovery start-up) show the sequence with the first
+write up to 128 cycles late and 32 cycles between writes; in the failing
+run the writes of cycle 1000 land 209 and 233 cycles late, behind the
+start-up writes and read-backs of the other seven lanes.
+
 The reference model, with the writes landing at the patched run's cycles
 (46, 70, 94, 1209, 1233, 1716, 2607) and start phases of 13.5 to 15 and
 35.54 codes at -50 ppm, locks by cycle 142 in every case. The model starts
@@ -389,12 +400,12 @@ from the reset state, while the RTL's pipelines without reset hold random
 data for the first edges after a lane reset that lasts three edges,
 since the lane clock starts after the raw reset has ended.
 
-What is known: the start-up sequence can end in a false lock from a start
-state that the acquisition study does not cover, depending on where the
-loop stands when LMS starts; the patched link's later first access moved
-this run onto such a point. What is not known: the mechanism of the false
-lock, and whether the released design reaches it from other states or
-write times. The run stays in the bench as it is, the top's 1.1 sign-off
+What is known: the start-up sequence, on the released design as on the
+patched one, can end in a false lock from a start state that the
+acquisition study does not cover when LMS starts late enough; the patched
+link's later first access moved this run onto such a point. What is not
+known: the mechanism of the false lock, and how late LMS may start from
+which states. The run stays in the bench as it is, the top's 1.1 sign-off
 run is SIGNOFF FAIL on ``gatesim`` alone, and release 1.1 is not made (design
 review, finding 33).
 

@@ -59,7 +59,7 @@ earlier builds of the tile (flow of 18da5d1) and the top (18bcd14).
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 8fe3373 |
 | signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: PASS at both levels | Release run | 8fe3373 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 8fe3373 |
-| CI | about 20 minutes | 22.5 minutes (`bash .ci/run` on a clean clone, idle machine); 28.6 minutes on 75e041b beside the release run | CI run | fbe13f8, 75e041b |
+| CI | about 20 minutes | 19.7 minutes (`bash .ci/run` in four parts on a clean clone, beside a clean-clone `make signoff`); 22.5 minutes in three parts on fbe13f8, idle machine | CI run | 7e3aa1a, fbe13f8 |
 
 ## Status
 
@@ -181,13 +181,26 @@ chains, runs the release's repair round and keeps every other cell in place
 | tile sign-off, `signoff/rxeq_lane_linkfix.toml` | SIGNOFF PASS, 28 checks, `--record` | Register link ECO of the tile | 8a80f2f |
 | own checks on 1.1 | scan shift (5 tile and 36 top chains, new lengths), four-state reset at both levels, n-well taps of tile and top, SLVT share, routed utilization 58.0%, flat timing (least setup +45.5 ps, hold +6.7 ps): all pass | Register link ECO of the tile | 8a80f2f |
 | tile bench runs on the patch | 14 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | f86f65f |
-| CI | `bash .ci/run` on a clean clone with an empty HOME: pass in 30.4 minutes beside the tile's sign-off run and flow | Building and testing | 8a80f2f |
+| tile sign-off with the release bars | `signoff run --release`: SIGNOFF PASS, 29 checks, `record` 17 of 17 equal | Register link ECO of the tile, section Sign-off of the top | 4ce63ee (tile inputs of 8a80f2f) |
+| top bench | each test from an initial block of its own: builds in 3 minutes instead of an hour, every run's output the same line for line; CI runs it | Bench runs for the register link ECO, section Build time of the top bench | 2f97a12 |
+| top sign-off, `signoff/rxeq_top_linkfix.toml` | SIGNOFF FAIL on `gatesim` alone: `+test=powerup` from seed 1 ends with lane 0 in a false lock (finding 33); 29 checks pass: no cell added or removed, setup +49.0 ps at SS, hold +17.3 ps at FF, IR 0.695%, bench 11 of 11, coverage 98.96% / 95.24%, mutants 29 of 30 (control 17 of 20), DRC and LVS clean | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
+| flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
+| CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` | CI run | 7e3aa1a |
 
 Open in the ECO:
-- The top's sign-off run on 1.1 (`signoff/rxeq_top_linkfix.toml`), and
-  with it flat IR on 1.1, which reads its folder.
-- A clean-clone `make signoff` pass, `signoff run --release` on both ECO
-  configurations and `make handoff` of 1.1, so release 1.1 is not made.
+- Finding 33 of the design review, which stops release 1.1: from power-up
+  with random register contents, one lane can settle at a false lock after
+  the controller's start-up sequence. The top's sign-off run fails
+  `gatesim` on it, and the bench shows it at RTL from one random state of
+  33 (run Bench runs for the register link ECO, section Top run
+  `+test=powerup` from random start states). The patched link answers the
+  first access after a reset 22 lane cycles later, which moves the
+  start-up schedule, so that LMS starts 233 cycles after its cycle; the
+  released RTL reaches the same false lock from that state when its LMS
+  start is held back as late. The mechanism is not known. The run stays in
+  the bench.
+- Release 1.1 is not made: no top SIGNOFF PASS, so no `signoff run
+  --release` of the top and no `make handoff` of 1.1. MAKE_SIGNOFF_PLACEHOLDER
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
@@ -196,15 +209,8 @@ Open in the ECO:
   later (proved harmless to every property of the proof, listed), and the
   eye stream's `lane_awake` guard (two, as in release 1.0). The third,
   `episode` kept at 0, is killed by `make link-review`, not by the bench.
-- The top bench runs `+test=powerup` and `+test=lateresponse` were last
-  judged in full on the first form of the patch. In the top's sign-off run
-  on 8a80f2f, which had not ended when this README was written, the checks
-  up to `lvs` passed (slack, crossings, equivalence, DRC-free routing, sdc
-  among them) and six bench runs had passed on the final form,
-  `+test=powerup` included; `+test=lateresponse` had not yet run. The top bench takes about an hour to build, because
-  its test block is one coroutine of about a million C++ lines (run Bench
-  runs for the register link ECO, section Build time of the top bench), so
-  a top sign-off run now takes well over an hour.
+- The sweeps of the tile's `+test=fastcore` and the top's new runs on the
+  released RTL were run on the first form of the patch only.
 
 ## Building and testing
 
@@ -224,7 +230,10 @@ side, each at a fixed thread count:
   and on the top's synthesized netlist, the scan shift simulation of the
   placed tile and the failing cases of the own checks.
 
-Earlier forms of CI, in three parts: on a clean clone of commit fbe13f8
+On a clean clone of commit 7e3aa1a with an empty HOME it passed in 19.7
+minutes (`ci-function` 1,183 s, `ci-formal` 1,048 s, `ci-mutants`
+1,029 s, `ci-flow` 488 s) beside a clean-clone `make signoff` at eight
+threads (run CI run). Earlier forms of CI, in three parts: on a clean clone of commit fbe13f8
 with an empty HOME it passed in 22.5 minutes on this machine with nothing
 else running, and on commit 8a80f2f, with the link proof and the review's
 probes in `make ci-function`, in 30.4 minutes (`ci-function` 1,823 s,
