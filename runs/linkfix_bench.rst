@@ -400,6 +400,13 @@ from the reset state, while the RTL's pipelines without reset hold random
 data for the first edges after a lane reset that lasts three edges,
 since the lane clock starts after the raw reset has ended.
 
+The same model, with the writes of cycle 0 landing at 46, 70 and 94, those
+of cycle 1000 landing 0, 100, 233 or 400 cycles late and the later ones at
+1716 and 2607, acquires all 256 cases of +/-50 and +/-100 ppm and start
+phases 0 to 120 in steps of 8 with no noise (``model/lms_start_sweep.py``:
+"256 of 256 cases acquire"), so it does not show the false lock from the
+reset state.
+
 What is known: the start-up sequence, on the released design as on the
 patched one, can end in a false lock from a start state that the
 acquisition study does not cover when LMS starts late enough; the patched
