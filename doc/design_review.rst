@@ -760,12 +760,15 @@ raised.
        is held back as late. The reference model locks at the same write
        times from the reset state.
      - high
-     - Not designed. The mechanism of the false lock is not known, nor how
-       late LMS may start from which states; the start-up sequence of the
-       integration notes is shown only with writes up to 128 cycles late.
+     - Not designed. At RTL, with LMS starting 214 cycles late, 21 of 64
+       cases acquire on the patched tile and 44 of 64 on the released one;
+       with LMS 128 cycles late all 64 do, and the integration notes now
+       ask for that. The mechanism, the model's disagreement (it acquires
+       every case with LMS 400 cycles late) and a schedule for lanes that
+       start together are open.
      - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
        1 on both netlists); the bench at RTL with
-       ``+verilator+rand+reset+2``, seed 2 of 33 (run Bench runs for the
-       register link ECO, section Top run ``+test=powerup`` from random
-       start states).
+       ``+verilator+rand+reset+2``, seed 2 of 33; ``make startup-late``
+       (run Bench runs for the register link ECO, section Top run
+       ``+test=powerup`` from random start states).
      - open

@@ -717,7 +717,19 @@ reset.
 A write may land later than its cycle. In the reference model every case
 still acquired with the first write 128 cycles late and 32 cycles between
 writes, and in the tile testbench the writes were answered up to 59 cycles
-after their cycles. The decisions are valid but wrong until LMS has opened
+after their cycles.
+
+The RTL tolerates less than the model. With the two writes of cycle 1,000
+issued late, so that ``CONTROL`` starts LMS at cycle 1,128, all 64 cases of
++/-50 and +/-100 ppm and start phases 0 to 120 in steps of 8 acquire, on
+release 1.0 as on 1.1; with LMS starting at cycle 1,214, 20 cases fail on
+release 1.0 and 43 on 1.1, each at a false lock about 31 codes from the
+lock point with ``TAP2`` negative (``make startup-late``, tile bench at
+RTL; design review, finding 33). The model acquires every case with LMS up
+to 400 cycles late. Until this is understood, have ``CONTROL`` 0x3 land
+within 128 cycles of cycle 1,000. On release 1.1 the first access after a
+lane reset is answered about 22 lane cycles later than on release 1.0, so a
+controller that starts several lanes at once has less time in hand. The decisions are valid but wrong until LMS has opened
 the eye, which took up to 1,200 cycles after LMS starts in the model, so
 data should not be used before cycle 3,000.
 

@@ -407,12 +407,49 @@ phases 0 to 120 in steps of 8 with no noise (``model/lms_start_sweep.py``:
 "256 of 256 cases acquire"), so it does not show the false lock from the
 reset state.
 
-What is known: the start-up sequence, on the released design as on the
-patched one, can end in a false lock from a start state that the
-acquisition study does not cover when LMS starts late enough; the patched
-link's later first access moved this run onto such a point. What is not
-known: the mechanism of the false lock, and how late LMS may start from
-which states. The run stays in the bench as it is, the top's 1.1 sign-off
+The start state is not needed. The same bench with lane 0's start phase
+set to 15 (14.54 codes at cycle 0) fails the same way from the reset
+state (no ``+verilator+rand+reset``). The tile bench shows it alone:
+``make startup-late`` (``tests/startup_late/run.sh``) copies the patched
+tile bench with the two writes of cycle 1000 moved to a later cycle, builds
+it against either RTL and runs ``+test=acquire`` at +/-50 and +/-100 ppm
+from start phases 0 to 120 in steps of 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - writes of cycle 1000 issued at
+     - ``CONTROL`` 0x3 answered at
+     - patched RTL
+     - released RTL
+   * - 1000
+     - 1028
+     - 64 of 64 acquire
+     - 64 of 64 acquire
+   * - 1100
+     - 1128
+     - 64 of 64 acquire
+     - 64 of 64 acquire
+   * - 1185
+     - 1214
+     - 21 of 64 acquire
+     - 44 of 64 acquire
+
+Every failing case ends at a false lock about 31 codes from the lock point
+with ``TAP2`` negative, as lane 0 of the top run does. The patched tile
+fails more cases; its writes of cycle 0 land 20 cycles later (answered at
+47, 63 and 79 instead of 27, 43 and 59), which moves the loop's state at
+the LMS start.
+
+What is known: on both releases the start-up sequence ends in a false lock
+from many start phases when LMS starts about 200 cycles late, which the
+reference model does not show; with LMS 128 cycles late every case of the
+grid acquires. In the top's power-up run the start of lane 3 falls on lane
+5's cycle 1000 and so on (the lanes start 247 cycles apart, four of them
+988 cycles), and with the patched link's slower first access the
+controller cannot land all five colliding writes within 128 cycles. What is
+not known: the mechanism of the false lock and why the model misses it, and
+how a controller should order the writes of lanes that start together. The run stays in the bench as it is, the top's 1.1 sign-off
 run is SIGNOFF FAIL on ``gatesim`` alone, and release 1.1 is not made (design
 review, finding 33).
 
