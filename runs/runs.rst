@@ -258,13 +258,25 @@ cell area in um2 with taps.
      - 0
      - 2,821.1 (tile, 57.8%); 1,042.8 (top's own cells)
    * - Register link ECO of the tile
-     - 8a80f2f
+     - 8a80f2f, 2f97a12
      - functional ECO of the released tile (linkfix) with the round number
        of the link reset, tile sign-off SIGNOFF PASS, own checks on 1.1;
-       the top's run not yet recorded
+       the top's run SIGNOFF FAIL on gatesim alone (finding 33), tile
+       release bars PASS
      - tile +17.1
      - 0.0 / 0.0
      - tile +6.7
      - 0
      - 0
      - 2,794.5 (tile, 58.0%)
+   * - Make signoff of release 1.1 from a clean checkout
+     - 2f97a12
+     - release 1.0 rebuilt, the ECO, both sign-off runs, own checks and
+       hand-off in 1 h 56 min; every step passes but the top's sign-off
+       run (gatesim, finding 33; record)
+     - tile +17.1; top +49.0
+     - 0.0 / 0.0
+     - tile +6.7; top +17.3
+     - 0
+     - 0
+     - 2,794.5 (tile, 58.0%); 1,042.8 (top's own cells)

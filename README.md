@@ -110,6 +110,13 @@ Open:
   Clock recovery acquisition at start-up, section Top testbench run). It
   starts the lanes from a second reset, not from power-up, and writes every
   lane at once.
+- The start-up sequence of the integration notes ends in a false lock at
+  RTL from many start phases when LMS starts about 200 cycles late, on
+  release 1.0 as on the ECO, while the reference model acquires every case
+  with LMS 400 cycles late (finding 33; `make startup-late`). The
+  integration notes now ask for LMS to start within 128 cycles of cycle
+  1,000, where every case of the grid acquires at RTL. The mechanism is not
+  known.
 - Estimates in the IR and power figures: every tile instance is taken at the
   single tile's workload power, the SRAMs at their Liberty power plus 1.5 mW,
   and the SRAM's timing and power view is typical only.
@@ -185,6 +192,8 @@ chains, runs the release's repair round and keeps every other cell in place
 | top bench | each test from an initial block of its own: builds in 3 minutes instead of an hour, every run's output the same line for line; CI runs it | Bench runs for the register link ECO, section Build time of the top bench | 2f97a12 |
 | top sign-off, `signoff/rxeq_top_linkfix.toml` | SIGNOFF FAIL on `gatesim` alone: `+test=powerup` from seed 1 ends with lane 0 in a false lock (finding 33); 29 checks pass: no cell added or removed, setup +49.0 ps at SS, hold +17.3 ps at FF, IR 0.695%, bench 11 of 11, coverage 98.96% / 95.24%, mutants 29 of 30 (control 17 of 20), DRC and LVS clean | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
+| `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
+| start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model acquires all with LMS 400 cycles late | Bench runs for the register link ECO | e726dc7 |
 | CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` | CI run | 7e3aa1a |
 
 Open in the ECO:
@@ -200,7 +209,9 @@ Open in the ECO:
   start is held back as late. The mechanism is not known. The run stays in
   the bench.
 - Release 1.1 is not made: no top SIGNOFF PASS, so no `signoff run
-  --release` of the top and no `make handoff` of 1.1. MAKE_SIGNOFF_PLACEHOLDER
+  --release` of the top and no hand-off of 1.1 views. `make signoff` from a
+  clean clone of 2f97a12 passed every other step (run Make signoff of
+  release 1.1 from a clean checkout).
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
