@@ -253,7 +253,7 @@
      int slowest;
      bit lanes_out;
  
-@@ -2369,54 +2404,456 @@
+@@ -2369,54 +2404,472 @@
      acquire_watch = 1'b0;
  
      // TAP1 to FREQ of each lane
@@ -307,6 +307,8 @@
 +    return lane_edge[n] - acquire_origin[n];
 +  endfunction
 +
++  localparam int STARTUP_LATE = 128;
++
 +  task automatic test_powerup();
 +    real ppm [LANES] = '{-50.0, 100.0, 50.0, -100.0, 100.0, -100.0, -50.0, 50.0};
 +    real start [LANES] = '{120.0, 88.0, 56.0, 24.0, 80.0, 104.0, 112.0, 0.0};
@@ -320,6 +322,7 @@
 +    logic [31:0] value;
 +    longint presented;
 +    longint most;
++    longint due;
 +    int pick;
 +    bit lanes_out;
 +    bit pending;
@@ -396,9 +399,17 @@
 +          phase_free_setting[n] = 1'b0;
 +        if (done[n] < 7 || readback[n])
 +          pending = 1'b1;
-+        if (started[n] && done[n] < 7 && lane_cycle(n) - startup[done[n]].cycle > most) begin
-+          most = lane_cycle(n) - startup[done[n]].cycle;
-+          pick = n;
++        // a lane's pending read-back falls due 150 cycles before its next
++        // write, so that it never holds that write back, and the two writes
++        // that start LMS go before any other once due
++        if (started[n] && done[n] < 7) begin
++          due = lane_cycle(n) - (startup[done[n]].cycle - (readback[n] ? 150 : 0));
++          if ((done[n] == 3 || done[n] == 4) && !readback[n] && due >= 0)
++            due += 1_000_000;
++          if (due > most) begin
++            most = due;
++            pick = n;
++          end
 +        end
 +      end
 +      if (pick >= 0 && readback[pick]) begin
@@ -412,6 +423,11 @@
 +        $display("note: lane %0d: 0x%02h to %02h for lane cycle %0d, presented at %0d, answered at %0d", pick,
 +                 startup[done[pick]].value, startup[done[pick]].address, startup[done[pick]].cycle, presented,
 +                 lane_cycle(pick));
++        // LMS must start within 128 cycles of cycle 1000 (Integration notes,
++        // section Clock recovery start-up)
++        if (done[pick] == 4 && lane_cycle(pick) - startup[done[pick]].cycle > STARTUP_LATE)
++          fail($sformatf("lane %0d: LMS started at lane cycle %0d, over %0d cycles after cycle %0d", pick,
++                         lane_cycle(pick), STARTUP_LATE, startup[done[pick]].cycle));
 +        done[pick]++;
 +        readback[pick] = done[pick] == 3 || done[pick] >= 5;
 +        continue;
@@ -433,36 +449,6 @@
 +    while (lane_cycle(order[LANES - 1]) < ACQUIRE_CYCLES + latency_cycles() + 2)
 +      core_cycle();
 +    acquire_watch = 1'b0;
-+
-+    for (int n = 0; n < LANES; n++) begin
-+      read_packet(n, ADDR_ID, 12, response);
-+      acquire_results(n);
-+    end
-+  endtask
-+
-+  // a lane clock stopped under a request until the parser's timeout fires, then
-+  // started again so that the late response comes while a later request waits
-+  // for that lane, in the same packet or the next, or for another lane
-+  task automatic test_lateresponse();
-+    int lanes [3] = '{5, 2, 7};
-+    real stops [12] = '{0.3, 1.2, 2.1, 3.0, 3.9, 4.8, 5.7, 6.6, 7.5, 9.0, 11.0, 14.0};
-+    real restarts [10] = '{110.0, 118.0, 124.0, 128.0, 140.0, 170.0, 210.0, 240.0, 250.0, 300.0};
-+    logic [31:0] first [$];
-+    logic [31:0] other [$];
-+    logic [31:0] again [$];
-+    logic [31:0] response [$];
-+    logic [31:0] expected [4];
-+    logic [31:0] written [2];
-+    logic [31:0] value;
-+    bit write;
-+    bit sent;
-+    int target;
-+    int neighbour;
-+    int failed;
-+    int timeouts;
-+    int recovered;
-+    bit late;
-+    string kind;
 +
      for (int n = 0; n < LANES; n++) begin
 -      read_packet(n, ADDR_TAP1, 7, response);
@@ -489,6 +475,36 @@
 -      if (acquire_errors[n] != 0)
 -        fail($sformatf("lane %0d: %0d decision words differ from PRBS31 after lane cycle %0d", n, acquire_errors[n],
 -                       ACQUIRE_SETTLE));
++      read_packet(n, ADDR_ID, 12, response);
++      acquire_results(n);
+     end
+   endtask
+ 
++  // a lane clock stopped under a request until the parser's timeout fires, then
++  // started again so that the late response comes while a later request waits
++  // for that lane, in the same packet or the next, or for another lane
++  task automatic test_lateresponse();
++    int lanes [3] = '{5, 2, 7};
++    real stops [12] = '{0.3, 1.2, 2.1, 3.0, 3.9, 4.8, 5.7, 6.6, 7.5, 9.0, 11.0, 14.0};
++    real restarts [10] = '{110.0, 118.0, 124.0, 128.0, 140.0, 170.0, 210.0, 240.0, 250.0, 300.0};
++    logic [31:0] first [$];
++    logic [31:0] other [$];
++    logic [31:0] again [$];
++    logic [31:0] response [$];
++    logic [31:0] expected [4];
++    logic [31:0] written [2];
++    logic [31:0] value;
++    bit write;
++    bit sent;
++    int target;
++    int neighbour;
++    int failed;
++    int timeouts;
++    int recovered;
++    bit late;
++    string kind;
++
++    for (int n = 0; n < LANES; n++) begin
 +      pulse_setting[n] = PULSE_DIRECT;
 +      idle_setting[n] = alternating(12);
 +    end
@@ -595,14 +611,14 @@
 +      end
 +      read_packet(target, ADDR_CDR_GAIN, 4, response);
 +      read_packet(neighbour, ADDR_CDR_GAIN, 4, response);
-     end
++    end
 +    $display("note: %0d accesses timed out, %0d trials answered a later word of the stopped lane", timeouts,
 +             recovered);
 +    if (timeouts < 16 || recovered < 12)
 +      fail("too few late responses with a later request waiting");
 +    read_all_lanes();
-   endtask
- 
++  endtask
++
 +  // Starts the lane clocks of +test=powerup in their order, beside the task;
 +  // a lane's cycles count from its fourth edge, where its reset synchronizer
 +  // releases. It is a block of its own rather than a fork that outlives the
