@@ -760,15 +760,18 @@ raised.
        is held back as late. The reference model locks at the same write
        times from the reset state.
      - high
-     - Not designed. At RTL, with LMS starting 214 cycles late, 21 of 64
-       cases acquire on the patched tile and 44 of 64 on the released one;
-       with LMS 128 cycles late all 64 do, and the integration notes now
-       ask for that. The mechanism, the model's disagreement (it acquires
-       every case with LMS 400 cycles late) and a schedule for lanes that
-       start together are open.
+     - The integration notes ask for LMS to start within 128 cycles of
+       cycle 1,000, with the two writes that start it ahead of other
+       accesses; the top bench's controller keeps and checks that. At RTL,
+       with LMS starting 214 cycles late, 21 of 64 cases acquire on the
+       patched tile and 44 of 64 on the released one; with LMS 128 cycles
+       late all 64 do. Not designed: the mechanism of the false lock and
+       the model's disagreement (it acquires every case with LMS 400 cycles
+       late).
      - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
        1 on both netlists); the bench at RTL with
        ``+verilator+rand+reset+2``, seed 2 of 33; ``make startup-late``
        (run Bench runs for the register link ECO, section Top run
-       ``+test=powerup`` from random start states).
-     - open
+       ``+test=powerup`` from random start states). With the rule the top's
+       sign-off run of commit b3e935c passes ``gatesim``.
+     - open (mechanism); worked round by the rule

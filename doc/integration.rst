@@ -717,7 +717,9 @@ reset.
 A write may land later than its cycle. In the reference model every case
 still acquired with the first write 128 cycles late and 32 cycles between
 writes, and in the tile testbench the writes were answered up to 59 cycles
-after their cycles.
+after their cycles. The decisions are valid but wrong until LMS has opened
+the eye, which took up to 1,200 cycles after LMS starts in the model, so
+data should not be used before cycle 3,000.
 
 The RTL tolerates less than the model. With the two writes of cycle 1,000
 issued late, so that ``CONTROL`` starts LMS at cycle 1,128, all 64 cases of
@@ -729,9 +731,11 @@ RTL; design review, finding 33). The model acquires every case with LMS up
 to 400 cycles late. Until this is understood, have ``CONTROL`` 0x3 land
 within 128 cycles of cycle 1,000. On release 1.1 the first access after a
 lane reset is answered about 22 lane cycles later than on release 1.0, so a
-controller that starts several lanes at once has less time in hand. The decisions are valid but wrong until LMS has opened
-the eye, which took up to 1,200 cycles after LMS starts in the model, so
-data should not be used before cycle 3,000.
+controller that starts several lanes at once has less time in hand. Give
+the two writes of cycle 1,000 precedence over other writes and read-backs.
+The writes of cycle 0 tolerate more: issued at cycle 200 (answered up to
+245 cycles late), with LMS at cycle 1,000, all 64 cases acquire at RTL
+(``make startup-late``).
 
 A case acquires when the phase error stays within 12 codes of the lock
 point from cycle 1,000 or earlier, stays within 6 codes after cycle 3,000,

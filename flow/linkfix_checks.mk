@@ -55,16 +55,18 @@ linkfix-flat-ir:
 		FLAT_IR_TOP_SIGNOFF=$(LINKFIX_TOP_SIGNOFF) FLAT_IR_TILE_SIGNOFF=$(LINKFIX_LANE_SIGNOFF) \
 		THREADS=$(LINKFIX_CHECK_THREADS)
 
-# the start-up sequence at RTL with its LMS start late, on both RTLs (finding
-# 33 of the design review); a study, not a check: it prints how many of 64
-# cases acquire at each cycle, and fails only if a case does not run
-STARTUP_LATE_CYCLES ?= 1000 1100 1185
+# the start-up sequence at RTL with its LMS start late, or its first writes
+# late, on both RTLs (finding 33 of the design review); a study, not a check:
+# it prints how many of 64 cases acquire in each case (LMS cycle:first-write
+# cycle), and fails only if a case does not run
+STARTUP_LATE_CASES ?= 1000:0 1100:0 1185:0 1000:200
 .PHONY: startup-late
 startup-late: linkfix-src
 	@for rtl in $(LINKFIX_SRC)/rtl rtl; do \
-		for cycle in $(STARTUP_LATE_CYCLES); do \
-			name=$$(echo $$rtl | tr / _)_$$cycle; \
-			tests/startup_late/run.sh build/startup_late/$$name $$rtl $$cycle > build/startup_late_$$name.log || exit 1; \
+		for case in $(STARTUP_LATE_CASES); do \
+			name=$$(echo $$rtl | tr / _)_$$(echo $$case | tr : _); \
+			tests/startup_late/run.sh build/startup_late/$$name $$rtl $${case%%:*} $${case##*:} \
+				> build/startup_late_$$name.log || exit 1; \
 			tail -n 1 build/startup_late_$$name.log; \
 		done; \
 	done

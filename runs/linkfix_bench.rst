@@ -155,7 +155,12 @@ value differs from the one before it, so a write that was lost, landed
 twice or went to another lane or register shows. A read-back waits while
 any write falls due within 150 lane cycles, and goes before the next write
 to its own lane at the latest. No read-back goes within 150 ns of a lane
-clock's start. After the last lane's cycle 4,000 the run
+clock's start. Since commit b3e935c a lane's read-back falls due 150 cycles
+before its next write, the two writes that start LMS go before any other
+once due, and the run fails if a lane's LMS starts more than 128 cycles
+after cycle 1000, the bound of the integration notes (section Top run
+``+test=powerup`` from random start states). After the last lane's cycle
+4,000 the run
 reads all twelve registers of every lane and judges each lane's
 acquisition as the top's ``+test=acquire`` does.
 
@@ -449,9 +454,29 @@ grid acquires. In the top's power-up run the start of lane 3 falls on lane
 988 cycles), and with the patched link's slower first access the
 controller cannot land all five colliding writes within 128 cycles. What is
 not known: the mechanism of the false lock and why the model misses it, and
-how a controller should order the writes of lanes that start together. The run stays in the bench as it is, the top's 1.1 sign-off
-run is SIGNOFF FAIL on ``gatesim`` alone, and release 1.1 is not made (design
-review, finding 33).
+how a controller should order the writes of lanes that start together.
+
+The integration notes now ask for LMS to start within 128 cycles of cycle
+1000, and since commit b3e935c the run's controller keeps that bound and
+checks it: a lane's read-back falls due 150 cycles before its next write,
+and the two writes that start LMS go before any other write once due. The
+writes of cycle 0 then wait for them and land up to 174 cycles late. The
+tile bench tolerates that on the grid of ``make startup-late``: with the
+writes of cycle 0 issued at cycle 80, 120 or 200 (answered up to 245
+cycles late) and LMS at cycle 1000, 64 of 64 cases acquire on the patched
+tile each time (a copy of the bench built by hand, as the script builds
+it; not a make target). On the patched RTL the split bench with this controller
+passes from the reset state, with LMS starting 55 to 89 cycles late, and
+from the random states of seeds 1 to 9, seed 2 included. The same bench
+with the old schedule fails the new check::
+
+  BENCH FAIL: lane 5: LMS started at lane cycle 1228, over 128 cycles after cycle 1000 (at 1648.314 ns)
+
+The top's sign-off runs of commit 2f97a12, before this change, were
+SIGNOFF FAIL on ``gatesim`` alone. The run of commit b3e935c passes
+``gatesim`` (22 of 22 items, every run from seeds 1 to 3 and all ones on
+both netlists) and every other check (run Register link ECO of the tile,
+section Sign-off of the top).
 
 Build time of the top bench
 ---------------------------

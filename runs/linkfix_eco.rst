@@ -151,6 +151,25 @@ every placement, and its chain count is that of the placed tile.
 Sign-off of the top
 -------------------
 
+``signoff run signoff/rxeq_top_linkfix.toml -j 12 --record`` on checkout
+b3e935c, whose top bench keeps the LMS start of the integration notes
+(finding 33 of the design review), passed every check in 19 minutes::
+
+  PASS  gatesim      22 of 22 items passed, 413 s
+  PASS  drc          3 of 3 items passed, 925 s
+  PASS  mutants      2 of 2 items passed, 1121 s
+  SIGNOFF PASS rxeq_top_linkfix: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures are those of the run of commit 2f97a12 below, ``gatesim``
+aside: no cell added or removed; setup +49.0 ps at SS
+(``u_lane6/dec_data[16]`` to ``dec6_data[16]``), hold +17.3 ps at FF;
+IR drop 0.695% VDD and 0.539% VSS; power 111.6 mW; bench 11 of 11 runs;
+coverage 98.96% of lines and 95.24% of branches; mutants 29 of 30 and 17
+of 20 control mutants; DRC, LVS, equivalence, crossings, sdc and levels
+pass. The run wrote the top's rows of the project's record file.
+
+The run of commit 2f97a12, before the bench kept that rule:
+
 ``signoff run signoff/rxeq_top_linkfix.toml -j 6 --record`` on checkout
 2f97a12 (the released top's final database with the patched tiles merged,
 the top bench split into one initial block per test) ran every check in
@@ -179,8 +198,8 @@ states). Every other check passed, with these figures:
 - DRC, LVS, equivalence, crossings, sdc and levels (the tile's run of
   commit 8a80f2f) pass.
 
-The run wrote its figures to the project's record file, which was not
-committed, since the run failed.
+Its figures were not committed to the project's record file, since the
+run failed.
 
 ``make linkfix-flat-ir`` read that run and the tile's: flat static IR drop
 0.991% at 1.0 x and 1.238% at 1.25 x the workload (``u_lane2``, VDD), as in
@@ -199,8 +218,7 @@ figure equal to the recorded run (``record`` 17 of 17).
 What was not run
 ----------------
 
-- ``make handoff`` of 1.1 and ``signoff run --release`` on the top's ECO
-  configuration, since the top's run fails.
+- ``make handoff`` of 1.1 from a clean clone of the release commit.
 - The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the
   released RTL were run on the first form of the patch only (run Bench runs
   for the register link ECO).

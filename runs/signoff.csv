@@ -44,3 +44,18 @@ rxeq_top,setup_slack_ns,0.049739
 rxeq_top,synth_cells,5051
 rxeq_top,timed_endpoints,9746
 rxeq_top,wire_length_um,222122
+rxeq_top_linkfix,bench_cdr_latency_cycles,9
+rxeq_top_linkfix,bench_symbols_per_cycle,24
+rxeq_top_linkfix,cell_area_um2,1042.83
+rxeq_top_linkfix,core_area_um2,74744.8
+rxeq_top_linkfix,die_area_um2,76273.2
+rxeq_top_linkfix,excepted_endpoints,72
+rxeq_top_linkfix,exceptions,6
+rxeq_top_linkfix,hold_slack_ns,0.017315
+rxeq_top_linkfix,max_delays_ns,12.793
+rxeq_top_linkfix,period_ns,0.931
+rxeq_top_linkfix,power_mw,111.603
+rxeq_top_linkfix,setup_slack_ns,0.049028
+rxeq_top_linkfix,synth_cells,5051
+rxeq_top_linkfix,timed_endpoints,9746
+rxeq_top_linkfix,wire_length_um,222122

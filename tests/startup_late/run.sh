@@ -3,25 +3,28 @@
 # at RTL with its writes of cycle 1000 (LMS_STEP 0x88, then CONTROL 0x3, which
 # starts LMS) issued late, for finding 33 of the design review. The tile bench
 # of the register link ECO is copied with those two writes moved to cycle
-# LMS_CYCLE, built with Verilator against the RTL of RTL_DIR, and its
+# LMS_CYCLE (and the three writes of cycle 0 to FIRST_CYCLE, 0 unless given),
+# built with Verilator against the RTL of RTL_DIR, and its
 # +test=acquire is run at +/-50 and +/-100 ppm from start phases 0 to 120 in
 # steps of 8. Prints one line per case and the count of cases that acquire;
 # exits 1 if a case does not run.
 #
-#   tests/startup_late/run.sh OUT RTL_DIR LMS_CYCLE
+#   tests/startup_late/run.sh OUT RTL_DIR LMS_CYCLE [FIRST_CYCLE]
 #
 # RTL_DIR is build/linkfix/src/rtl (patched) or rtl (released). The bench is
 # the patched one (make linkfix-src), whose acquisition run is the same on
 # both RTLs.
 set -euo pipefail
-out=$1 rtl=$2 cycle=$3
+out=$1 rtl=$2 cycle=$3 first=${4:-0}
 bench=build/linkfix/src/tb/rxeq_lane_tb.sv
 [ -f "$bench" ] || { echo "startup-late: $bench missing (make linkfix-src)"; exit 1; }
-grep -q 'write_at(1000, "LMS_STEP"' "$bench" && grep -q 'write_at(1000, "CONTROL"' "$bench" ||
+grep -q 'write_at(1000, "LMS_STEP"' "$bench" && grep -q 'write_at(1000, "CONTROL"' "$bench" &&
+  [ "$(grep -c 'write_at(0, "\(CONTROL\|LEVEL\|CDR_GAIN\)"' "$bench")" = 3 ] ||
   { echo "startup-late: the writes of cycle 1000 are not where this script moves them"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
-sed "s/write_at(1000, \"LMS_STEP\"/write_at($cycle, \"LMS_STEP\"/; s/write_at(1000, \"CONTROL\"/write_at($cycle, \"CONTROL\"/" \
+sed "s/write_at(1000, \"LMS_STEP\"/write_at($cycle, \"LMS_STEP\"/; s/write_at(1000, \"CONTROL\"/write_at($cycle, \"CONTROL\"/;
+     s/write_at(0, \"\(CONTROL\|LEVEL\|CDR_GAIN\)\"/write_at($first, \"\1\"/" \
   "$bench" > "$out/rxeq_lane_tb.sv"
 files=$(sed "s#^.*/rtl/#$rtl/#; s#^rtl/#$rtl/#" build/linkfix/src/files_lane.f)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -41,4 +44,4 @@ for ppm in -100 -50 50 100; do
     echo "$ppm ppm, start $start: $result, $(grep -o 'CONTROL 0x03 for lane cycle [0-9]*, presented at [0-9]*, answered at [0-9]*' "$log" | head -1)"
   done
 done
-echo "startup-late: LMS writes at cycle $cycle on $rtl: $pass of $total cases acquire"
+echo "startup-late: first writes at cycle $first, LMS writes at cycle $cycle on $rtl: $pass of $total cases acquire"

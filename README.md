@@ -190,28 +190,23 @@ chains, runs the release's repair round and keeps every other cell in place
 | tile bench runs on the patch | 14 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | f86f65f |
 | tile sign-off with the release bars | `signoff run --release`: SIGNOFF PASS, 29 checks, `record` 17 of 17 equal | Register link ECO of the tile, section Sign-off of the top | 4ce63ee (tile inputs of 8a80f2f) |
 | top bench | each test from an initial block of its own: builds in 3 minutes instead of an hour, every run's output the same line for line; CI runs it | Bench runs for the register link ECO, section Build time of the top bench | 2f97a12 |
-| top sign-off, `signoff/rxeq_top_linkfix.toml` | SIGNOFF FAIL on `gatesim` alone: `+test=powerup` from seed 1 ends with lane 0 in a false lock (finding 33); 29 checks pass: no cell added or removed, setup +49.0 ps at SS, hold +17.3 ps at FF, IR 0.695%, bench 11 of 11, coverage 98.96% / 95.24%, mutants 29 of 30 (control 17 of 20), DRC and LVS clean | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
+| top sign-off, `signoff/rxeq_top_linkfix.toml` | SIGNOFF PASS, 30 checks, `--record`: no cell added or removed, setup +49.0 ps at SS, hold +17.3 ps at FF, IR 0.695%, bench 11 of 11, gatesim 22 of 22, coverage 98.96% / 95.24%, mutants 29 of 30 (control 17 of 20), DRC and LVS clean. The run of 2f97a12, before the bench's controller kept the LMS start of the integration notes, failed `gatesim` on `+test=powerup` (finding 33) | Register link ECO of the tile, section Sign-off of the top | b3e935c |
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
 | `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
 | start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model acquires all with LMS 400 cycles late | Bench runs for the register link ECO | e726dc7 |
 | CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` | CI run | 7e3aa1a |
 
 Open in the ECO:
-- Finding 33 of the design review, which stops release 1.1: from power-up
-  with random register contents, one lane can settle at a false lock after
-  the controller's start-up sequence. The top's sign-off run fails
-  `gatesim` on it, and the bench shows it at RTL from one random state of
-  33 (run Bench runs for the register link ECO, section Top run
-  `+test=powerup` from random start states). The patched link answers the
-  first access after a reset 22 lane cycles later, which moves the
-  start-up schedule, so that LMS starts 233 cycles after its cycle; the
-  released RTL reaches the same false lock from that state when its LMS
-  start is held back as late. The mechanism is not known. The run stays in
-  the bench.
-- Release 1.1 is not made: no top SIGNOFF PASS, so no `signoff run
-  --release` of the top and no hand-off of 1.1 views. `make signoff` from a
-  clean clone of 2f97a12 passed every other step (run Make signoff of
-  release 1.1 from a clean checkout).
+- Finding 33 of the design review: the start-up sequence ends in a false
+  lock at RTL when LMS starts about 200 cycles late, on release 1.0 as on
+  the ECO, which the model does not show (`make startup-late`). The
+  integration notes now ask for LMS within 128 cycles of cycle 1,000 and
+  the top bench's controller keeps it; the mechanism is not known.
+- Release 1.1 is not made yet: `make signoff` from a clean clone of the
+  final commit, `signoff run --release` on the top's ECO configuration at
+  that commit and the record are open. `make signoff` from a clean clone
+  of 2f97a12 passed every step but the top's sign-off run (run Make
+  signoff of release 1.1 from a clean checkout).
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
