@@ -16,6 +16,14 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+On a clean clone of commit 2459a03 (the top bench's controller keeping
+the LMS start, the top's record rows) with an empty HOME, run at a lower
+priority beside ``make signoff`` of a clean clone at eight threads and two
+``signoff run --release`` runs, ``bash .ci/run`` exited 0 after 2,031 s
+(33.9 minutes, wall): ``ci-function`` 1,813 s (the top's ECO bench 471 s
+of it, 22 items), ``ci-formal`` 2,031 s, ``ci-mutants`` 1,463 s,
+``ci-flow`` 749 s.
+
 Earlier, in three parts:
 
 ``.ci/run`` runs three parts side by side, each at a fixed thread count:

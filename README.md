@@ -194,7 +194,7 @@ chains, runs the release's repair round and keeps every other cell in place
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
 | `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
 | start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model acquires all with LMS 400 cycles late | Bench runs for the register link ECO | e726dc7 |
-| CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` | CI run | 7e3aa1a |
+| CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` (7e3aa1a); pass in 33.9 minutes at a lower priority beside a clean-clone `make signoff` and two release-bar runs (2459a03) | CI run | 7e3aa1a, 2459a03 |
 
 Open in the ECO:
 - Finding 33 of the design review: the start-up sequence ends in a false
