@@ -901,10 +901,13 @@ Hand-off views
 --------------
 
 Each level is built by OpenROAD-flow-scripts from the repository's
-``Makefile``, in ``build/rxeq_lane/`` and ``build/rxeq_top/``. ``make handoff``
-builds both levels to their repaired final stage (flow variant ``eco``) and
-collects the views below in ``build/handoff/``, with a ``SHA256SUMS`` list.
-The sign-off runs read the same databases.
+``Makefile``, in ``build/rxeq_lane/`` and ``build/rxeq_top/``. ``make
+handoff-1.0`` builds both levels to their repaired final stage (flow
+variant ``eco``) and collects the views below in ``build/handoff/``, with a
+``SHA256SUMS`` list. ``make handoff`` collects the same views of release
+1.1 from the register link ECO (flow variant ``linkfix``, in
+``build/linkfix/``): the patched tile and the released top with the
+patched tiles merged in. The sign-off runs read the same databases.
 
 .. list-table::
    :header-rows: 1

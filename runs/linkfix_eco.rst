@@ -215,10 +215,33 @@ signoff/rxeq_lane_linkfix.toml --release --out build/release/rxeq_lane_linkfix
 2f97a12, ended ``SIGNOFF PASS rxeq_lane_linkfix: 29 passed`` with every
 figure equal to the recorded run (``record`` 17 of 17).
 
+Release bars and hand-off
+-------------------------
+
+``signoff run --release`` on both ECO configurations, each with its own
+``--out`` folder, on this machine's build at checkout 2459a03 (the top's
+record rows committed), at a lower priority beside CI and a clean-clone
+``make signoff``::
+
+  SIGNOFF PASS rxeq_lane_linkfix: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rxeq_top_linkfix: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both reports are marked as release runs, and ``record`` compared 17 of 17
+figures of each level with the record file and found them equal. The
+tile's run took 22 minutes at three cores and the top's 51 minutes at four,
+``drc`` 45 of them.
+
+``make handoff`` then collected the 1.1 views of both levels from the same
+databases in ``build/handoff/`` (22 files with their sums; the tile's GDS
+``0171a7e3...``, the top's ``712285d0...``), with the per-instance IR map
+of ``make linkfix-flat-ir``, which read the top's passing run: 0.991% at
+1.0 x and 1.238% at 1.25 x, every instance passing.
+
 What was not run
 ----------------
 
-- ``make handoff`` of 1.1 from a clean clone of the release commit.
+- ``make signoff`` from a clean clone at the release commit (run Make
+  signoff of release 1.1 from a clean checkout).
 - The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the
   released RTL were run on the first form of the patch only (run Bench runs
   for the register link ECO).

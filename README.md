@@ -188,7 +188,8 @@ chains, runs the release's repair round and keeps every other cell in place
 | tile sign-off, `signoff/rxeq_lane_linkfix.toml` | SIGNOFF PASS, 28 checks, `--record` | Register link ECO of the tile | 8a80f2f |
 | own checks on 1.1 | scan shift (5 tile and 36 top chains, new lengths), four-state reset at both levels, n-well taps of tile and top, SLVT share, routed utilization 58.0%, flat timing (least setup +45.5 ps, hold +6.7 ps): all pass | Register link ECO of the tile | 8a80f2f |
 | tile bench runs on the patch | 14 runs pass, `+test=fastcore` included, which fails on the released RTL | Bench runs for the register link ECO | f86f65f |
-| tile sign-off with the release bars | `signoff run --release`: SIGNOFF PASS, 29 checks, `record` 17 of 17 equal | Register link ECO of the tile, section Sign-off of the top | 4ce63ee (tile inputs of 8a80f2f) |
+| release bars | `signoff run --release` on this machine's build: tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks; `record` 17 of 17 equal at each level | Register link ECO of the tile, section Release bars and hand-off | 2459a03 |
+| hand-off of 1.1 | `make handoff`: views of both levels and the per-instance IR map (flat 0.991% at 1.0 x, 1.238% at 1.25 x) in `build/handoff/` with their sums | Register link ECO of the tile, section Release bars and hand-off | 2459a03 |
 | top bench | each test from an initial block of its own: builds in 3 minutes instead of an hour, every run's output the same line for line; CI runs it | Bench runs for the register link ECO, section Build time of the top bench | 2f97a12 |
 | top sign-off, `signoff/rxeq_top_linkfix.toml` | SIGNOFF PASS, 30 checks, `--record`: no cell added or removed, setup +49.0 ps at SS, hold +17.3 ps at FF, IR 0.695%, bench 11 of 11, gatesim 22 of 22, coverage 98.96% / 95.24%, mutants 29 of 30 (control 17 of 20), DRC and LVS clean. The run of 2f97a12, before the bench's controller kept the LMS start of the integration notes, failed `gatesim` on `+test=powerup` (finding 33) | Register link ECO of the tile, section Sign-off of the top | b3e935c |
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
@@ -202,11 +203,11 @@ Open in the ECO:
   the ECO, which the model does not show (`make startup-late`). The
   integration notes now ask for LMS within 128 cycles of cycle 1,000 and
   the top bench's controller keeps it; the mechanism is not known.
-- Release 1.1 is not made yet: `make signoff` from a clean clone of the
-  final commit, `signoff run --release` on the top's ECO configuration at
-  that commit and the record are open. `make signoff` from a clean clone
-  of 2f97a12 passed every step but the top's sign-off run (run Make
-  signoff of release 1.1 from a clean checkout).
+- Release 1.1 is not named yet: both ECO configurations give SIGNOFF PASS
+  and pass the release bars at 2459a03, but `make signoff` from a clean
+  clone of that commit has no record yet. The one from a clean clone of
+  2f97a12 passed every step but the top's sign-off run (run Make signoff
+  of release 1.1 from a clean checkout).
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
