@@ -18,11 +18,12 @@ Both ECO sign-off runs ended with SIGNOFF PASS::
   SIGNOFF PASS rxeq_lane_linkfix: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS rxeq_top_linkfix: 31 passed; not applicable: antenna, rebuilt, faults
 
-The own checks on 1.1 and ``make handoff`` were still running when this
-record was written, at 04:15; their outcome is not recorded here, and the
-run's end and exit status are not known. On commit 2f97a12 the same steps
-passed on the same databases (run Make signoff of release 1.1 from a clean
-checkout).
+The own checks on 1.1 (flat timing, flat IR with the per-instance map,
+n-well taps, scan shift, four-state reset, routed utilization, SLVT share)
+and ``make handoff`` passed. The run took 2:00:18 (``/usr/bin/time``, 534%
+CPU) and ended with exit status 0::
+
+  signoff: every step passed
 
 Steps and times
 ---------------
@@ -41,7 +42,7 @@ merge of the patched tiles into the top, views  03:33           no cell added or
 configuration                                                   ``record`` 17 of 17 equal
 ``signoff run`` of the top's ECO configuration  04:13           SIGNOFF PASS, 31 checks,
                                                                 ``record`` 17 of 17 equal
-own checks on 1.1, ``make handoff``             not recorded    running at 04:15
+own checks on 1.1, ``make handoff``             04:28           all pass  
 ==============================================  ==============  ==============================
 
 Comparison with the recorded build

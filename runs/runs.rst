@@ -283,7 +283,7 @@ cell area in um2 with taps.
    * - Make signoff of release 1.1 at 2459a03 from a clean checkout
      - 2459a03
      - release 1.0 rebuilt, the ECO, both sign-off runs SIGNOFF PASS with
-       every record figure equal; own checks and hand-off not recorded
+       every record figure equal; own checks and hand-off pass, exit 0
      - tile +17.1; top +49.0
      - 0.0 / 0.0
      - tile +6.7; top +17.3

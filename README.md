@@ -194,7 +194,7 @@ chains, runs the release's repair round and keeps every other cell in place
 | top sign-off, `signoff/rxeq_top_linkfix.toml` | SIGNOFF PASS, 30 checks, `--record`: no cell added or removed, setup +49.0 ps at SS, hold +17.3 ps at FF, IR 0.695%, bench 11 of 11, gatesim 22 of 22, coverage 98.96% / 95.24%, mutants 29 of 30 (control 17 of 20), DRC and LVS clean. The run of 2f97a12, before the bench's controller kept the LMS start of the integration notes, failed `gatesim` on `+test=powerup` (finding 33) | Register link ECO of the tile, section Sign-off of the top | b3e935c |
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
 | `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
-| `make signoff` from a clean clone | both ECO sign-off runs SIGNOFF PASS (tile 29, top 31 checks, `record` 17 of 17 each); layouts equal to this machine's build; own checks and hand-off not ended at the time of the record | Make signoff of release 1.1 at 2459a03 from a clean checkout | 2459a03 |
+| `make signoff` from a clean clone | both ECO sign-off runs SIGNOFF PASS (tile 29, top 31 checks, `record` 17 of 17 each); layouts equal to this machine's build; own checks and `make handoff` pass; `signoff: every step passed`, exit 0 | Make signoff of release 1.1 at 2459a03 from a clean checkout | 2459a03 |
 | start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model acquires all with LMS 400 cycles late | Bench runs for the register link ECO | e726dc7 |
 | CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` (7e3aa1a); pass in 33.9 minutes at a lower priority beside a clean-clone `make signoff` and two release-bar runs (2459a03) | CI run | 7e3aa1a, 2459a03 |
 
@@ -206,11 +206,11 @@ Open in the ECO:
   the top bench's controller keeps it; the mechanism is not known.
 - Release 1.1 is not named yet. At 2459a03 both ECO configurations give
   SIGNOFF PASS and pass the release bars, and `make signoff` from a clean
-  clone of that commit gave SIGNOFF PASS at both levels with every record
-  figure equal (run Make signoff of release 1.1 at 2459a03 from a clean
-  checkout); its own checks and hand-off steps had not ended when this
-  README was written, so the run has no exit status on record. On 2f97a12
-  the same steps passed on the same databases.
+  clone of that commit passed every step, both sign-off runs SIGNOFF PASS
+  with every record figure equal (run Make signoff of release 1.1 at
+  2459a03 from a clean checkout). Left for naming the release: comparing
+  that run's own-check figures and hand-off sums with the records, and the
+  release record itself.
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
