@@ -958,10 +958,12 @@ patched tiles merged in. The sign-off runs read the same databases.
 ``make handoff`` runs ``make flat-ir`` and copies the map beside the views,
 then writes ``SHA256SUMS`` over every file.
 
-The views of release 1.0 come from ``make signoff`` on a clean clone of
-commit 8fe3373, and their sums are listed in the run Release 1.0 from a
-clean checkout. A rebuild gives the same files, except for the dates in the
-GDS and SPEF files and the order of lines in the top's Liberty views.
+The views of release 1.1 come from ``make signoff`` on a clean clone of
+commit 2459a03, and those of release 1.0 from the same on commit 8fe3373.
+Their sums are listed in the runs Release 1.1 from a clean checkout and
+Release 1.0 from a clean checkout. A rebuild gives the same files, except
+for the dates in the GDS and SPEF files and, in release 1.0, the order of
+lines in the top's Liberty views.
 
 The top's views are written from the repaired top with its parasitics and
 the tile's views of the same corner. The SRAM has only a typical model, so
@@ -993,7 +995,9 @@ Register link ECO of the specification). For the integrator:
   round number, so ``link_req_ready`` rises a few cycles later than in
   release 1.0. The parser's timeout and the management stream are
   unchanged, and the start-up sequence of section Management stream needs
-  no change.
+  no new write. The first access after a lane reset is answered about 22
+  lane cycles later, so a controller must still start LMS within 128
+  cycles of cycle 1,000 (section Clock recovery start-up).
 - No response appears while ``link_lane_reset`` is high.
 - The eye result stream keeps release 1.0's behaviour, including its fault
   around a lane reset (section Eye result stream of the interface chapter):

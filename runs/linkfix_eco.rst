@@ -240,8 +240,8 @@ of ``make linkfix-flat-ir``, which read the top's passing run: 0.991% at
 What was not run
 ----------------
 
-- ``make signoff`` from a clean clone at the release commit (run Make
-  signoff of release 1.1 from a clean checkout).
+- ``make signoff`` from a clean clone was run later, at commit 2459a03,
+  which became release 1.1 (run Release 1.1 from a clean checkout).
 - The sweeps of the tile's ``+test=fastcore`` and the top's new runs on the
   released RTL were run on the first form of the patch only (run Bench runs
   for the register link ECO).

@@ -280,10 +280,11 @@ cell area in um2 with taps.
      - 0
      - 0
      - 2,794.5 (tile, 58.0%); 1,042.8 (top's own cells)
-   * - Make signoff of release 1.1 at 2459a03 from a clean checkout
+   * - Release 1.1 from a clean checkout
      - 2459a03
      - release 1.0 rebuilt, the ECO, both sign-off runs SIGNOFF PASS with
-       every record figure equal; own checks and hand-off pass, exit 0
+       every record figure equal; own checks and hand-off pass, exit 0;
+       release bars PASS at both levels on that build; 2 h 0 min
      - tile +17.1; top +49.0
      - 0.0 / 0.0
      - tile +6.7; top +17.3
