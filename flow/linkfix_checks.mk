@@ -70,3 +70,13 @@ startup-late: linkfix-src
 			tail -n 1 build/startup_late_$$name.log; \
 		done; \
 	done
+
+# tile's +test=fastcore over the core clock's start, period and release
+# times, on both RTLs; fails only if a case gives no verdict
+.PHONY: fastcore-sweep
+fastcore-sweep: linkfix-src
+	@for rtl in $(LINKFIX_SRC)/rtl rtl; do \
+		name=$$(echo $$rtl | tr / _); \
+		tests/fastcore_sweep/run.sh build/fastcore_sweep/$$name $$rtl > build/fastcore_sweep_$$name.log || exit 1; \
+		cat build/fastcore_sweep_$$name.log; \
+	done

@@ -83,14 +83,16 @@ f86f65f)::
 
 The first request is taken nine core edges later than with the first form
 of the patch, since the core now waits for the lane to note its round at
-two edges in a row. The sweeps below were run on the first form of the
-patch and were not repeated on the final one.
+two edges in a row. The sweeps below were first run on the first form of
+the patch, and ``make fastcore-sweep`` (``tests/fastcore_sweep/run.sh``)
+repeats them on the final bench, that of release 1.1 (commit 2459a03).
 
 The start of the core clock, its period and both release times are
 plusargs of the run (``+core_shift_ns``, ``+core_period_ns``,
 ``+lane_release_ns``, ``+core_release_ns``), and the spacing and phase of
 the run were chosen from the sweeps below. Every combination that failed,
-failed on ``link_req_ready`` first.
+failed on ``link_req_ready`` first. On the first form of the patch the
+sweeps gave:
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +128,73 @@ of 0.80 to 0.90 ns, and a finer sweep in steps of 0.01 ns also failed at
 core period of 1.862 ns no case failed, so the run does not fail on the
 released RTL at the nominal frequencies.
 
+The script builds the final tile bench with Verilator against the RTL
+directory it is given and runs every case of the three sweeps. The record
+of the first form does not give its grid of release times and core periods,
+so the script has a grid of its own with the same counts. In the first two
+sweeps the core clock starts at 121 instants every 0.05 ns and on the
+lane's second to eighth edges, and for each start the raw lane reset is
+released at 0.1 to 5.5 ns in steps of 0.6 ns and the raw core reset at 0.1
+to 5.1 ns in steps of 1 ns. The third sweep takes seven core periods in
+equal steps from 0.800 to 1.000 ns, with 61 starts and two lane releases
+for each. On the final bench it gives::
+
+  fastcore-sweep: core 0.931 ns on rtl: 36 of 7680 cases fail
+  fastcore-sweep: core 1.862 ns on rtl: 0 of 7680 cases fail
+  fastcore-sweep: core 0.80 to 1.00 ns on rtl: 24 of 854 cases fail
+  fastcore-sweep: core 0.931 ns on build/linkfix/src/rtl: 0 of 7680 cases fail
+  fastcore-sweep: core 1.862 ns on build/linkfix/src/rtl: 0 of 7680 cases fail
+  fastcore-sweep: core 0.80 to 1.00 ns on build/linkfix/src/rtl: 0 of 854 cases fail
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period
+     - released RTL fails, first form
+     - released RTL fails, final bench
+     - patched RTL fails, final bench
+   * - 0.931 ns
+     - 33 of 7,680
+     - 36 of 7,680
+     - 0 of 7,680
+   * - 1.862 ns
+     - 0 of 7,680
+     - 0 of 7,680
+     - 0 of 7,680
+   * - 0.80 to 1.00 ns
+     - 22 of 854
+     - 24 of 854
+     - 0 of 854
+
+The counts on the released RTL differ from those of the first form. The
+grids may differ as well, so the two were not compared case by case, but
+the failures fall in the same places. Every failing case fails on
+``link_req_ready`` first, as in this line of the script's list of failing
+cases (sweep, core start shift, core period, lane and core release)::
+
+  1 3.387 0.931 1.3 0.1 fail BENCH FAIL: link_req_ready high while a request is outstanding or returning (at 15.096 ns)
+
+At 0.931 ns all 36 cases start the core clock on a lane edge, the third to
+the eighth, with the lane reset released 1.96 to 2.69 ns before the first
+core edge. In the third sweep the failing cases have core periods of 0.800
+to 0.900 ns, and none fails from 0.933 ns up. The patched RTL passes every
+case of the three sweeps.
+
+The script exits 1, with no count lines, when the RTL directory or one of
+its files is missing, when the build fails and when a case ends without a
+``BENCH PASS`` or ``BENCH FAIL`` line. It was seen to stop on each of these
+with copies of the released RTL, one without ``lane_link.sv``, one with a
+syntax error in it and one whose ``sync_bit`` ends the simulation at
+5 ns::
+
+  fastcore-sweep: no verdict in build/sweep/bad_finish_out/logs/1_0.000_0.931_0.1_1.1.log
+  xargs: bash: exited with status 255; aborting
+  fastcore-sweep: not every case gave a verdict
+
 The failure depends on the start state. From random start states
 (``+verilator+rand+reset+2``) the released RTL failed with 1 of 5 seeds.
-The patched RTL passed with 10 seeds and from all ones.
+The patched RTL passed with 10 seeds and from all ones. Neither these runs
+nor the finer sweep in steps of 0.01 ns were repeated on the final bench.
 
 Top run ``+test=powerup``
 -------------------------
@@ -193,6 +259,61 @@ within 2.02 codes after cycle 3,000, with no wrong decision word.
 ``LANE_RESET`` reads 0 as soon as the raw resets are released, whether or
 not the lane clocks run, so the bring-up step that polls it does not show a
 lane whose clock has not started.
+
+The runs above were made with the bench of the first form of the patch.
+The final bench, that of release 1.1 (commit 2459a03), was
+built with the Verilator and compile commands of ``make linkfix-bench-top``,
+with ``rtl/`` in place of the patched copy, by a one-off script that is not
+kept in the project, and run from the reset state,
+from all ones and from the random start states of seeds 1 to 3
+(``+verilator+rand+reset+2``). The patched RTL was built and run the same
+way for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - start state
+     - ``+test=powerup``
+     - ``+test=lateresponse``
+   * - released
+     - reset state
+     - BENCH PASS
+     - BENCH PASS
+   * - released
+     - all ones, seeds 1 to 3
+     - BENCH PASS in each
+     - not run
+   * - patched
+     - reset state
+     - BENCH PASS
+     - BENCH PASS
+   * - patched
+     - all ones, seeds 1 to 3
+     - BENCH PASS in each
+     - not run
+
+Lines of the final bench on the released RTL from the reset state::
+
+  note: LANE_RESET reads 0 at 140.3 ns, before any lane clock has started
+  note: read of lane 4 before its clock starts answered after 69 core cycles
+  note: lane 5: 0x01 to 01 for lane cycle 0, presented at 0, answered at 26
+  note: lane 3: 0x88 to 03 for lane cycle 1000, presented at 1014, answered at 1038
+  note: lane 0: -50 ppm, sampling phase 119.54 at cycle 0, lock at lane cycle 172, worst phase error after cycle 3000 1.87 codes
+  note: lane 4: 100 ppm, sampling phase 80.92 at cycle 0, lock at lane cycle 506, worst phase error after cycle 3000 1.05 codes
+  BENCH PASS
+
+In that run the writes were presented up to 107 lane cycles after their
+cycles and answered up to 131 cycles after. ``CONTROL`` 0x3 of cycle 1000,
+which starts LMS, was answered 49 to 63 cycles late. Every lane locked by
+cycle 506 and stayed within 2.03 codes after cycle 3,000, with no wrong
+decision word. From seed 2 lane 0 starts at 14.54 codes and locks at lane
+cycle 171. On the patched RTL from the reset state the writes were answered
+up to 183 cycles late and LMS started 55 to 89 cycles late, and in every run
+of the patched RTL each lane locked by cycle 506. ``+test=lateresponse``
+gives the same lines on both RTLs apart from the simulator's times, with 25
+accesses timed out and 19 trials answering a later word of the stopped
+lane.
 
 Top run ``+test=lateresponse``
 ------------------------------

@@ -243,11 +243,10 @@ tile).
 | `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
 | `make signoff` from a clean clone | both ECO sign-off runs SIGNOFF PASS (tile 29, top 31 checks, `record` 17 of 17 each); layouts equal to this machine's build; own checks and `make handoff` pass; `signoff: every step passed`, exit 0; `signoff run --release` on that build: SIGNOFF PASS at both levels | Release 1.1 from a clean checkout | 2459a03 |
 | start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model acquires all with LMS 400 cycles late | Bench runs for the register link ECO | e726dc7 |
+| `make fastcore-sweep` and the top's new runs on both RTLs | the tile's `+test=fastcore` over 7,680 core clock starts and release times at a core period of 0.931 ns, as many at 1.862 ns and 854 at 0.80 to 1.00 ns: the released RTL fails 36, 0 and 24 cases, the patch none; the top's `+test=powerup` (reset state, all ones, three seeds) and `+test=lateresponse` pass on both RTLs at nominal clocks | Bench runs for the register link ECO | 2459a03 (RTL and benches) |
 | CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` (7e3aa1a); pass in 33.9 minutes at a lower priority beside a clean-clone `make signoff` and two release-bar runs (2459a03) | CI run | 7e3aa1a, 2459a03 |
 
-Open in the ECO, besides the items under Status:
-- The sweeps of the tile's `+test=fastcore` and the top's new runs on the
-  released RTL were run on the first form of the patch only.
+What stays open in the ECO is listed under Status.
 
 ## Building and testing
 
@@ -299,7 +298,9 @@ placed tile's (`build/rxeq_lane/views_placed`).
 
 Other targets: `make lane-place`, `make lane-eco`, `make top-place`, `make
 top-final-views`, `make pictures`, `make top-route-image`, `make bench`,
-`make mutants`, `make mutant-proofs`, `make top-bumps-check`, and the
+`make mutants`, `make mutant-proofs`, `make top-bumps-check`, the register
+link studies `make link-proof-long`, `make startup-late` and `make
+fastcore-sweep` (each a few minutes to half an hour, outside CI), and the
 failing cases of the own checks (`make own-checks-test`,
 `flat-timing-test`, `flat-ir-test`, `wells-check-test`). The stages of each
 level are in `flow/rxeq_lane.mk` and `flow/rxeq_top.mk`, and each stage
