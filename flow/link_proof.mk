@@ -5,7 +5,7 @@ PYTHON ?= python3
 LINK_PROOF_TASKS := safety_patch metastable_patch response_patch response_nominal_patch \
 	response_ratio3_patch response_metastable_patch response_nominal_metastable_patch \
 	live_nominal_patch live_ratio3_patch cover_patch nominal_patch nominal_metastable_patch \
-	quiet_patch probe_patch safety_release
+	quiet_patch probe_patch safety_release safety_release_data live_ratio3_entered_before_low
 # liveness with the ratio model and late synchronizers: over ten minutes,
 # so it runs by its own target and not in CI
 LINK_PROOF_LONG_TASKS := live_ratio3_metastable_patch
@@ -85,27 +85,34 @@ define link_proof_run
 	@echo "link-proof: every task ended as expected"
 endef
 
-link-proof: linkfix-src
+link-proof: linkfix-src link-mutants
 	$(call link_proof_run,$(LINK_PROOF),$(LINK_PROOF_TASKS),formal/link_proof.sby)
 
 link-proof-long: linkfix-src
 	$(call link_proof_run,$(LINK_PROOF)_long,$(LINK_PROOF_LONG_TASKS),formal/link_proof.sby)
 
-# probes of the third review of the handshake, with two mutants of the patch
-# that they must catch, and the eye result stream's listed miss
+# probes of the third review of the handshake, with mutants of the patch that
+# they must kill or prove harmless, and the eye result stream's listed miss
 LINK_REVIEW := build/formal/link_review
 LINK_REVIEW_MUTANTS := build/formal/link_review_mutants
 LINK_REVIEW_TASKS := probes probes_metastable probes_late probes_late_metastable safety_late \
 	safety_late_metastable data_link data_link_metastable stale sanity_ready mutant_chosen_kept \
-	mutant_ready_refuse mutant_episode_kept mutant_acknowledge_kept eye_quiet eye eye_open data
+	mutant_ready_refuse mutant_episode_kept mutant_acknowledge_kept mutant_entered_before_low \
+	mutant_chosen_enter_high mutant_accessing_never_set eye_quiet eye eye_open data
 
-.PHONY: link-review
+LINK_MUTANTS := chosen_kept ready_refuse episode_kept acknowledge_kept entered_before_low \
+	chosen_enter_high accessing_never_set
 
-link-review: linkfix-src
+.PHONY: link-review link-mutants
+
+# the mutant copies of lane_link.sv, read by link-review and link-proof
+link-mutants: linkfix-src
 	rm -rf $(LINK_REVIEW_MUTANTS)
-	for mutant in chosen_kept ready_refuse episode_kept acknowledge_kept; do \
+	for mutant in $(LINK_MUTANTS); do \
 		mkdir -p $(LINK_REVIEW_MUTANTS)/$$mutant && \
 		patch -s -F 0 -o - $(LINKFIX_SRC)/rtl/lane_link.sv formal/link_mutants/$$mutant.patch \
 			> $(LINK_REVIEW_MUTANTS)/$$mutant/lane_link.sv || exit 1; \
 	done
+
+link-review: linkfix-src link-mutants
 	$(call link_proof_run,$(LINK_REVIEW),$(LINK_REVIEW_TASKS),formal/link_review.sby)

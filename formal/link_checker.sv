@@ -116,7 +116,9 @@ module link_checker (
       response_single:    assert (!request_answered);
       response_data:      assert (link_rsp_rdata == request_wdata && link_rsp_error == request_write);
       response_not_reset: assert (!request_in_reset);
+`ifndef LINK_DATA_ONLY
       response_lane_up:   assert (!link_lane_reset);
+`endif
     end
   end
 

@@ -154,7 +154,7 @@ that prove, and rule 3 of the Register link section gives these figures.
 Tasks and results
 -----------------
 
-``formal/link_proof.sby`` has sixteen tasks. The unbounded tasks use ``abc
+``formal/link_proof.sby`` has eighteen tasks. The unbounded tasks use ``abc
 pdr``. k-induction with ``smtbmc`` cannot close here, because a step
 without a clock edge repeats any state, and on ``quiet_patch`` it returned
 an induction trace at depth 30 where ``pdr`` proves. The release task is a
@@ -188,6 +188,8 @@ task                                   expected   outcome
 ``quiet_patch``                        pass       PASS
 ``probe_patch``                        pass       PASS
 ``safety_release``                     fail       FAIL
+``safety_release_data``                fail       FAIL
+``live_ratio3_entered_before_low``     fail       FAIL
 ``live_ratio3_metastable_patch``       pass       PASS
 =====================================  =========  =========
 
@@ -327,6 +329,21 @@ of the probe of the time:
 Released RTL
 ------------
 
+Since the checker gained ``response_lane_up`` (commit 8a80f2f),
+``safety_release`` fails that assertion first, at step 23: the released
+link raises ``link_rsp_valid`` while ``link_lane_reset`` is high, which
+finding 29 of the design review removed. ``safety_release_data`` leaves
+that one assertion out (``LINK_DATA_ONLY``) and fails ``response_data`` at
+step 24 with the trace below, the fault of the run Surviving mutants
+against the frozen RTL (section Link fault of the RTL with a fast core
+clock)::
+
+  step  16  accept    data 0x3ffffffc
+  step  19  access    data 0x3ffffffc
+  step  20  done      data 0x3ffffffc
+  step  22  accept    data 0x1ffffffc
+  step  24  response  data 0x3ffffffc
+
 Both raw resets are low until step 2 (core) and step 3 (lane). A raw core
 reset pulse at step 8 gives ``core_reset`` at steps 10 to 12, which
 re-raises ``cancel`` one core cycle after the core had dropped it. The
@@ -415,3 +432,109 @@ Not modelled
   change of ``sync_bit`` in the patch is not followed by it.
 - The bounded response was run with K = 3 and at the nominal ratio only,
   and with no reset after power-up.
+
+Survivors of the top's mutants
+------------------------------
+
+The ``mutants`` check of the top's sign-off run of release 1.1, with the
+top bench, left four mutants of the patched link alive. Line numbers are
+those of the patched ``lane_link.sv``::
+
+  93,control,survived: lane_link.sv:199: u_lane3.u_link.lane_entered_before stuck at 0
+  95,control,survived: lane_link.sv:211: u_lane6.u_link.core_enter stuck at 1 in 'core_enter && !cancel', in the logic of u_lane6.u_link.chosen
+  111,control,survived: lane_link.sv:344: the value after 'accessing <= 1'b0;' inverted in 'accessing <= 1'b1;', in the logic of u_lane1.u_link.accessing
+  1,all,survived: lane_link.sv:407: bit 0 of the value after 'if (lane_reset) begin' inverted, in the logic of u_lane7.u_link.lane_awake
+
+The three control mutants are now patches in ``formal/link_mutants``, each
+with a task of ``make link-review`` that runs the probes with the RTL
+synchronizers, as for the earlier mutants. Survivor 93 drives
+``lane_entered_before`` with a constant 0, so the core enters link reset
+only on its own reset or on ``link_lane_reset``, never on seeing the lane
+enter. Survivor 95 changes the condition in the logic of ``chosen`` alone,
+so its copy splits the block and keeps the logic of ``episode``. ``chosen``
+can then be set only while ``cancel`` is high. Survivor 111 writes 0 where
+the start of an access writes 1, so ``accessing`` is never set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - task
+     - expected
+     - outcome
+     - time
+   * - 93
+     - ``mutant_entered_before_low``
+     - pass
+     - proved
+     - 10 s
+   * - 95
+     - ``mutant_chosen_enter_high``
+     - pass
+     - proved
+     - 12 s
+   * - 111
+     - ``mutant_accessing_never_set``
+     - fail
+     - ``access_alone`` and ``access_single`` at step 56
+     - 3 s
+   * - 1
+     - none
+     - none
+     - not judged (finding 30)
+     - none
+
+The times are those of each task run alone at nice 10, at a load average
+of 11 to 17. In the trace of survivor 111 a request is accepted at step 52
+and carried out at step 55. With ``accessing`` low, ``access_valid`` stays high and the lane
+starts the same request again at step 56, as the first access ends. The
+target's run below failed the same two assertions at step 74.
+
+Survivor 93 proves every safety property and probe, but it is not
+harmless. The liveness task with the ratio model (``live_ratio3_patch``),
+run once on the mutant copy from a copy of ``formal/link_proof.sby``, fails
+``live_ready`` at step 169 after 214 s. A raw lane reset at step 25 ends ``link_lane_reset`` after
+step 29, while the lane's own reset lasts until step 33, so the core leaves
+at step 34 on the round that the lane noted before it (finding 31 of the
+design review). The lane then waits in link reset for a ``cancel`` that the
+core no longer raises, and ready stays low. ``live_nominal_patch`` proves
+with it (70 s). ``make link-proof`` therefore has the task
+``live_ratio3_entered_before_low``, the ratio model's liveness task on the
+mutant copy, which must fail. In two runs of the target it failed
+``live_ready`` at step 165 after 311 s and 521 s, beside the other tasks,
+so the link proof kills survivor 93 and the bench does not. The whole
+target, with this task and ``safety_release_data``, took 14 min 8 s and
+17 min 24 s (wall) at four jobs, ``live_ratio3_patch`` being the longest
+task in both.
+
+Survivor 95 also proves both liveness tasks in single runs
+(``live_nominal_patch`` 69 s, ``live_ratio3_patch`` 938 s). The core sets
+``chosen`` only in link reset, while ``cancel`` is high, which would explain
+why the mutant changes nothing.
+
+Survivor 1 resets ``lane_awake`` to 01, so the lane can end its flush one
+lane edge early, on the reset value of the flush acknowledge synchronizer.
+It is the eye result stream's flush guard, like the tile's survivors 23 and
+97 (run Register link ECO of the tile, section Sign-off of the tile), and
+no task can judge it. ``eye``, ``eye_open`` and ``data`` fail on the patch
+itself (finding 30 of the design review), so a failure on the mutant says
+nothing. ``eye_quiet`` proves on the patch but has no reset after power-up,
+when the core's flush acknowledge is high anyway. A single run of it on a
+copy with the mutation proved in 6 s, which shows only that. No task was
+added for it, and it stays listed.
+
+``make link-review`` on the RTL of release 1.1 with these changes ran its 21 tasks
+in 61 s (wall) at four jobs and nice 10, at a load average of 3. Each new
+task took 47 to 51 s there, of which ``abc pdr`` took 10 s, 14 s and 2 s.
+The new lines::
+
+  link-proof: mutant_entered_before_low PASS 0 180
+  link-proof: mutant_chosen_enter_high PASS 0 170
+  link-proof: mutant_accessing_never_set FAIL 0 195
+  ... summary:   failed assertion link_harness.\u_checker.access_alone at link_checker.sv:130.7-130.49 step 74
+  ... summary:   failed assertion link_harness.\u_checker.access_single at link_checker.sv:127.7-127.61 step 74
+  link-proof: every task ended as expected
+
+The new mutants were run with the RTL synchronizers only, not with the
+metastable stand-in or the late lane reset. The top's ``mutants`` check
+was not run again.
