@@ -230,10 +230,10 @@ tile).
 
 | item | result | run | commit |
 |---|---|---|---|
-| `make link-proof` | every task ends as expected: the release fails `response_lane_up` at step 23 and, with that assertion left out, `response_data` at step 24 with the recorded trace; the patch proves safety unbounded at any clock ratio and stop, with and without metastable synchronizers, answers within 16 core cycles (ratio up to three) and 6 (nominal), 20 and 7 with metastable synchronizers, and after resets until a quiet point answers every request and raises ready again (`live_ratio3_patch`, `live_nominal_patch`, `probe_patch`) | Register link proof | 4cbc137 |
+| `make link-proof` | every task ends as expected: the release fails `response_lane_up` at step 23 and, with that assertion left out, `response_data` at step 24 with the recorded trace; the patch proves safety unbounded at any clock ratio and stop, with and without metastable synchronizers, answers within 16 core cycles (ratio up to three) and 6 (nominal), 20 and 7 with metastable synchronizers, and after resets until a quiet point answers every request and raises ready again (`live_ratio3_patch`, `live_nominal_patch`, `probe_patch`) | Register link proof | 4cbc137, 366112a (release tasks) |
 | `make link-proof-long` | `live_ratio3_metastable_patch` proves (about 20 minutes) | Register link proof | f86f65f |
 | `make link-review` | the third review's probes prove on the patch and fail on two mutants; the eye result stream fails as a listed miss (finding 30) | Register link proof, design review | 8a80f2f |
-| the top's surviving mutants in the link | `accessing` never set: killed by `make link-review`; `lane_entered_before` held low: proves every safety property and probe, killed by the liveness task `live_ratio3_entered_before_low` of `make link-proof` (step 165); the enter condition of `chosen` held high: proves every safety property, probe and both liveness tasks, listed as harmless; `lane_awake` in lane 7: no task can judge it (finding 30) | Register link proof, section Survivors of the top's mutants | LINKPROOF_COMMIT |
+| the top's surviving mutants in the link | `accessing` never set: killed by `make link-review`; `lane_entered_before` held low: proves every safety property and probe, killed by the liveness task `live_ratio3_entered_before_low` of `make link-proof` (step 165); the enter condition of `chosen` held high: proves every safety property, probe and both liveness tasks, listed as harmless; `lane_awake` in lane 7: no task can judge it (finding 30) | Register link proof, section Survivors of the top's mutants | 366112a |
 | tile ECO | 15 registers added, 11 changed, 82 cells added and 16 removed, no repair needed; frozen: 82 added, 16 removed, 0 resized or moved, 184 nets rerouted (targets 105, 22, 230) | Register link ECO of the tile | 8a80f2f |
 | tile timing | setup +17.1 ps at SS, hold +6.7 ps at FF (release +17.8 and +6.7 ps) | Register link ECO of the tile | 8a80f2f |
 | tile abstract | equal to release 1.0 (pins, pin order, outline) | Register link ECO of the tile | 8a80f2f |
