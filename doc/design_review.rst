@@ -765,13 +765,23 @@ raised.
        accesses; the top bench's controller keeps and checks that. At RTL,
        with LMS starting 214 cycles late, 21 of 64 cases acquire on the
        patched tile and 44 of 64 on the released one; with LMS 128 cycles
-       late all 64 do. Not designed: the mechanism of the false lock and
-       the model's disagreement (it acquires every case with LMS 400 cycles
-       late).
+       late all 64 do. The mechanism is known: LMS lowers ``TAP2`` when it
+       adapts at a late sampling point, a lower ``TAP2`` moves the phase
+       detector's zero later, and the two run away to a second stable
+       point about 31 codes late with ``TAP2`` near -5. The lane model
+       shows it too when it gets the bench's channel, and follows the RTL
+       edge for edge. Whether a start-up falls into it depends on the data
+       after the LMS start, and with LMS on time 4 of 21 alignments of
+       PRBS31 fail some cases (30 of 64 at the worst), so the 128-cycle
+       rule covers the bench's alignment only. Not designed: a start-up
+       sequence that avoids the second point for every data alignment.
      - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
        1 on both netlists); the bench at RTL with
        ``+verilator+rand+reset+2``, seed 2 of 33; ``make startup-late``
        (run Bench runs for the register link ECO, section Top run
        ``+test=powerup`` from random start states). With the rule the top's
-       sign-off run of commit b3e935c passes ``gatesim``.
-     - open (mechanism); worked round by the rule
+       sign-off run of commit b3e935c passes ``gatesim``. The mechanism,
+       the model against the RTL and the data alignments are in the run
+       Start-up with a late LMS start (``tests/startup_late/trace.sh``,
+       ``model/startup_trace.py``).
+     - open (sequence); mechanism known

@@ -721,16 +721,24 @@ after their cycles. The decisions are valid but wrong until LMS has opened
 the eye, which took up to 1,200 cycles after LMS starts in the model, so
 data should not be used before cycle 3,000.
 
-The RTL tolerates less than the model. With the two writes of cycle 1,000
+The sequence is sensitive to a late LMS start. With the two writes of cycle 1,000
 issued late, so that ``CONTROL`` starts LMS at cycle 1,128, all 64 cases of
 +/-50 and +/-100 ppm and start phases 0 to 120 in steps of 8 acquire, on
 release 1.0 as on 1.1; with LMS starting at cycle 1,214, 20 cases fail on
 release 1.0 and 43 on 1.1, each at a false lock about 31 codes from the
 lock point with ``TAP2`` negative (``make startup-late``, tile bench at
-RTL; design review, finding 33). The model acquires every case with LMS up
-to 400 cycles late. Until this is understood, have ``CONTROL`` 0x3 land
-within 128 cycles of cycle 1,000. On release 1.1 the first access after a
-lane reset is answered about 22 lane cycles later than on release 1.0, so a
+RTL; design review, finding 33). LMS lowers ``TAP2`` when it adapts at a
+late sampling point, and a lower ``TAP2`` moves the phase detector's zero
+later, so the two can run away together to that second point. Whether a
+start-up falls into it depends on the data that follows the LMS start. The
+lane model, given the bench's channel, shows the same false locks, and
+with LMS on time 4 of 21 alignments of PRBS31 still fail some cases, 30 of
+64 at the worst (run Start-up with a late LMS start). The sequence above
+therefore does not acquire every case for every data pattern, and a
+sequence that does is not yet known. Have ``CONTROL`` 0x3 land within 128
+cycles of cycle 1,000, which covers the bench's alignment. In the false
+locks traced with the study pulse, ``TAP2`` read -5 or -6 after cycle
+3,000. On release 1.1 the first access after a lane reset is answered about 22 lane cycles later than on release 1.0, so a
 controller that starts several lanes at once has less time in hand. Give
 the two writes of cycle 1,000 precedence over other writes and read-backs.
 The writes of cycle 0 tolerate more: issued at cycle 200 (answered up to

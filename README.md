@@ -55,7 +55,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | ECO of the top | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2459a03 |
 | symbols per cycle | at least 24 | 24 (both levels) | Release run | 2459a03 |
 | sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2459a03 |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Release run | 17c95c6 model, 2459a03 |
+| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31 (30 of 64 at the worst), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, STARTUP_COMMIT |
 | mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2459a03 |
 | coverage | 90% lines and branches | tile 99.3% / 94.9%, top 98.96% / 95.24% | Release run | 2459a03 |
 | gate simulation, synthesized and final netlists | every run passes | tile 20 of 20, top 22 of 22, each from three random start states and all ones | Release run | 2459a03 |
@@ -87,9 +87,11 @@ Closed:
   the per-instance map, scan shift through every chain, four-state reset
   simulation, n-well taps of the merged layout, tile floorplan and routed
   utilization, SLVT share.
-- Clock recovery start-up: a sequence of register writes that acquires
-  every case of the study, in the integration notes, with two tile bench
-  runs and two top bench runs that follow it, one of them from power-up.
+- Clock recovery start-up: a sequence of register writes, in the
+  integration notes, that acquires every case of the study on the data of
+  the study and the benches, with two tile bench runs and two top bench
+  runs that follow it, one of them from power-up. It does not acquire every
+  case for every data pattern (finding 33, under Open).
 - Hand-off views of both releases (`make handoff-1.0`, `make handoff`), with
   the per-instance IR map.
 - Release 1.0 at commit 8fe3373 and release 1.1 at commit 2459a03 (see
@@ -109,12 +111,18 @@ Open:
   ratio model); run Register link proof, section Survivors of the top's
   mutants.
 - Finding 33 of the design review: the start-up sequence of the integration
-  notes ends in a false lock at RTL from many start phases when LMS starts
-  about 200 cycles late, on release 1.0 as on 1.1, while the reference
-  model acquires every case with LMS 400 cycles late (`make startup-late`).
-  The integration notes ask for LMS to start within 128 cycles of cycle
-  1,000, where every case of the grid acquires at RTL, and the top bench's
-  controller keeps that limit. The mechanism is not known.
+  notes can end in a false lock about 31 codes late with `TAP2` near -5.
+  LMS lowers `TAP2` when it adapts at a late sampling point, and a lower
+  `TAP2` moves the phase detector's zero later, so the two run away
+  together. On the bench's data it happens when LMS starts about 200 cycles
+  late (`make startup-late`, release 1.0 as 1.1), and the integration notes
+  ask for LMS within 128 cycles of cycle 1,000, which the top bench's
+  controller keeps. On other stretches of PRBS31 it happens with LMS on
+  time as well: the lane model, which follows the RTL edge for edge on the
+  bench's channel, fails some cases at 4 of 21 alignments (30 of 64 at the
+  worst). The reference model's own sweep acquired because its channel
+  sends other data. A sequence that acquires for every data pattern is not
+  known (run Start-up with a late LMS start).
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
@@ -247,7 +255,7 @@ tile).
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
 | `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
 | `make signoff` from a clean clone | both ECO sign-off runs SIGNOFF PASS (tile 29, top 31 checks, `record` 17 of 17 each); layouts equal to this machine's build; own checks and `make handoff` pass; `signoff: every step passed`, exit 0; `signoff run --release` on that build: SIGNOFF PASS at both levels | Release 1.1 from a clean checkout | 2459a03 |
-| start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model acquires all with LMS 400 cycles late | Bench runs for the register link ECO | e726dc7 |
+| start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model's own sweep acquires all with LMS 400 cycles late on other data, and on the bench's channel the lane model gives the RTL's verdict in every case (`tests/startup_late/trace.sh`, `model/startup_trace.py`) | Bench runs for the register link ECO; Start-up with a late LMS start | e726dc7, STARTUP_COMMIT |
 | `make fastcore-sweep` and the top's new runs on both RTLs | the tile's `+test=fastcore` over 7,680 core clock starts and release times at a core period of 0.931 ns, as many at 1.862 ns and 854 at 0.80 to 1.00 ns: the released RTL fails 36, 0 and 24 cases, the patch none; the top's `+test=powerup` (reset state, all ones, three seeds) and `+test=lateresponse` pass on both RTLs at nominal clocks | Bench runs for the register link ECO | 2459a03 (RTL and benches) |
 | CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` (7e3aa1a); pass in 33.9 minutes at a lower priority beside a clean-clone `make signoff` and two release-bar runs (2459a03) | CI run | 7e3aa1a, 2459a03 |
 
