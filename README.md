@@ -55,7 +55,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | ECO of the top | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2459a03 |
 | symbols per cycle | at least 24 | 24 (both levels) | Release run | 2459a03 |
 | sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2459a03 |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31 (30 of 64 at the worst), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, STARTUP_COMMIT |
+| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31 (30 of 64 at the worst), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, d9d6b7c |
 | mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2459a03 |
 | coverage | 90% lines and branches | tile 99.3% / 94.9%, top 98.96% / 95.24% | Release run | 2459a03 |
 | gate simulation, synthesized and final netlists | every run passes | tile 20 of 20, top 22 of 22, each from three random start states and all ones | Release run | 2459a03 |
@@ -255,7 +255,7 @@ tile).
 | flat IR on 1.1 | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD), every instance passes | Register link ECO of the tile, section Sign-off of the top | 2f97a12 |
 | `make signoff` from a clean clone | release 1.0 rebuilt, the ECO, both ECO sign-off runs, own checks and `make handoff` in 1 h 56 min at eight threads; every step passes but the top's sign-off run (`gatesim`, finding 33; `record`, no row yet). Tile sign-off and the layouts equal the recorded build (final databases byte for byte, GDS apart from dates) | Make signoff of release 1.1 from a clean checkout | 2f97a12 |
 | `make signoff` from a clean clone | both ECO sign-off runs SIGNOFF PASS (tile 29, top 31 checks, `record` 17 of 17 each); layouts equal to this machine's build; own checks and `make handoff` pass; `signoff: every step passed`, exit 0; `signoff run --release` on that build: SIGNOFF PASS at both levels | Release 1.1 from a clean checkout | 2459a03 |
-| start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model's own sweep acquires all with LMS 400 cycles late on other data, and on the bench's channel the lane model gives the RTL's verdict in every case (`tests/startup_late/trace.sh`, `model/startup_trace.py`) | Bench runs for the register link ECO; Start-up with a late LMS start | e726dc7, STARTUP_COMMIT |
+| start-up sequence with LMS late, at RTL | `make startup-late`: LMS starting 128 cycles late, 64 of 64 cases acquire on both releases; 214 cycles late, 21 of 64 on 1.1 and 44 of 64 on 1.0 (false lock, finding 33); the model's own sweep acquires all with LMS 400 cycles late on other data, and on the bench's channel the lane model gives the RTL's verdict in every case (`tests/startup_late/trace.sh`, `model/startup_trace.py`) | Bench runs for the register link ECO; Start-up with a late LMS start | e726dc7, d9d6b7c |
 | `make fastcore-sweep` and the top's new runs on both RTLs | the tile's `+test=fastcore` over 7,680 core clock starts and release times at a core period of 0.931 ns, as many at 1.862 ns and 854 at 0.80 to 1.00 ns: the released RTL fails 36, 0 and 24 cases, the patch none; the top's `+test=powerup` (reset state, all ones, three seeds) and `+test=lateresponse` pass on both RTLs at nominal clocks | Bench runs for the register link ECO | 2459a03 (RTL and benches) |
 | CI | `bash .ci/run` in four parts on a clean clone with an empty HOME: pass in 19.7 minutes beside a clean-clone `make signoff` (7e3aa1a); pass in 33.9 minutes at a lower priority beside a clean-clone `make signoff` and two release-bar runs (2459a03) | CI run | 7e3aa1a, 2459a03 |
 
