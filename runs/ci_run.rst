@@ -24,6 +24,24 @@ priority beside ``make signoff`` of a clean clone at eight threads and two
 of it, 22 items), ``ci-formal`` 2,031 s, ``ci-mutants`` 1,463 s,
 ``ci-flow`` 749 s.
 
+On a clean clone of commit 127a44b (the new link proof tasks
+``safety_release_data`` and ``live_ratio3_entered_before_low`` and three
+more mutants in ``make link-review``) with an empty HOME, beside model
+studies on up to six processes, ``bash .ci/run`` exited 0 after 1,316 s
+(22.1 minutes, wall): ``ci-function`` 1,316 s, ``ci-formal`` 1,026 s,
+``ci-mutants`` 1,130 s, ``ci-flow`` 594 s. The new tasks ended as
+expected::
+
+  link-proof: safety_release FAIL 0 147
+  link-proof: safety_release_data FAIL 0 150
+  link-proof: live_ratio3_entered_before_low FAIL 0 624
+  ... summary:   failed assertion link_harness.\u_checker.live_ready at link_checker.sv:172.7-172.54 step 177
+  link-proof: every task ended as expected
+
+``pdr`` gave the mutant's liveness failure at step 177 here and at step
+165 in two earlier runs of the target, since its traces are not the
+shortest.
+
 Earlier, in three parts:
 
 ``.ci/run`` runs three parts side by side, each at a fixed thread count:

@@ -62,7 +62,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2459a03 |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), nothing pending; `--release`: PASS at both levels | Release run | 2459a03 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.1 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2459a03 |
-| CI | about 20 minutes | 19.7 minutes (`bash .ci/run` in four parts on a clean clone, beside a clean-clone `make signoff`); 22.5 minutes in three parts on fbe13f8, idle machine | CI run | 7e3aa1a, fbe13f8 |
+| CI | about 20 minutes | 22.1 minutes (`bash .ci/run` in four parts on a clean clone, beside model studies), with the link proof's new tasks; 19.7 minutes on 7e3aa1a beside a clean-clone `make signoff` | CI run | 127a44b, 7e3aa1a |
 
 ## Status
 
@@ -279,10 +279,11 @@ side, each at a fixed thread count:
   and on the top's synthesized netlist, the scan shift simulation of the
   placed tile and the failing cases of the own checks.
 
-On a clean clone of commit 7e3aa1a with an empty HOME it passed in 19.7
-minutes (`ci-function` 1,183 s, `ci-formal` 1,048 s, `ci-mutants`
-1,029 s, `ci-flow` 488 s) beside a clean-clone `make signoff` at eight
-threads (run CI run). Earlier forms of CI, in three parts: on a clean clone of commit fbe13f8
+On a clean clone of commit 127a44b with an empty HOME it passed in 22.1
+minutes (`ci-function` 1,316 s, `ci-formal` 1,026 s, `ci-mutants`
+1,130 s, `ci-flow` 594 s) beside model studies on up to six processes, and
+on commit 7e3aa1a in 19.7 minutes beside a clean-clone `make signoff` at
+eight threads (run CI run). Earlier forms of CI, in three parts: on a clean clone of commit fbe13f8
 with an empty HOME it passed in 22.5 minutes on this machine with nothing
 else running, and on commit 8a80f2f, with the link proof and the review's
 probes in `make ci-function`, in 30.4 minutes (`ci-function` 1,823 s,
