@@ -10,7 +10,7 @@ trace line of cycle c, which the lane takes at the edge of cycle c+1.
 
     python model/startup_trace.py compare TRACE --ppm P --start S
     python model/startup_trace.py run --ppm P --start S --writes C:REGISTER:VALUE,...
-    python model/startup_trace.py grid --writes C:REGISTER:VALUE,...
+    python model/startup_trace.py grid --writes C:REGISTER:VALUE,... [--origins FIRST:LAST:STEP]
     python model/startup_trace.py scan --writes C:REGISTER:VALUE,...
     python model/startup_trace.py detector --taps TAP1,TAP2,LEVEL ...
 
@@ -132,6 +132,26 @@ def parse_writes(text):
             raise SystemExit(f"startup-trace: unknown register {name}")
         writes.append((int(cycle), NAMES[name], int(value, 0)))
     return writes
+
+
+def delayed(writes, first=0, lms=0):
+    """Writes before cycle 500 moved by `first`, and those from cycle 500 to the first
+    that sets lms_run moved by `lms`."""
+    starts = [cycle for cycle, address, value in writes
+              if cycle >= 500 and address == NAMES["CONTROL"] and value & 0x2]
+    if lms and not starts:
+        raise SystemExit("startup-trace: no CONTROL write after cycle 500 starts LMS")
+    moved = []
+    for cycle, address, value in writes:
+        if cycle < 500:
+            cycle += first
+        elif cycle <= min(starts):
+            cycle += lms
+        moved.append((cycle, address, value))
+    cycles = [cycle for cycle, _, _ in moved]
+    if len(set(cycles)) != len(cycles):
+        raise SystemExit("startup-trace: two writes land at one cycle after the delays")
+    return sorted(moved)
 
 
 def run(ppm, start, writes, origin=ORIGIN, cycles=CYCLES, words=None, random_seed=None, accumulators=None):
@@ -303,9 +323,50 @@ def count(pool, writes, args, verbose=False):
     return passed, len(cases)
 
 
+def alignments(pool, writes, args):
+    first, last, step = (int(value) for value in args.origins.split(":"))
+    origins = list(range(first, last + 1, step))
+    if not origins:
+        raise SystemExit(f"startup-trace: no alignment in {args.origins}")
+    cases = [(ppm, start, writes, origin, args.random_data, None, args.at, False)
+             for origin in origins for ppm in PPM for start in STARTS]
+    results = {origin: [] for origin in origins}
+    for (_, _, _, origin, _, _, _, _), (ppm, start, result) in zip(cases, pool.imap(case, cases)):
+        results[origin].append((ppm, start, result))
+    if any(len(results[origin]) != len(PPM) * len(STARTS) for origin in origins):
+        raise SystemExit("startup-trace: an alignment lost cases")
+
+    for origin in origins:
+        failed = [(ppm, start, result) for ppm, start, result in results[origin] if not result["acquires"]]
+        print(f"lane edge {origin}: {len(results[origin]) - len(failed)} of {len(results[origin])} cases acquire",
+              flush=True)
+        if args.verbose:
+            for ppm, start, result in failed:
+                print(f"  {ppm:+5.0f} ppm, start {start:3d}: {describe(result)}")
+
+    every = [result for origin in origins for _, _, result in results[origin]]
+    acquired = [result for result in every if result["acquires"]]
+    worst = min(origins, key=lambda origin: sum(result["acquires"] for _, _, result in results[origin]))
+    print(f"startup-trace: {len(acquired)} of {len(every)} cases acquire over {len(origins)} alignments,"
+          f" worst lane edge {worst} with {sum(result['acquires'] for _, _, result in results[worst])}"
+          f" of {len(results[worst])}")
+    if acquired:
+        print(f"startup-trace: acquiring cases lock by cycle {max(result['lock'] for result in acquired)},"
+              f" worst phase error after cycle {SETTLE} {max(result['worst'] for result in acquired):.2f} codes")
+
+
 def grid(args):
+    writes = delayed(parse_writes(args.writes), args.late_first, args.late_lms)
+    if args.late_first or args.late_lms:
+        print("startup-trace: writes at " + ",".join(f"{cycle}:{address:#04x}:{value:#x}"
+                                                     for cycle, address, value in writes))
     with Pool(args.processes) as pool:
-        passed, total = count(pool, parse_writes(args.writes), args, args.verbose)
+        if args.origins:
+            if args.model_channel or args.accumulators_from:
+                raise SystemExit("startup-trace: --origins takes no --model-channel or --accumulators-from")
+            alignments(pool, writes, args)
+            return 0
+        passed, total = count(pool, writes, args, args.verbose)
     print(f"startup-trace: {passed} of {total} cases acquire")
     return 0
 
@@ -396,6 +457,12 @@ def main():
                                  help="run the reference model with its own channel, writes at the same edges")
         if name == "grid":
             command.add_argument("--verbose", action="store_true")
+            command.add_argument("--origins", metavar="FIRST:LAST:STEP",
+                                 help="every lane edge of cycle 0 in this range, the 64 cases at each")
+            command.add_argument("--late-first", type=int, default=0, metavar="CYCLES",
+                                 help="move the writes before cycle 500 later")
+            command.add_argument("--late-lms", type=int, default=0, metavar="CYCLES",
+                                 help="move the writes from cycle 500 to the LMS start later")
         if name == "scan":
             command.add_argument("--first", type=int, default=1000)
             command.add_argument("--last", type=int, default=1496)

@@ -177,7 +177,11 @@ and SDC files are those of release 1.0, byte for byte. The integration
 notes, section Changes in release 1.1, list what changed for the
 integrator.
 
-The commits after 2459a03 change records and documents only.
+The commits after 2459a03 leave `rtl/`, `eco/`, the flow's stages, the
+benches and the sign-off configurations as they are. They add studies and
+proofs that `make signoff` does not run (`make fastcore-sweep`, the
+start-up traces, two tasks of `make link-proof` and three mutants of `make
+link-review`, which CI runs) and change records and documents.
 
 ### Release 1.0
 
