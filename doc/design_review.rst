@@ -772,8 +772,9 @@ raised.
        shows it too when it gets the bench's channel, and follows the RTL
        edge for edge. Whether a start-up falls into it depends on the data
        after the LMS start, and with LMS on time 4 of 21 alignments of
-       PRBS31 fail some cases (30 of 64 at the worst), so the 128-cycle
-       rule covers the bench's alignment only. Not designed: a start-up
+       PRBS31 fail some cases in the model. At the worst of them the tile
+       bench at RTL acquires 34 of 64 cases (35 on release 1.0), so the
+       128-cycle rule covers the bench's alignment only. Not designed: a start-up
        sequence that avoids the second point for every data alignment.
      - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
        1 on both netlists); the bench at RTL with

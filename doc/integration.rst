@@ -732,8 +732,9 @@ late sampling point, and a lower ``TAP2`` moves the phase detector's zero
 later, so the two can run away together to that second point. Whether a
 start-up falls into it depends on the data that follows the LMS start. The
 lane model, given the bench's channel, shows the same false locks, and
-with LMS on time 4 of 21 alignments of PRBS31 still fail some cases, 30 of
-64 at the worst (run Start-up with a late LMS start). The sequence above
+with LMS on time 4 of 21 alignments of PRBS31 still fail some cases. At
+the worst of them the tile bench at RTL acquires 34 of 64 cases on release
+1.1 and 35 on 1.0 (run Start-up with a late LMS start). The sequence above
 therefore does not acquire every case for every data pattern, and a
 sequence that does is not yet known. Have ``CONTROL`` 0x3 land within 128
 cycles of cycle 1,000, which covers the bench's alignment. In the false

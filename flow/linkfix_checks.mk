@@ -56,16 +56,17 @@ linkfix-flat-ir:
 		THREADS=$(LINKFIX_CHECK_THREADS)
 
 # the start-up sequence at RTL with its LMS start late, or its first writes
-# late, on both RTLs (finding 33 of the design review); a study, not a check:
-# it prints how many of 64 cases acquire in each case (LMS cycle:first-write
-# cycle), and fails only if a case does not run
-STARTUP_LATE_CASES ?= 1000:0 1100:0 1185:0 1000:200
+# late, or other data, on both RTLs (finding 33 of the design review); a
+# study, not a check: it prints how many of 64 cases acquire in each case
+# (LMS cycle:first-write cycle:data moved by lane cycles), and fails only if
+# a case does not run
+STARTUP_LATE_CASES ?= 1000:0:0 1100:0:0 1185:0:0 1000:200:0 1000:0:250
 .PHONY: startup-late
 startup-late: linkfix-src
 	@for rtl in $(LINKFIX_SRC)/rtl rtl; do \
 		for case in $(STARTUP_LATE_CASES); do \
 			name=$$(echo $$rtl | tr / _)_$$(echo $$case | tr : _); \
-			tests/startup_late/run.sh build/startup_late/$$name $$rtl $${case%%:*} $${case##*:} \
+			tests/startup_late/run.sh build/startup_late/$$name $$rtl $$(echo $$case | tr : ' ') \
 				> build/startup_late_$$name.log || exit 1; \
 			tail -n 1 build/startup_late_$$name.log; \
 		done; \

@@ -232,6 +232,21 @@ with ``TAP2`` -5 or -6. The bound of 128 cycles in the Integration notes
 therefore holds for the bench's alignment only and does not keep the false
 lock away in general.
 
+The tile bench at RTL shows the same. ``tests/startup_late/run.sh`` takes
+a fifth argument that moves the channel's PRBS31 on by a number of lane
+cycles, and ``make startup-late`` runs the writes on time with the data
+moved by 250 cycles, which puts cycle 0 at lane edge 276::
+
+  startup-late: first writes at cycle 0, LMS writes at cycle 1000, data moved 0 cycles on build/linkfix/src/rtl: 64 of 64 cases acquire
+  startup-late: first writes at cycle 0, LMS writes at cycle 1000, data moved 250 cycles on build/linkfix/src/rtl: 34 of 64 cases acquire
+  startup-late: first writes at cycle 0, LMS writes at cycle 1000, data moved 250 cycles on rtl: 35 of 64 cases acquire
+
+The patched tile gives the model's 34 of 64, and a failing case ends as
+the others do::
+
+  note: lock at lane cycle 4000, worst phase error after cycle 3000 32.13 codes, mean 29.83
+  BENCH FAIL: 1000 decision words differ from PRBS31 after lane cycle 3000 (at 3814.282 ns)
+
 The patched tile fails more cases because of the taps LMS leaves behind
 before it is frozen. ``CONTROL`` resets to 0x3, so LMS adapts at the reset
 step from the lane reset until ``CONTROL`` 0x1 lands, 20 cycles longer on

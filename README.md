@@ -55,7 +55,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | ECO of the top | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2459a03 |
 | symbols per cycle | at least 24 | 24 (both levels) | Release run | 2459a03 |
 | sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2459a03 |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31 (30 of 64 at the worst), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, d9d6b7c |
+| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31, and at the worst one the tile bench at RTL acquires 34 of 64 cases (1.1) and 35 (1.0), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, d9d6b7c |
 | mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2459a03 |
 | coverage | 90% lines and branches | tile 99.3% / 94.9%, top 98.96% / 95.24% | Release run | 2459a03 |
 | gate simulation, synthesized and final netlists | every run passes | tile 20 of 20, top 22 of 22, each from three random start states and all ones | Release run | 2459a03 |
@@ -120,8 +120,9 @@ Open:
   controller keeps. On other stretches of PRBS31 it happens with LMS on
   time as well: the lane model, which follows the RTL edge for edge on the
   bench's channel, fails some cases at 4 of 21 alignments (30 of 64 at the
-  worst). The reference model's own sweep acquired because its channel
-  sends other data. A sequence that acquires for every data pattern is not
+  worst), and the tile bench at RTL with that worst data acquires 34 of 64
+  cases on 1.1 and 35 on 1.0 (`make startup-late`). The reference model's
+  own sweep acquired because its channel sends other data. A sequence that acquires for every data pattern is not
   known (run Start-up with a late LMS start).
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
