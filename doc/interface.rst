@@ -301,10 +301,12 @@ With the clocks running and no reset, ``link_req_ready`` rises again within
 frequencies, and within 128 core cycles while neither clock's period is
 more than three times the other's.
 
-In release 1.0 (commit 8fe3373) the link keeps these rules only with the
-nominal clock frequencies. With the core clock as fast as the lane clock and
-the two resets released a few edges apart, it can answer a request with the
-acknowledge and data of the request before it.
+Release 1.1 (commit 2459a03) keeps these rules. Release 1.0 (commit
+8fe3373) keeps them only with the nominal clock frequencies. With the core
+clock as fast as the lane clock and the two resets released a few edges
+apart, it can answer a request with the acknowledge and data of the request
+before it, and it can raise ``link_rsp_valid`` while ``link_lane_reset`` is
+high (finding 29 of the design review).
 
 Eye result stream
 -----------------
