@@ -774,8 +774,12 @@ raised.
        after the LMS start, and with LMS on time 4 of 21 alignments of
        PRBS31 fail some cases in the model. At the worst of them the tile
        bench at RTL acquires 34 of 64 cases (35 on release 1.0), so the
-       128-cycle rule covers the bench's alignment only. Not designed: a start-up
-       sequence that avoids the second point for every data alignment.
+       128-cycle rule covers the bench's alignment only. In the lane model,
+       ``TAP1`` 5 and ``TAP2`` 2 written with the LMS writes keep the
+       false lock away over 21 alignments (1,342 of 1,344 cases), and at
+       RTL they acquire 64 of 64 at the bench's alignment. Not designed:
+       a sequence adopted for every channel and data alignment, since those
+       taps are the study pulse's.
      - The top's ``signoff run`` (``gatesim``, ``+test=powerup`` from seed
        1 on both netlists); the bench at RTL with
        ``+verilator+rand+reset+2``, seed 2 of 33; ``make startup-late``

@@ -141,11 +141,12 @@ def delayed(writes, first=0, lms=0):
               if cycle >= 500 and address == NAMES["CONTROL"] and value & 0x2]
     if lms and not starts:
         raise SystemExit("startup-trace: no CONTROL write after cycle 500 starts LMS")
+    last = min(starts, default=-1)
     moved = []
     for cycle, address, value in writes:
         if cycle < 500:
             cycle += first
-        elif cycle <= min(starts):
+        elif cycle <= last:
             cycle += lms
         moved.append((cycle, address, value))
     cycles = [cycle for cycle, _, _ in moved]

@@ -286,3 +286,230 @@ Not run
   start-up fails over data in general is not known.
 - No fix was tried, such as holding ``CDR_GAIN`` at 0x77 longer, starting
   LMS at the reset step, or a floor on ``TAP2``.
+
+Candidate start-up sequences
+----------------------------
+
+``grid --origins 26:5026:250`` runs the 64 cases at each of the 21
+alignments, 1,344 cases in all. It prints the count at each alignment, the
+failing cases, and the latest lock and worst phase error after cycle 3000
+of the cases that acquire. ``--late-lms D`` moves the writes from cycle 500
+up to the ``CONTROL`` write that starts LMS by D cycles, and
+``--late-first D`` moves the writes before cycle 500. The writes are given
+at the landing cycles of the patched tile, and each write a candidate adds
+lands 16 cycles after the one before it, as on the tile. The rule is that of
+``grid``. The phase error stays within 12 codes of the lock point from cycle
+1,000 or earlier and within 6 codes after cycle 3,000. The model does not
+check the decisions, which the Integration notes also require to be right
+after cycle 3,000.
+
+No register freezes one tap. ``CONTROL`` has one ``lms_run`` and
+``LMS_STEP`` one ``tap_step`` for all taps. A write of ``TAP1`` or ``TAP2``
+sets the tap's accumulator, so a controller can start LMS from taps of its
+choice. With the loop stopped (``detector --adapt``), LMS started from
+``TAP1`` 5, ``TAP2`` 2 and ``LEVEL`` 12 keeps ``TAP2`` at 2 up to 12 codes
+late, while from the taps the LMS start has now it takes ``TAP2`` to -4 at
+8 codes late::
+
+  LMS from TAP1  5 TAP2  2 LEVEL 12: +4:7/3/18 +8:7/2/18 +12:6/2/18 +16:6/-5/12
+  LMS from TAP1  0 TAP2  0 LEVEL 12: +4:10/0/13 +8:7/-4/13 +12:4/-2/12 +16:6/-5/12
+
+Each candidate changes the sequence of the Integration notes as the table
+says. The counts are of 1,344 cases, with the writes on time, with the LMS
+writes 128 cycles late, and with both the first writes and the LMS writes
+128 cycles late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why it should help
+     - on time
+     - LMS late
+     - both late
+     - worst alignment on time
+   * - none
+     -
+     - 1,311
+     - 1,273
+     - 1,262
+     - lane edge 276, 34 of 64
+   * - ``CDR_GAIN`` 0x36 at cycle 2,500
+     - ``ki`` 7 pulls ``freq`` back after the LMS start before ``TAP2`` falls
+     - 1,311
+     - 1,271
+     - 1,248
+     - 276, 34 of 64
+   * - ``CDR_GAIN`` 0x36 just before ``CONTROL`` 0x3
+     - at ``ki`` 3 the LMS start cannot kick ``freq`` by 30,000
+     - 1,332
+     - 1,261
+     - 1,217
+     - 1776, 54 of 64
+   * - ``LMS_STEP`` left at 0x66
+     - the taps, and with them the detector's zero, move four times slower
+     - 1,294
+     - 1,101
+     - 1,188
+     - 1276, 51 of 64
+   * - LMS writes at cycle 700
+     - the loop keeps ``ki`` 7 for 800 cycles after the LMS start
+     - 1,301
+     - 1,316
+     - 1,233
+     - 2026, 44 of 64
+   * - ``LEVEL`` 13
+     - with the taps at 0 the detector's zero lies near +2 codes, not -5,
+       so the LMS start moves it little
+     - 1,258
+     - 1,191
+     - 996
+     - 276, 48 of 64
+   * - ``TAP1`` 0 and ``TAP2`` 0 after ``CDR_GAIN`` 0x77
+     - clears what LMS adapted before ``CONTROL`` 0x1, which leaves ``TAP2``
+       at -1 at cycle 1000 in 6 to 24 of 64 cases (lane edges 26, 276 and
+       1776)
+     - 1,284
+     - 1,280
+     - 1,280
+     - 276, 4 of 64
+   * - ``TAP1`` 5 and ``TAP2`` 2 after ``CDR_GAIN`` 0x77
+     - LMS starts from taps that keep ``TAP2`` positive to 12 codes late
+     - 1,344
+     - 1,344
+     - 1,344
+     - none
+   * - ``TAP1`` 5 and ``TAP2`` 2 between ``LMS_STEP`` 0x88 and ``CONTROL``
+       0x3
+     - the same, with acquisition on the taps at 0
+     - 1,342
+     - 1,342
+     - 1,343
+     - 3526 and 4026, 63 of 64
+
+The first five changes leave the false lock in place. With the gain held,
+the gain lowered early or LMS at cycle 700, all but 6 of the 606 failures
+end 25 codes or more late with ``TAP2`` at -4 or below. At ``LMS_STEP``
+0x66 the runaway is slower, and most failing cases are 15 to 25 codes late
+with ``TAP2`` at -2 to -4 at cycle 4,000. Holding ``CDR_GAIN`` at 0x77
+changes nothing on time, because the traced case at lane edge 276 (+50 ppm
+from phase 16) is already 12 codes late at cycle 1400. Lowering the gain
+before the LMS start takes the kick away, and lane edge 276 then acquires
+every case. It also keeps at ``ki`` 3 whatever ``freq`` error acquisition
+leaves. At lane edge 1776, -50 ppm from phase 80, ``freq`` is 28,000 above
+the offset at cycle 1000 and the phase 6.6 codes late, and the run ends at
+the false lock. With ``LEVEL`` 13 on time, 58 of the 86 failures end at the
+false lock, 25 lock after cycle 1,000 and 3 end about 64 codes off.
+Clearing the taps makes lane edge 276 worse, so the small accumulators the
+patched tile leaves are not what starts the runaway there.
+
+With either tap write no case ends at the false lock. Written after
+``CDR_GAIN`` 0x77, the taps acquire every case also with the LMS writes
+32, 64 and 96 cycles late (1,344 each, against 1,291, 1,312 and 1,334 for
+the sequence of the notes) and with the first writes alone 128 late (1,344
+against 1,251). Acquisition then runs on the detector of these taps, which
+is steeper on the study pulse, and the latest lock moves from cycle 886 to
+451. The worst phase error after cycle 3000 is 4.8 codes over all these
+runs. Written with the LMS writes, they leave acquisition as it is, and
+give 1,342 with the LMS writes 32, 64 and 96 cycles late and 1,343 with the
+first writes alone 128 late. The cases that acquire lock by cycle 886, or
+984 with the first writes late, as with the current sequence, and stay
+within 3.6 codes after cycle 3,000. Every failure in these runs is one of
+two cases, +100 ppm from phase 80 at lane edge 3526 and from phase 72 at
+4026, which fail the current sequence on time too. On time both are still slipping at
+cycle 1,000, about 24 codes late with ``freq`` at -103,920 and -146,512
+against the -322,123 that the offset needs. The first then runs to the
+``freq`` rail and the second locks at cycle 1,099. With the writes late
+they either lock at cycles 1,102 to 1,192 or run to the rail. These taps
+keep the false lock away, but not the failures of an acquisition that has
+not finished by the LMS start.
+
+The taps written are those of the study pulse. The reference model with
+its own channel checks another pulse and the decisions, at 4,000 cycles
+with noise 0 and 0.5, every write 40 cycles late and at least 16 cycles
+after the one before
+(``python model/acquisition.py --pulse skew --cycles 4000 --delay 40
+--spacing 16`` with ``--write`` for each write):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - study pulse
+     - skewed pulse
+   * - Integration notes
+     - 128 of 128
+     - 120 of 128
+   * - taps written after ``CDR_GAIN`` 0x77
+     - 128 of 128
+     - 96 of 128
+   * - taps written with the LMS writes
+     - 128 of 128
+     - 128 of 128
+
+The 8 failures of the current sequence on the skewed pulse are the drift
+after cycle 3,000 that the Integration notes describe, 6.5 to 11.5 codes.
+With the taps written early, 30 noise-free cases at -50 and -100 ppm are
+last more than 12 codes from that pulse's lock point at cycles 1,088 to
+1,091, after LMS has started at cycle 1,056. Taps written before
+acquisition thus depend on the channel more than those written with the
+LMS start.
+
+Both tap writes were also run at RTL on the tile bench of
+``tests/startup_late/run.sh``, a copy with the writes changed, on the
+patched RTL at the bench's own alignment (lane edge 26) alone. Every case
+acquires, with no wrong decision after cycle 3,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - LMS writes at cycle 1,000
+     - LMS writes at cycle 1,185
+     - latest lock
+     - worst phase error after cycle 3,000
+   * - Integration notes (runs above)
+     - 64 of 64
+     - 21 of 64
+     -
+     -
+   * - taps written after ``CDR_GAIN`` 0x77
+     - 64 of 64
+     - 64 of 64
+     - 354
+     - 3.14 codes
+   * - taps written with the LMS writes
+     - 64 of 64
+     - 64 of 64
+     - 681
+     - 2.91 codes
+
+The commands, with ``W`` the writes of a row below, in the order of the
+table::
+
+  python model/startup_trace.py grid --origins 26:5026:250 --writes W
+  python model/startup_trace.py grid --origins 26:5026:250 --writes W --late-lms 128
+  python model/startup_trace.py grid --origins 26:5026:250 --writes W --late-first 128 --late-lms 128
+  python model/startup_trace.py detector --adapt --taps 5,2,12 0,0,12 --low -16 --high 28
+
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,1004:LMS_STEP:0x88,1020:CONTROL:0x3,1505:CDR_GAIN:0x36,2504:LMS_STEP:0x66
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,1004:LMS_STEP:0x88,1020:CONTROL:0x3,2504:LMS_STEP:0x66,2520:CDR_GAIN:0x36
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,1004:LMS_STEP:0x88,1020:CDR_GAIN:0x36,1036:CONTROL:0x3,2504:LMS_STEP:0x66
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,1004:CONTROL:0x3,1505:CDR_GAIN:0x36
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,704:LMS_STEP:0x88,720:CONTROL:0x3,1505:CDR_GAIN:0x36,2504:LMS_STEP:0x66
+  39:CONTROL:0x1,55:LEVEL:13,71:CDR_GAIN:0x77,1004:LMS_STEP:0x88,1020:CONTROL:0x3,1505:CDR_GAIN:0x36,2504:LMS_STEP:0x66
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,87:TAP1:0,103:TAP2:0,1004:LMS_STEP:0x88,1020:CONTROL:0x3,1505:CDR_GAIN:0x36,2504:LMS_STEP:0x66
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,87:TAP1:5,103:TAP2:2,1004:LMS_STEP:0x88,1020:CONTROL:0x3,1505:CDR_GAIN:0x36,2504:LMS_STEP:0x66
+  39:CONTROL:0x1,55:LEVEL:12,71:CDR_GAIN:0x77,1004:LMS_STEP:0x88,1020:TAP1:5,1036:TAP2:2,1052:CONTROL:0x3,1505:CDR_GAIN:0x36,2504:LMS_STEP:0x66
+
+No sequence was adopted, and the Integration notes are unchanged. Not run
+or not known:
+
+- Alignments other than lane edge 26 at RTL, the top bench, gate level and
+  noise on the lane model.
+- Pulses other than the study pulse on the lane model, and any pulse but
+  the study and skewed ones. Whether ``TAP1`` 5 and ``TAP2`` 2 suit a
+  channel far from these was not studied, nor other tap values.
+- LMS writes later than 128 cycles on the model. At RTL, LMS writes at
+  cycle 1,185 land about 240 cycles late with the two tap writes.
+- The decisions on the lane model, and ``TAPS`` = 3.

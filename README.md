@@ -122,8 +122,15 @@ Open:
   bench's channel, fails some cases at 4 of 21 alignments (30 of 64 at the
   worst), and the tile bench at RTL with that worst data acquires 34 of 64
   cases on 1.1 and 35 on 1.0 (`make startup-late`). The reference model's
-  own sweep acquired because its channel sends other data. A sequence that acquires for every data pattern is not
-  known (run Start-up with a late LMS start).
+  own sweep acquired because its channel sends other data. A sequence that
+  acquires for every data pattern is not known. In the lane model, writing
+  `TAP1` 5 and `TAP2` 2 with the LMS writes keeps the false lock away
+  (1,342 of 1,344 cases over 21 alignments, against 1,311, the two left
+  still slipping when LMS starts), and at RTL it acquires 64 of 64 at the
+  bench's alignment also with LMS 185 cycles late. It is not adopted: the
+  taps are those of the study pulse, and it ran at RTL at one alignment
+  only (run Start-up with a late LMS start, section Candidate start-up
+  sequences).
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
