@@ -24,6 +24,12 @@ priority beside ``make signoff`` of a clean clone at eight threads and two
 of it, 22 items), ``ci-formal`` 2,031 s, ``ci-mutants`` 1,463 s,
 ``ci-flow`` 749 s.
 
+On a clean clone of commit 2a0db33 (the records of release 1.1 and the
+start-up study) with an empty HOME and nothing else running, ``bash
+.ci/run`` exited 0 after 1,040 s (17.5 minutes, wall): ``ci-function``
+1,040 s, ``ci-formal`` 840 s, ``ci-mutants`` 910 s, ``ci-flow`` 423 s.
+Every link proof, review and mutant proof task ended as expected.
+
 On a clean clone of commit 127a44b (the new link proof tasks
 ``safety_release_data`` and ``live_ratio3_entered_before_low`` and three
 more mutants in ``make link-review``) with an empty HOME, beside model

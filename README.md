@@ -62,7 +62,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2459a03 |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), nothing pending; `--release`: PASS at both levels | Release run | 2459a03 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.1 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2459a03 |
-| CI | about 20 minutes | 22.1 minutes (`bash .ci/run` in four parts on a clean clone, beside model studies), with the link proof's new tasks; 19.7 minutes on 7e3aa1a beside a clean-clone `make signoff` | CI run | 127a44b, 7e3aa1a |
+| CI | about 20 minutes | 17.5 minutes (`bash .ci/run` in four parts on a clean clone, nothing else running); 22.1 minutes on 127a44b beside model studies | CI run | 2a0db33, 127a44b |
 
 ## Status
 
@@ -291,7 +291,9 @@ side, each at a fixed thread count:
   and on the top's synthesized netlist, the scan shift simulation of the
   placed tile and the failing cases of the own checks.
 
-On a clean clone of commit 127a44b with an empty HOME it passed in 22.1
+On a clean clone of commit 2a0db33 with an empty HOME and nothing else
+running it passed in 17.5 minutes (`ci-function` 1,040 s, `ci-formal`
+840 s, `ci-mutants` 910 s, `ci-flow` 423 s), on commit 127a44b in 22.1
 minutes (`ci-function` 1,316 s, `ci-formal` 1,026 s, `ci-mutants`
 1,130 s, `ci-flow` 594 s) beside model studies on up to six processes, and
 on commit 7e3aa1a in 19.7 minutes beside a clean-clone `make signoff` at
