@@ -497,6 +497,111 @@ so the tile's abstract and the top floorplan stand.
      - ports, netlist, logic; no cell added or removed
      - slack limits as in release 1.0
 
+Clock recovery on any data
+--------------------------
+
+A lane must lock on any data, and stay locked while LMS runs, because the
+sustained workload (PRBS31 on every lane with adaptation on) and the
+retimer's link bring-up rest on it. Release 1.1 does not meet this (design
+review, finding 33), and the figures of this section are the requirement of
+release 1.2 and of every later release. They were set before any fix was
+judged, and no figure is moved to fit a fix.
+
+The lane is judged on three named pulses. Each is tabulated from -2 to 4 UI
+at 1/128 UI, and a sample is the sum of the pulse's cursors at the sampling
+position with the transmitted symbols, plus Gaussian noise, rounded and
+clipped to six bits. The lock point is the code within the UI at which the
+first pre-cursor equals the first post-cursor.
+
+.. list-table:: Named pulses
+   :header-rows: 1
+
+   * - name
+     - shape
+     - lock point, codes
+     - h(-1), h0, h1, h2 at the lock point
+     - reason
+   * - study
+     - cursors 3, 16, 8 and 4 at -1 to 2 UI, raised-cosine interpolated
+       (roll-off 1)
+     - 43.80
+     - 6.70, 13.91, 6.70, 2.75
+     - the channel of the acquisition study, with a first pre-cursor half
+       the main cursor
+   * - skewed
+     - Gaussian of 18 with widths 0.45 UI before and 0.8 UI after its peak,
+       and an echo of 3.5 at 2 UI with width 0.55 UI
+     - 43.47
+     - 6.13, 16.49, 6.13, 3.14
+     - the tile testbench's channel, with a slow tail
+   * - negative post-cursor
+     - cursors 3, 16, 8 and -4 at -1 to 2 UI, raised-cosine interpolated
+     - 33.94
+     - 5.53, 14.69, 5.53, -3.57
+     - a reflection or an overshooting continuous-time equalizer gives a
+       negative second post-cursor, where ``TAP2`` settles below 0 and a
+       rule on its sign would misjudge a true lock
+
+The acquisition grid has 128 cases: start phases 0 to 120 codes in steps of
+8, frequency offsets of -100, -50, 50 and 100 ppm, and noise of 0 and 0.5
+sample units rms. A start is one case of the grid with the data that the
+channel sends from a given PRBS31 state. Time counts in lane cycles from the
+release of the lane reset.
+
+.. list-table:: Clock recovery requirements
+   :header-rows: 1
+
+   * - item
+     - requirement
+     - reason
+   * - acquisition
+     - From every start, with the start-up sequence of the integration notes
+       and any retries it includes, the sampling phase is within 6 codes of
+       the lock point and every decision is right from a cycle no later
+       than 10,000, and stays so.
+     - The retimer reports a lane ready to its host within 10 us of the
+       lane's reset, after which the host's link training begins. 10 us is
+       10,740 lane cycles, rounded down.
+   * - tracking
+     - Once acquired, the phase stays within 6 codes of the lock point and
+       no decision is wrong for at least 20,000 cycles with LMS running, on
+       every named pulse at both noise levels.
+     - The sustained workload runs adaptation on every lane. A slow drift
+       shows only in a long run, and 20,000 cycles is five times the
+       acquisition run of the tile testbench.
+   * - phase step
+     - ``PHASE`` written 16 codes late after acquisition, LMS running: the
+       phase is within 6 codes of the lock point again within 2,000 cycles
+       and then meets the tracking requirement.
+     - A late sampling point is where adaptation can pull the taps away
+       from the lock (finding 33). 16 codes is an eighth of a UI.
+   * - failure rate
+     - At most one failed start in 1,000, retries included, on each named
+       pulse.
+     - An eight-lane link-up then fails at most about once in 125.
+   * - judgment
+     - At least 3,000 independent starts on each named pulse with no
+       failure. A start draws its PRBS31 state uniformly over the whole
+       sequence and its case uniformly from the grid.
+     - Starts at one data alignment fail together, so the start and not the
+       case is the independent trial. A lane that fails once in 1,000
+       passes 3,000 starts with a chance of 5%.
+   * - write timing
+     - Acquisition is met with every write of the sequence on time and at
+       its latest landing. The latest landing, and the management traffic
+       allowed during a lane's start-up that gives it, are in the
+       integration notes (section Clock recovery start-up).
+     - A write can wait in the management stream behind accesses to other
+       lanes and behind the histogram engine.
+
+The lane model (``model/lane.py``) follows the RTL edge for edge, and
+``model/lock.py`` runs it in closed loop with the tile testbench's channel
+on each named pulse, with the reference model's noise. Candidates are
+compared on a comparison set of starts. The chosen fix is then judged once
+on a held-out set of at least 3,000 starts per pulse, drawn after the choice
+from a new recorded seed. A failure rejects it, and the next fix is judged
+on a fresh set from another seed.
+
 Derivations
 -----------
 
