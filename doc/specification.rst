@@ -504,8 +504,8 @@ A lane must lock on any data, and stay locked while LMS runs, because the
 sustained workload (PRBS31 on every lane with adaptation on) and the
 retimer's link bring-up rest on it. Release 1.1 does not meet this (design
 review, finding 33), and the figures of this section are the requirement of
-release 1.2 and of every later release. They were set before any fix was
-judged, and no figure is moved to fit a fix.
+release 1.2 and of every later release. Each figure comes from the reason
+given beside it, and none is moved to fit a fix.
 
 The lane is judged on three named pulses. Each is tabulated from -2 to 4 UI
 at 1/128 UI, and a sample is the sum of the pulse's cursors at the sampling
