@@ -24,6 +24,7 @@ all: lane-place top-place
 -include flow/linkfix.mk
 -include flow/link_proof.mk
 -include flow/linkfix_checks.mk
+-include flow/lock.mk
 
 # function checks of both levels
 lint:

@@ -86,10 +86,11 @@ class Word:
 
 
 class Lane:
-    def __init__(self, taps=2, coefficient_delay=0):
+    def __init__(self, taps=2, coefficient_delay=0, lms_precursor=False):
         if taps not in (1, 2, 3):
             raise ValueError("TAPS must be 1, 2 or 3")
         self.TAPS = taps
+        self.lms_precursor = lms_precursor
         self.depth = 8 if taps < 3 else 9
         self.coefficient_delay = coefficient_delay
         self.reset()
@@ -102,6 +103,7 @@ class Lane:
 
         self.tap_acc = [0] * taps
         self.level_acc = 16 << 16
+        self.word_steps = (self.tap_step, self.level_step)
         thresholds = ((0,) * taps, 16, -32)
         self.thresholds = thresholds
         self.threshold_copy = thresholds
@@ -245,20 +247,31 @@ class Lane:
         level_sum = 0
         phase_sum = 0
         mismatches = 0
-        for sample, monitor_sample, decision in zip(word.x, word.y, word.decisions):
+        decisions = word.decisions
+        for i, (sample, monitor_sample, decision) in enumerate(zip(word.x, word.y, decisions)):
             feedback = 0
             for h, d in zip(slicer_taps, state):
                 feedback += h * d
             partial = feedback - slicer_taps[0] * state[0]
             base = slicer_level * decision
-            e = 1 if sample >= base + feedback else -1
             p = 1 if sample >= base + partial else -1
             m = 1 if monitor_sample >= slicer_offset + feedback else -1
-            error.append(e)
             phase_error.append(p)
-            level_sum += e * decision
-            for j in range(taps):
-                tap_sums[j] += e * state[j]
+            if not self.lms_precursor:
+                e = 1 if sample >= base + feedback else -1
+                error.append(e)
+                level_sum += e * decision
+                for j in range(taps):
+                    tap_sums[j] += e * state[j]
+            elif i + 1 < len(decisions):
+                # release 1.2: h1 also taken off for d[n+1]; the last symbol of a word is left out
+                e = 1 if sample >= base + feedback + slicer_taps[0] * decisions[i + 1] else -1
+                error.append(e)
+                level_sum += e * decision
+                for j in range(taps):
+                    tap_sums[j] += e * state[j]
+            else:
+                error.append(0)
             phase_sum += p * d_before - p_before * decision
             if m != decision:
                 mismatches += 1
@@ -320,13 +333,16 @@ class Lane:
             proportional = phase_sum << self.kp
         tap_acc = self.tap_acc
         level_acc = self.level_acc
+        # the word sums are shifted by their steps at S7, one edge before they are added
+        steps_now = (self.tap_step, self.level_step)
         if self.lms_run:
-            tap_acc = [saturate(acc + (total << self.tap_step), COEFF_LOW, COEFF_HIGH)
+            tap_acc = [saturate(acc + (total << self.word_steps[0]), COEFF_LOW, COEFF_HIGH)
                        for acc, total in zip(tap_acc, tap_sums)]
-            level_acc = saturate(level_acc + (level_sum << self.level_step),
+            level_acc = saturate(level_acc + (level_sum << self.word_steps[1]),
                                  COEFF_LOW, COEFF_HIGH)
         else:
             tap_acc = list(tap_acc)
+        self.word_steps = steps_now
 
         # eye monitor
         running = self.running

@@ -155,11 +155,12 @@ def delayed(writes, first=0, lms=0):
     return sorted(moved)
 
 
-def run(ppm, start, writes, origin=ORIGIN, cycles=CYCLES, words=None, random_seed=None, accumulators=None):
+def run(ppm, start, writes, origin=ORIGIN, cycles=CYCLES, words=None, random_seed=None, accumulators=None,
+        lms_precursor=False):
     """Closed loop from the lane reset, or open loop on `words` by cycle. accumulators,
     as (cycle, [TAP1, TAP2]), overwrites the tap accumulators before that cycle's edge."""
     channel = BenchChannel(ppm, start, origin, cycles, random_seed)
-    lane = Lane(2, coefficient_delay=1)
+    lane = Lane(2, coefficient_delay=1, lms_precursor=lms_precursor)
     pending = {cycle: (address, value) for cycle, address, value in writes}
     for cycle in range(FIRST_CYCLE):
         channel.observe(cycle, 0)
@@ -246,8 +247,10 @@ def compare(args):
           + ", ".join(f"{cycle + 1} ({address:#04x} {value:#x})" for cycle, address, value in writes))
 
     words = {cycle: int(row["data"], 16) for cycle, row in trace.items()}
-    for name, rows in (("open loop on the RTL's words", run(args.ppm, args.start, writes, origin, words=words)),
-                       ("closed loop on the bench channel", run(args.ppm, args.start, writes, origin))):
+    for name, rows in (("open loop on the RTL's words", run(args.ppm, args.start, writes, origin, words=words,
+                                                             lms_precursor=args.lms_precursor)),
+                       ("closed loop on the bench channel", run(args.ppm, args.start, writes, origin,
+                                                                lms_precursor=args.lms_precursor))):
         cycle, names = first_difference(rows, trace, data=rows[0]["position"] is not None)
         if cycle is None:
             print(f"{name}: same as the RTL to cycle {CYCLES - 1}")
@@ -429,6 +432,7 @@ def main():
     one.add_argument("trace")
     one.add_argument("--ppm", type=float, required=True)
     one.add_argument("--start", type=float, required=True)
+    one.add_argument("--lms-precursor", action="store_true", help="the LMS error of release 1.2")
     curve = commands.add_parser("detector")
     curve.add_argument("--taps", nargs="+", default=["0,0,12", "3,1,13", "5,2,15", "3,-5,11"],
                        help="TAP1,TAP2,LEVEL held while the loop and LMS stop")

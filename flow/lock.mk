@@ -1,0 +1,40 @@
+# clock recovery on any data (section Clock recovery on any data of the
+# specification), on the lane model; each target prints its figures and
+# fails when a start, run or stable point fails the requirement
+LOCK_PROCESSES ?= 12
+LOCK := $(PYTHON) model/lock.py
+LOCK_COMPARE_SEED := 1
+LOCK_HELDOUT_SEED := 20261223
+
+.PHONY: lock-compare lock-compare-1.1 lock-heldout lock-track lock-track-1.1 lock-late lock-sweep lock-shifts
+
+# comparison set, 1,000 starts a pulse
+lock-compare:
+	$(LOCK) starts --seed $(LOCK_COMPARE_SEED) --count 1000 --variant 1.2 --processes $(LOCK_PROCESSES)
+
+# release 1.1 on the comparison set, a run that must fail
+lock-compare-1.1:
+	$(LOCK) starts --seed $(LOCK_COMPARE_SEED) --count 1000 --variant 1.1 --processes $(LOCK_PROCESSES); test $$? = 3
+
+# held-out set, drawn after the choice of release 1.2's fix
+lock-heldout:
+	$(LOCK) starts --seed $(LOCK_HELDOUT_SEED) --count 3000 --variant 1.2 --processes $(LOCK_PROCESSES)
+
+# the writes at their latest landing of the integration notes
+lock-late:
+	$(LOCK) starts --seed $(LOCK_COMPARE_SEED) --count 1000 --variant 1.2 --late 1024 1024 --processes $(LOCK_PROCESSES)
+
+lock-track:
+	$(LOCK) track --variant 1.2 --processes $(LOCK_PROCESSES)
+
+lock-track-1.1:
+	$(LOCK) track --variant 1.1 --processes $(LOCK_PROCESSES); test $$? = 3
+
+# the detector's adapt sweep over the whole phase range
+lock-sweep:
+	$(LOCK) sweep --variant 1.2 --step 2 --taps 0,0,12 0,0,16 --noise 0 0.5 --processes $(LOCK_PROCESSES)
+
+# the tile bench's acquisition cases at 21 alignments of its data
+lock-shifts:
+	$(LOCK) shifts --variant 1.2 --processes $(LOCK_PROCESSES)
+	$(LOCK) shifts --variant 1.1 --processes $(LOCK_PROCESSES); test $$? = 3
