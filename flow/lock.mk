@@ -22,7 +22,7 @@ lock-heldout:
 
 # the writes at their latest landing of the integration notes
 lock-late:
-	$(LOCK) starts --seed $(LOCK_COMPARE_SEED) --count 1000 --variant 1.2 --late 1024 1024 --processes $(LOCK_PROCESSES)
+	$(LOCK) starts --seed $(LOCK_COMPARE_SEED) --count 1000 --variant 1.2 --late 1100 1100 --processes $(LOCK_PROCESSES)
 
 lock-track:
 	$(LOCK) track --variant 1.2 --processes $(LOCK_PROCESSES)

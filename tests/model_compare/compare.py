@@ -42,8 +42,8 @@ def read_writes(path):
     return [(1, int(addr, 16), int(data, 16)) for addr, data in lines[1:1 + count]]
 
 
-def compare(rows, taps, coefficient_delay, limit):
-    lane = Lane(taps, coefficient_delay)
+def compare(rows, taps, coefficient_delay, limit, lms_precursor=False):
+    lane = Lane(taps, coefficient_delay, lms_precursor=lms_precursor)
     mismatches = {name: [] for name in SIGNALS + ("eye",)}
     counts = {name: 0 for name in mismatches}
     results = 0
@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--taps", type=int, default=2)
     parser.add_argument("--coefficient-delay", type=int, default=1)
     parser.add_argument("--limit", type=int, default=5)
+    parser.add_argument("--lms-precursor", action="store_true", help="the LMS error of release 1.2")
     args = parser.parse_args()
     if not os.path.exists(args.trace):
         print(f"compare: no trace {args.trace}")
@@ -89,7 +90,7 @@ def main():
     if len(rows) < 100:
         print(f"compare: trace has only {len(rows)} edges")
         return 1
-    counts, mismatches, results = compare(rows, args.taps, args.coefficient_delay, args.limit)
+    counts, mismatches, results = compare(rows, args.taps, args.coefficient_delay, args.limit, args.lms_precursor)
     accesses = [(row["write"], row["addr"], row["wdata"]) for row in rows if row["access"]]
     print(f"compare: {len(rows) - 1} edges, {len(accesses)} register accesses, {results} eye results")
 
