@@ -123,6 +123,22 @@ adds ``S_j << tap_step`` and the level accumulator adds ``S_L << level_step``,
 with both steps from register ``LMS_STEP``. An accumulator written by the
 management link in the same cycle takes the written value.
 
+In release 1.2 (patch ``eco/precursor/rtl.patch``) the LMS error of symbol
+n also takes ``h1`` off for the next decision,
+
+``e[n] = +1`` exactly when ``x[n] >= L*d[n] + h1*d[n-1] + h2*d[n-2] + h1*d[n+1]``,
+
+because at the loop's lock point the first pre-cursor equals ``h1``. The
+sums leave out the last symbol of each word, whose ``d[n+1]`` is the next
+word's first decision, so each lies from -23 to 23 and is odd. The error
+slicer has eight thresholds per tap state instead of four, indexed by
+``d[n+1]``, ``d[n-2]``, ``d[n-1]`` and ``d[n]``. At a fixed
+sampling point whose first pre-cursor differs from ``h1`` the taps no
+longer settle at the pulse's cursors. On a pulse without a first
+pre-cursor (main cursor 16, ``h1`` 10, ``h2`` 5) they settle where the
+sign of the error follows ``d[n+1]`` alone,
+``|16 - L| + |10 - h1| + |5 - h2| <= h1``.
+
 A tap or level value that changes at S8 on edge ``t`` is in the threshold
 registers at edge ``t+1``, in their copies beside the slicers at ``t+2``, and
 first decides a slicer result registered at edge ``t+3``. The reference model

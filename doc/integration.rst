@@ -1011,3 +1011,35 @@ Register link ECO of the specification). For the integrator:
 - The eye result stream keeps release 1.0's behaviour, including its fault
   around a lane reset (section Eye result stream of the interface chapter):
   sweep the eye again after a lane reset.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is in preparation and is not released. It changes the LMS
+error slicer inside each tile, so that the clock recovery locks on any data
+and stays locked (specification, section Clock recovery on any data). The
+error now also takes ``h1`` off for the next decision ``d[n+1]``, because
+at the loop's lock point the first pre-cursor equals ``h1``. For the
+integrator:
+
+- The start-up sequence of section Clock recovery start-up is unchanged.
+  The rule that LMS must start within 128 cycles of cycle 1,000 is dropped,
+  and the writes may land up to 1,100 lane cycles after their cycles under
+  the traffic rule below.
+- While any lane's start-up writes are outstanding, the controller sends
+  no ``HIST`` read and no clear or BIST command, and keeps at most one
+  access for each lane in the management stream. A write then waits behind
+  at most seven accesses to other lanes. Each access is answered within 20
+  core cycles with the clocks running, or fails after the parser's timeout
+  of 64 core cycles, and its packet takes a few more. Eight accesses of at
+  most 68 core cycles are 544 core cycles, 1,088 lane cycles at the
+  nominal clocks, which gives the latest landing of 1,100 lane cycles. A
+  ``HIST`` read that waits on a clear or BIST holds the stream for
+  hundreds of cycles and is not allowed then.
+- With LMS running and the loop stopped at a sampling point where the
+  first pre-cursor differs from ``h1``, the taps no longer settle at the
+  pulse's cursors. On a pulse without a first pre-cursor, ``TAP1`` settles
+  near two thirds of ``h1``. Adapt with the loop running.
+- The lane locks within 6 codes of its lock point with every decision
+  right by cycle 1,524 on the lane model, over 3,000 starts on each named
+  pulse (run Clock recovery on any data).
