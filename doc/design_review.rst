@@ -789,4 +789,98 @@ raised.
        the model against the RTL and the data alignments are in the run
        Start-up with a late LMS start (``tests/startup_late/trace.sh``,
        ``model/startup_trace.py``).
-     - open (sequence); mechanism known
+     - fixed at RTL by release 1.2's LMS error (findings 34 to 38, run
+       Clock recovery on any data); release 1.2 not signed off
+
+Review of the clock recovery plan of release 1.2
+------------------------------------------------
+
+The plan for release 1.2 (specification, section Clock recovery on any data)
+was read by one reader with the requirements and the records of the false
+lock, for faults in normal operation, at resets, retries and mode changes,
+and against the timing, run-time and simulation budgets. The plan was
+changed as the fix column says. The reader also asked that each candidate
+be judged on the slack of its own cones, and that the acquisition grid hold
+both noise levels, which the lane model had to gain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 28 7 27 27 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 34
+     - Candidates chosen and judged on one channel. Every set ran on the
+       study pulse, where writing ``TAP1`` 5 and ``TAP2`` 2 after
+       ``CDR_GAIN`` 0x77 acquires every case, while the reference model on
+       the skewed pulse acquires 96 of 128 with it against 120 for the
+       released sequence. No set had a negative second post-cursor, where a
+       bound or detection rule on ``TAP2`` acts otherwise.
+     - high
+     - The specification names three pulses (study, skewed, negative
+       post-cursor). The pulse is a parameter of the lane model, and every
+       set runs on each.
+     - ``model/lock.py`` on every named pulse (``make lock-compare``,
+       ``make lock-heldout``, ``make lock-track``, ``make lock-sweep``);
+       the tile bench's runs of ``tests/precursor/run.sh``.
+     - fixed at RTL, not signed off
+   * - 35
+     - Write lateness bounded only by the bench's own controller. A lane
+       reset alone while the controller reads a ``HIST`` count during a
+       clear holds the management stream for about 512 lane cycles, so
+       ``CONTROL`` 0x3 can land anywhere from cycle 1,021 to about 1,530,
+       where release 1.1 acquires 6 to 61 of 64 cases.
+     - high
+     - The latest landing of each write, and the traffic allowed during a
+       lane's start-up that gives it, are in the integration notes, which
+       forbid traffic beyond it. The checks run on time and at that
+       landing.
+     - ``make lock-late`` on the lane model; ``tests/precursor/run.sh``
+       with the writes at the latest landing; the top bench with one lane
+       reset while another lane's traffic runs.
+     - fixed at RTL, not signed off
+   * - 36
+     - 256 start states cannot show "any data", and a held-out failure had
+       no rule. A fix that fails one start in 200 passes 256 held-out
+       starts about 28% of the time, and an eight-lane link-up would then
+       false-lock about once in 25. Cases at one alignment fail together,
+       so the case is not the independent trial.
+     - high
+     - At most one failed start in 1,000, judged on at least 3,000
+       independent starts per pulse with no failure. A held-out failure
+       rejects the fix, and the next is judged on a fresh set from a new
+       seed. A tile change also shows by the adapt sweep that no second
+       stable point remains.
+     - ``make lock-heldout`` (3,000 starts a pulse, seed recorded);
+       ``make lock-sweep``.
+     - open: the adapt sweep
+   * - 37
+     - Retries start from states that the grid never covers. After a false
+       lock ``freq`` stays near its rail or at about -143,000 with ``TAP2``
+       -5 and ``LEVEL`` 11. ``FREQ`` is read-only, no register clears it,
+       and the controller cannot reset a lane, so a retry starts with the
+       code already moving.
+     - medium
+     - A retry's start states join the grid, and detection and the whole
+       second attempt count inside the acquisition bound. A retry that
+       needs a lane reset says who gives it, and that reset is run.
+     - Needed only for a fix with a retry. Release 1.2's fix has none.
+     - not needed, no retry
+   * - 38
+     - The requirement stopped at acquisition, but the runaway also starts
+       from a locked lane. On the study pulse LMS from settled taps takes
+       ``TAP2`` to -5 at 16 codes late, and on the skewed pulse noise-free
+       runs drift up to 18.5 codes late over 12,000 cycles. A sequence
+       leaves the second stable point in place, and a ``TAP2`` bound lifted
+       at lock passes a 4,000-cycle run and then lets the runaway go.
+     - high
+     - A tracking clause: within 6 codes and no wrong decision for at
+       least 20,000 cycles with LMS running on every pulse, and a return to
+       the lock point after ``PHASE`` is written 16 codes late.
+     - ``make lock-track`` (20,000 cycles and the phase step on each
+       pulse); the tile bench's ``+test=track``.
+     - fixed at RTL, not signed off
