@@ -1,0 +1,366 @@
+Clock recovery on any data
+==========================
+
+Release 1.1 falls into a false lock on some data (design review, finding
+33). This record measures release 1.1 against the requirement of the
+specification (section Clock recovery on any data), compares candidate
+fixes on the lane model, and judges the chosen one. The chosen fix changes
+the LMS error slicer: it also takes ``h1`` off for the next decision
+``d[n+1]``, so that the error is that of the fully equalized sample at the
+loop's lock point, where the first pre-cursor equals ``h1``. It is the
+patch ``eco/precursor/rtl.patch``.
+
+Cause
+-----
+
+At the Mueller-Muller lock point the first pre-cursor of every named pulse
+is as large as ``h1`` (6.70 against a main cursor of 13.91 on the study
+pulse). The DFE cannot cancel it, and release 1.1's LMS error leaves it in.
+The sign of the error is then set mostly by ``h(-1)*d[n+1]``, and the
+sign-sign correlations with ``d[n-1]`` and ``d[n-2]`` are nearly flat over
+a wide range of taps. On the study pulse LMS settles at ``TAP1`` 3 or 4
+instead of 7. The eye left by such taps is small enough that a
+release 1.1 lane makes occasional wrong decisions long after lock, and at a
+late sampling point ``TAP2`` wanders negative, which moves the phase
+detector's zero later and starts the runaway of finding 33.
+
+With ``h1*d[n+1]`` also taken off, the error is the residue of the whole
+pulse at the lock point, LMS settles at the pulse's cursors (``TAP1``
+7, ``TAP2`` 2, ``LEVEL`` 14 on the study pulse, 6, 4, 16 on the skewed pulse
+and 5, -4, 15 on the negative post-cursor pulse), and ``TAP2`` keeps its
+sign at late sampling points up to about 16 codes. The phase detector is
+unchanged. The last symbol of a word is left out of the LMS sums, because
+its ``d[n+1]`` is the next word's first decision, so each word sum is
+``2 * agreements - 23``.
+
+Lane model and RTL
+------------------
+
+``model/lane.py`` takes the change as its option ``lms_precursor``. It now
+also shifts a word's sums by the LMS step of the edge before they are added,
+as the RTL does at S7, which removes the one difference that the run Start-up
+with a late LMS start had recorded after an ``LMS_STEP`` write.
+
+- The traced case of that record (+50 ppm, start phase 16, LMS writes at
+  cycle 1,185, ``tests/startup_late/trace.sh`` on the patched RTL) gives
+  ``same as the RTL to cycle 3999`` in open and closed loop with
+  ``model/startup_trace.py compare --lms-precursor``. Without the option
+  the model falls into the false lock at 31.55 codes, and ``compare``
+  reports that the model and the RTL disagree.
+- ``tests/model_compare`` with the patched RTL and ``compare.py
+  --lms-precursor`` matches on 6,000 edges of random words with LMS, loop
+  and eye monitor running, and on 6,000 edges with ``LMS_STEP`` 0xBB and
+  taps 13, -3 and 11. Without the option it reports 646 wrong decision
+  words.
+
+``model/lock.py`` runs the lane model in closed loop with a copy of the tile
+bench's channel on each named pulse, with Gaussian noise before rounding
+as in the reference model, and a PRBS31 start state of its own. A start is
+judged to the specification's rule: phase within 6 codes of the lock point
+and every decision word equal to what was sent, from a cycle no later than
+10,000 to the end of a 12,000-cycle run. The writes are those of the
+integration notes at the landing cycles of the 1.1 tile.
+
+Release 1.1 against the requirement
+-----------------------------------
+
+These runs must fail on release 1.1, and they do (exit status 3 of
+``model/lock.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - study
+     - skewed
+     - negative post-cursor
+   * - comparison set, 1,000 starts a pulse (``make lock-compare-1.1``)
+     - 915
+     - 974
+     - 998
+   * - tracking, 20,000 cycles from cycle 4,000, 16 starts a pulse
+       (``make lock-track-1.1``)
+     - 11
+     - 15
+     - 16
+   * - phase step of 16 codes at cycle 4,000, then 20,000 cycles
+     - 12
+     - 15
+     - 16
+
+Of the 85 failing study starts, 8 end at the false lock 25 to 32 codes late
+with ``TAP2`` -5 or -6. The others are near the lock point and make wrong
+decisions after cycle 3,000, some as late as cycle 9,960, with ``TAP1`` at
+3 or 4. The 26 skewed failures stay 6.1 to 6.4 codes from the lock point
+with right decisions, a drift through the detector's dead zone on the
+noise-free pulse, and the 2 negative ones are alike.
+
+On the tile bench's own channel (study pulse, no noise, the 64 cases of
+``make startup-late``) over 21 alignments of its data (``make
+lock-shifts``), release 1.1 acquires 1,251 of 1,344 cases. The fewest are
+at data moved by 2,500 cycles (25 of 64), 250 (34) and 3,000 (43).
+
+Candidates
+----------
+
+Candidates were screened on 200 starts a pulse (seed 2), smallest change
+first, with the same rule. The start-up sequences use release 1.1's lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - study
+     - skewed
+     - negative
+     - note
+   * - release 1.1
+     - 185
+     - 194
+     - 200
+     - wrong decisions near lock, drift, false locks
+   * - ``LMS_STEP`` 0x44 for tracking
+     - 187
+     - 196
+     - 200
+     - as release 1.1
+   * - ``LMS_STEP`` 0x55 for tracking
+     - 186
+     - 196
+     - 200
+     - as release 1.1
+   * - ``TAP1`` 5 and ``TAP2`` 2 written with the LMS writes
+     - 198
+     - 129
+     - 187
+     - taps of the study pulse
+   * - phase detector without ``TAP2``
+     - 74
+     - 84
+     - 56
+     - wider dead zone, wanders 6 to 10 codes
+   * - phase detector with ``TAP2`` floored at 0
+     - 185
+     - 189
+     - 56
+     - misjudges a negative TAP2
+   * - ``TAP2`` floored at -4
+     - 185
+     - 194
+     - 200
+     - the same starts fail as on release 1.1
+   * - ``TAP2`` adapting 16 times slower
+     - 59
+     - 74
+     - 133
+     - TAP2 not settled by cycle 10,000
+   * - ``TAP2`` not adapted
+     - 138
+     - 55
+     - 42
+     - h2 left in the eye
+   * - LMS error with ``h1*d[n+1]`` (release 1.2)
+     - 200
+     - 200
+     - 200
+     - latest 1,147, 1,524 and 1,088
+
+The sequences change the taps or the step but not where LMS settles, and
+the written taps suit one pulse. The phase detector changes widen its dead
+zone, and the ``TAP2`` changes leave the large pre-cursor in the error. The
+LMS error with the pre-cursor taken off removes the cause, and was chosen
+for that and for its figures. It needs no retry, so the retry states of
+finding 37 do not arise.
+
+The chosen fix
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - study
+     - skewed
+     - negative post-cursor
+   * - comparison set, seed 1, 1,000 starts a pulse (``make lock-compare``)
+     - 1,000, latest 1,155
+     - 1,000, latest 1,524
+     - 1,000, latest 1,439
+   * - held-out set, seed 20261223, 3,000 starts a pulse (``make
+       lock-heldout``)
+     - 3,000, latest 1,164
+     - 3,000, latest 1,524
+     - 3,000, latest 1,511
+   * - comparison set with every write 1,100 cycles late (``make
+       lock-late``)
+     - 1,000, latest 2,522
+     - 1,000, latest 2,623
+     - 1,000, latest 2,485
+   * - tracking, 20,000 cycles, 16 starts (``make lock-track``)
+     - 16, worst 3.2 codes
+     - 16, worst 2.3 codes
+     - 16, worst 2.8 codes
+   * - phase step of 16 codes, then 20,000 cycles
+     - 16, worst 3.3 codes
+     - 16, worst 2.2 codes
+     - 16, worst 2.6 codes
+
+Latest figures are the cycle from which the start met the rule. The
+held-out seed was recorded after the choice, and no candidate was tuned on
+it. No held-out start failed, so the fix meets the failure rate of at most
+one in 1,000 on every pulse at the specification's confidence. The tile
+bench's 21 alignments acquire 1,344 of 1,344 cases.
+
+Adapt sweep
+-----------
+
+``make lock-sweep`` holds the loop at each offset from -64 to 62 codes in
+steps of 2, runs LMS from ``TAP1`` 0, ``TAP2`` 0 and ``LEVEL`` 12 or 16 for
+3,000 cycles, and takes the phase detector's mean word sum over the last
+1,000. A stable point is an offset where the sum falls through zero.
+
+Stable points away from the lock point (more than 8 codes from it), in
+codes late, over the four runs of each pulse (two start levels, noise 0
+and 0.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulse
+     - release 1.1
+     - release 1.2
+   * - study
+     - 26 to 30 in all four runs
+     - none
+   * - skewed
+     - 14 to 24 and 42 to 46 in all four runs
+     - 32 to 34 in two runs, 42 to 46 in three
+   * - negative post-cursor
+     - 26 to 28 in one run
+     - 26 to 28 in one run (start ``LEVEL`` 16, no noise)
+
+Release 1.2 removes the false lock of finding 33 and every point within
+24 codes of the lock point, but the sweep does not show that no second
+stable point remains. On the skewed pulse, 32 to 46 codes late (0.25 to
+0.36 UI), LMS from zero taps settles at ``TAP2`` -4 to -10 and the mean
+word sum is within about 1 of zero, so weak stable points remain there.
+They are far outside the 16-code phase step, and no start of the
+comparison or held-out sets, and no tracking run, came near them. This
+item of the plan is not met and stays open.
+
+Tile bench at RTL
+-----------------
+
+``tests/precursor/run.sh`` (``make precursor-acquire``) builds release
+1.2's tile bench with Verilator and runs ``+test=acquire
++acquire_requirement`` on the study pulse over the 64 cases (+/-50 and
++/-100 ppm, start phases 0 to 120 in steps of 8, no noise) at eight
+alignments of the bench's data, with the writes on time and every write
+1,100 cycles late, and ``+test=track`` on each named pulse. The alignments
+are the three where release 1.1 does worst on the lane model (data moved
+250, 2,500 and 3,000 cycles) and five others. Cases acquiring, of 64, and
+the latest cycle from which a case met the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data moved, cycles
+     - 1.2 on time
+     - 1.2, writes 1,100 late
+     - 1.1 on time
+     - 1.1, writes 1,100 late
+   * - 250
+     - 64, 1,112
+     - 64, 2,315
+     - 34
+     - 61
+   * - 2,500
+     - 64, 1,145
+     - 64, 2,144
+     - 0
+     - 1
+   * - 3,000
+     - 64, 1,112
+     - 64, 2,147
+     - 0
+     - 3
+   * - 1,750
+     - 64, 1,144
+     - 64, 2,145
+     - 63
+     - 0
+   * - 3,500
+     - 64, 1,340
+     - 64, 2,147
+     - 0
+     - 10
+   * - 4,000
+     - 64, 1,299
+     - 64, 2,313
+     - 46
+     - 8
+   * - 0
+     - 64, 1,130
+     - 64, 2,232
+     - 64
+     - 52
+   * - 1,250
+     - 64, 1,118
+     - 64, 2,139
+     - 64
+     - 5
+
+``+test=track`` writes ``PHASE`` 16 codes late at cycle 4,000 with LMS
+running and checks cycles 6,000 to 26,000. On release 1.2 it passes on the
+study, skewed and negative pulses with at most 2.38, 2.08 and 2.14 codes.
+On release 1.1 it fails on all three (4.27 codes with wrong decisions,
+8.00 and 7.87 codes). The script exits 0 on release 1.2 and 3 on release
+1.1 (``make precursor-acquire-1.1``).
+
+The tile's whole bench of the ECO configuration (``make
+precursor-bench-lane``, 16 runs with ``+test=track`` and ``+test=acquire
++acquire_requirement +acquire_data_shift=2500``) and the top's (``make
+precursor-bench-top``, 23 runs with ``+test=lanestart``) pass at RTL with
+coverage. ``+test=lanestart`` starts the eight lanes from power-up, each
+with its own data alignment, lane clock start, pulse, noise and write
+timing (up to 1,024 cycles late), writes the start-up sequence to each
+lane through the management stream, resets lane 5 while the others take
+their writes, and checks every lane to the specification's rule. It fails
+on release 1.1 (lanes 3, 5, 6 and 7).
+
+Release 1.2 changes the LMS arithmetic, so the benches' own LMS models
+changed with it. A word's sums are never zero with 23 symbols, and the
+idle words before LMS starts move the taps, so the models now run once for
+each word at which LMS can start (64 in the tile, 48 in the top) and drop
+those that mispredict a word. ``+test=latency`` with this model fails on
+release 1.1's RTL. The eye tests' check that LMS alone settles at the
+pulse's cursors became the condition of the Equalizer arithmetic chapter
+for a pulse without a first pre-cursor (``TAP1`` 7, ``TAP2`` 4, ``LEVEL``
+14 in the tile bench).
+
+Not run
+-------
+
+- The tile has not been changed yet. The ECO of release 1.1's routed tile
+  with this patch, its sign-off runs and the own checks on it are in the
+  run ECO of the tile for clock recovery; release 1.2 is not built or
+  signed off.
+- Gate-level runs of the new bench runs, which the sign-off runs'
+  ``gatesim`` will make on the ECO's netlists.
+- The 3,000-start judgment at RTL. The held-out set ran on the lane model,
+  which follows the RTL edge for edge on the traced cases and on random
+  words, and the RTL ran 1,024 cases and three tracking runs.
+- The acquisition sweep at RTL on the skewed and negative pulses (the
+  tracking runs use them), and noise at RTL outside the top bench's two
+  noisy lanes.
+- ``TAPS`` = 3.
+- The screening figures of the candidates are from 200 starts a pulse.
+  Earlier screening on 96 and 300 starts, before the model's S7 step fix,
+  ranked them the same way.
+- The tile mutants of the ECO configuration (``signoff run
+  signoff/rxeq_lane_precursor.toml --only mutants``) catch 28 of 30 (one
+  more proved equivalent) and 17 of 20 control mutants at RTL. Besides the
+  survivors of release 1.1 in the link, one is new:
+  ``accumulator_sum[15]`` held at 0 in the saturation compare of ``TAP1``.
+  Clearing bit 15 of a 23-bit sum cannot move it across 2^21 - 1, so the
+  mutant is equivalent by this reasoning, which the command did not prove.

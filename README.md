@@ -28,6 +28,13 @@ record figure equal, and `signoff run --release` gives SIGNOFF PASS on both
 (run Release 1.1 from a clean checkout). Release 1.0, commit 8fe3373, stays
 buildable with `make signoff-1.0`.
 
+Release 1.2 is in preparation and not released: it fixes the clock
+recovery's false lock (design review, finding 33) with a new LMS error in
+the tile, as a second functional ECO (`eco/precursor/`). The fix meets the
+specification's clock recovery requirement at RTL and on the lane model;
+the tile's layout ECO and the sign-off of 1.2 are open (section Release 1.2
+in preparation).
+
 ## Targets and results
 
 Setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and the
@@ -56,6 +63,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | symbols per cycle | at least 24 | 24 (both levels) | Release run | 2459a03 |
 | sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2459a03 |
 | clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31, and at the worst one the tile bench at RTL acquires 34 of 64 cases (1.1) and 35 (1.0), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, d9d6b7c |
+| clock recovery on any data, release 1.2 at RTL (not released) | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000; tracking 20,000 cycles and a 16-code phase step; at most one failure in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; release 1.1 fails each of these runs. Adapt sweep: weak stable points 32 to 46 codes late on the skewed pulse remain (open) | Clock recovery on any data | see Release 1.2 |
 | mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2459a03 |
 | coverage | 90% lines and branches | tile 99.3% / 94.9%, top 98.96% / 95.24% | Release run | 2459a03 |
 | gate simulation, synthesized and final netlists | every run passes | tile 20 of 20, top 22 of 22, each from three random start states and all ones | Release run | 2459a03 |
@@ -110,27 +118,20 @@ Open:
   `lane_entered_before` held low (`make link-proof`, liveness with the
   ratio model); run Register link proof, section Survivors of the top's
   mutants.
-- Finding 33 of the design review: the start-up sequence of the integration
-  notes can end in a false lock about 31 codes late with `TAP2` near -5.
-  LMS lowers `TAP2` when it adapts at a late sampling point, and a lower
-  `TAP2` moves the phase detector's zero later, so the two run away
-  together. On the bench's data it happens when LMS starts about 200 cycles
-  late (`make startup-late`, release 1.0 as 1.1), and the integration notes
-  ask for LMS within 128 cycles of cycle 1,000, which the top bench's
-  controller keeps. On other stretches of PRBS31 it happens with LMS on
-  time as well: the lane model, which follows the RTL edge for edge on the
-  bench's channel, fails some cases at 4 of 21 alignments (30 of 64 at the
-  worst), and the tile bench at RTL with that worst data acquires 34 of 64
-  cases on 1.1 and 35 on 1.0 (`make startup-late`). The reference model's
-  own sweep acquired because its channel sends other data. A sequence that
-  acquires for every data pattern is not known. In the lane model, writing
-  `TAP1` 5 and `TAP2` 2 with the LMS writes keeps the false lock away
-  (1,342 of 1,344 cases over 21 alignments, against 1,311, the two left
-  still slipping when LMS starts), and at RTL it acquires 64 of 64 at the
-  bench's alignment also with LMS 185 cycles late. It is not adopted: the
-  taps are those of the study pulse, and it ran at RTL at one alignment
-  only (run Start-up with a late LMS start, section Candidate start-up
-  sequences).
+- Release 1.2 (finding 33, the false lock of the clock recovery): the fix
+  is at RTL only. The LMS error also takes `h1` off for `d[n+1]`
+  (`eco/precursor/rtl.patch`), and the lane model, the tile and top benches
+  and `make lock-*` meet the specification's clock recovery requirement
+  with it, while release 1.1 fails each of those runs (run Clock recovery
+  on any data). Open: the ECO of the routed tile, whose cones are large
+  (149 registers added, 160 changed), the ECO sign-off runs of both levels,
+  the own checks, the scan table and hand-off of 1.2, and a clean `make
+  signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
+  codes late on the skewed pulse (and one at 26 to 28 on the negative
+  post-cursor pulse from one start), so "no second stable point" is not
+  shown. A new tile mutant (`accumulator_sum[15]` in a saturation compare)
+  survives and is equivalent by reasoning only. Releases 1.0 and 1.1 keep
+  the false lock; for them the integration notes' 128-cycle rule stands.
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
@@ -151,6 +152,32 @@ needs a reason from a report, a review finding or a failing test, named in
 its commit message.
 
 ## Release
+
+### Release 1.2 in preparation
+
+Release 1.2 makes the clock recovery lock on any data and stay locked
+(specification, section Clock recovery on any data). At the loop's lock
+point the first pre-cursor equals `h1`, and release 1.1's LMS error left it
+in, so sign-sign LMS found poor taps and, at a late sampling point, a
+negative `TAP2` that ran away with the phase. The LMS error now also takes
+`h1` off for the next decision (`eco/precursor/rtl.patch`, applied after
+the link patch to the copy in `build/precursor/src`). The start-up sequence
+of the integration notes is unchanged, and its writes may land 1,100 lane
+cycles late under the traffic rule of the notes (section Changes in release
+1.2). Figures are from the run Clock recovery on any data.
+
+| item | result |
+|---|---|
+| lane model against the RTL | the traced case equal to cycle 3,999 with the new option, random words with LMS running equal on 6,000 edges; both differ without it |
+| comparison set, 1,000 starts a pulse (`make lock-compare`) | 1.2: 1,000 of 1,000 on each pulse; 1.1: 915 (study), 974 (skewed), 998 (negative post-cursor) (`make lock-compare-1.1`) |
+| held-out set, 3,000 starts a pulse, seed 20261223 (`make lock-heldout`) | 3,000 of 3,000 on each pulse, latest 1,524 |
+| writes 1,100 cycles late (`make lock-late`) | 1,000 of 1,000 on each pulse, latest 2,623 |
+| tracking 20,000 cycles, and after a 16-code phase step (`make lock-track`) | 16 of 16 on each pulse, worst 3.3 codes; 1.1: 11, 15 and 16 of 16 (`make lock-track-1.1`) |
+| tile bench at RTL (`make precursor-acquire`) | 1,024 of 1,024 cases at 8 data alignments, on time and 1,100 cycles late; `+test=track` passes on the three pulses; 1.1: 411 of 1,024 and 0 of 3 (`make precursor-acquire-1.1`) |
+| benches of the ECO configurations at RTL (`make precursor-bench`) | tile 16 of 16 runs, top 23 of 23 with `+test=lanestart` from power-up, coverage passes |
+| tile mutants at RTL | 28 of 30 (one more equivalent), control 17 of 20 |
+| adapt sweep (`make lock-sweep`) | open: weak stable points remain 32 to 46 codes late on the skewed pulse |
+| tile ECO, sign-off, own checks, hand-off, clean `make signoff` | open |
 
 ### Release 1.1
 
@@ -289,7 +316,9 @@ side, each at a fixed thread count:
 - `make ci-flow`: the tile flow through placement with
   `scripts/check_floorplan.py`, `signoff run --early` on the placed tile
   and on the top's synthesized netlist, the scan shift simulation of the
-  placed tile and the failing cases of the own checks.
+  placed tile, the failing cases of the own checks, and `make
+  precursor-bench` (the benches of release 1.2's configurations at RTL and
+  the tile bench's acquisition and tracking runs of `tests/precursor`).
 
 On a clean clone of commit 2a0db33 with an empty HOME and nothing else
 running it passed in 17.5 minutes (`ci-function` 1,040 s, `ci-formal`
