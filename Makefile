@@ -24,7 +24,9 @@ all: lane-place top-place
 -include flow/linkfix.mk
 -include flow/link_proof.mk
 -include flow/linkfix_checks.mk
+-include flow/precursor.mk
 -include flow/lock.mk
+-include flow/precursor_checks.mk
 
 # function checks of both levels
 lint:
@@ -60,7 +62,7 @@ ci: ci-function ci-formal ci-mutants ci-flow
 ci-function: doc-check model-test model-compare bench reset-xprop linkfix-bench-lane linkfix-bench-top
 ci-formal: link-proof link-review mutant-proofs
 ci-mutants: mutants
-ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
+ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test precursor-bench
 
 # the top's constraints on its synthesized netlist, with the placed tile's views
 top-early-synth: lane-place

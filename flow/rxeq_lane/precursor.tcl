@@ -1,0 +1,198 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PRECURSOR_SOURCE).odb
+read_sdc $::env(PRECURSOR_SOURCE).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cells before the patch
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# functional patch
+remove_fillers
+source $::env(PRECURSOR_EDITS)
+foreach {old new} $linkfix_renamed {
+  dict set before $new [dict get $before $old]
+  dict unset before $old
+}
+
+# dead gates
+# Every cell whose outputs no longer reach a load is removed, starting from
+# the old cones' roots and the removed registers' nets. Objects are held by
+# name, since a removed one can't be asked for anything.
+set pending $linkfix_swept
+set swept 0
+set swept_nets {}
+while {[llength $pending]} {
+  lassign [lindex $pending 0] type name
+  set pending [lrange $pending 1 end]
+  if {$type eq "net"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lappend swept_nets $name
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [list inst [[$iterm getInst] getName]]
+      }
+    }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
+      odb::dbNet_destroy $net
+    }
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} continue
+  set loaded 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set loaded 1
+      }
+    } else {
+      lappend inputs [list net [$net getName]]
+    }
+  }
+  if {$loaded} continue
+  puts "precursor: removed $name ([$master getName])"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+      lappend inputs [list net [$net getName]]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr swept
+  lappend pending {*}$inputs
+}
+puts "precursor: $swept dead cells removed"
+
+# new cells go beside the cells that they connect to
+# A new cell whose neighbours are all new takes its place from those placed
+# before it, pass by pass, so that no cell stays at the origin of the core.
+# Nets of more than 16 pins (scan enable, resets, selects) pull a cell
+# towards the middle of the tile and are left out. A new register waits
+# until no logic cell can be placed, so that it goes beside the logic that
+# it feeds and not beside its one input.
+set unplaced {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend unplaced $inst
+  }
+}
+set added [llength $unplaced]
+set anchors {}
+set logic_left 1
+set fanout_limit 16
+while {[llength $unplaced]} {
+  set waiting {}
+  set placed_now {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    if {[[$inst getMaster] isSequential] && $logic_left} {
+      lappend waiting $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $fanout_limit} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $before $name]} {
+          lassign [$neighbour getLocation] x y
+        } elseif {[dict exists $anchors $name]} {
+          lassign [dict get $anchors $name] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lappend placed_now $inst [list $x $y]
+    } else {
+      lappend waiting $inst
+    }
+  }
+  if {![llength $placed_now]} {
+    if {$logic_left} {
+      set logic_left 0
+      set unplaced $waiting
+      continue
+    }
+    if {$fanout_limit < 1000000} {
+      set fanout_limit 1000000
+      set unplaced $waiting
+      continue
+    }
+    puts "precursor: [llength $waiting] new cells with no placed neighbour"
+    exit 1
+  }
+  set logic_left 1
+  foreach {inst location} $placed_now {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict set anchors [$inst getName] $location
+  }
+  set unplaced $waiting
+}
+puts "precursor: $added cells added"
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, renamed, changed or moved cells lose their wires
+set touched {}
+foreach name [concat $linkfix_touched $swept_nets] {
+  dict set touched $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "precursor: $rerouted nets changed"
+write_db $::env(RESULTS_DIR)/precursor_place.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/precursor_place.sdc
