@@ -602,6 +602,30 @@ on a held-out set of at least 3,000 starts per pulse, drawn after the choice
 from a new recorded seed. A failure rejects it, and the next fix is judged
 on a fresh set from another seed.
 
+Clock recovery ECO
+------------------
+
+Release 1.2 meets the section Clock recovery on any data with a second
+functional ECO of the tile, named ``precursor``. The patch
+``eco/precursor/rtl.patch`` is applied after the register link patch to the
+same kind of copy of ``rtl/`` and ``tb/``, and every design file of the ECO,
+the top's included, names that copy. The LMS error of each symbol also
+takes ``h1`` off for ``d[n+1]`` (chapter Equalizer arithmetic, LMS
+adaptation). The error thresholds in ``u_thresholds`` and their copies in
+``u_error_slicer`` double from 8 to 16, the error select gains a fourth
+index bit, and ``u_lms`` leaves the last symbol of a word out of its sums.
+The phase detector, the loop filter, the registers and every port are
+unchanged.
+
+The ECO starts from release 1.1's routed tile and is run as the register
+link ECO is, with ``u_thresholds``, ``u_error_slicer`` and ``u_lms`` as the
+exceptions of the ``[frozen]`` table. Its first edit adds 5,664 cells and
+removes 1,928, because synthesis maps each error bit's select and compare
+as one block, so most of the error slicer's compare logic is new. The
+targets are a quarter above that trial: at most 7,080 cells added, 2,410
+removed and 29,840 nets rerouted, with the slack limits of release 1.0.
+The top keeps release 1.1's netlist, with no cell added or removed.
+
 Derivations
 -----------
 
