@@ -343,7 +343,7 @@ Not run
 
 - The tile has not been changed yet. The ECO of release 1.1's routed tile
   with this patch, its sign-off runs and the own checks on it are in the
-  run ECO of the tile for clock recovery; release 1.2 is not built or
+  run Precursor ECO of the tile; release 1.2 is not built or
   signed off.
 - Gate-level runs of the new bench runs, which the sign-off runs'
   ``gatesim`` will make on the ECO's netlists.
