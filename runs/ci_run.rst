@@ -16,6 +16,15 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+On a clean clone of commit 0c9bac9 (release 1.2's benches and the
+``precursor-bench`` target in ``ci-flow``) with an empty HOME, beside the
+release 1.2 tile ECO's routing at four threads, ``bash .ci/run`` exited 0
+after 1,188 s (19.9 minutes, wall): ``ci-function`` 1,006 s, ``ci-formal``
+572 s, ``ci-mutants`` 874 s, ``ci-flow`` 1,188 s, of which the release 1.2
+benches at both levels and ``tests/precursor/run.sh`` (1,024 of 1,024
+cases, 3 of 3 tracking runs) were the new part. The model tests include
+the lane lock checks of ``model/test_lock.py``.
+
 On a clean clone of commit 2459a03 (the top bench's controller keeping
 the LMS start, the top's record rows) with an empty HOME, run at a lower
 priority beside ``make signoff`` of a clean clone at eight threads and two
