@@ -66,11 +66,11 @@ precursor-lane-gds: $(PRECURSOR_RESULTS)/6_final.gds
 
 $(PRECURSOR_KEYS)/edits: precursor-synth precursor-key-force
 	@for file in $(precursor_release_files); do test -f $$file || { echo "precursor: no $$file of release 1.1"; exit 1; }; done
-	$(call precursor_key,cat $(PRECURSOR_LANE_SYNTH) $(precursor_release_files) flow/rxeq_lane/linkfix_cones.py)
+	$(call precursor_key,cat $(PRECURSOR_LANE_SYNTH) $(precursor_release_files) flow/rxeq_lane/precursor_cones.py)
 
 $(PRECURSOR_EDITS)/edits.tcl: $(PRECURSOR_KEYS)/edits
 	mkdir -p $(PRECURSOR_EDITS)
-	openroad -python -exit flow/rxeq_lane/linkfix_cones.py \
+	openroad -python -exit flow/rxeq_lane/precursor_cones.py \
 		--old-synth $(PRECURSOR_OLD_SYNTH) \
 		--new-synth $(PRECURSOR_LANE_WORK)/results/asap7/rxeq_lane/base/1_synth.odb \
 		--routed $(PRECURSOR_LANE_START).odb --scope $(PRECURSOR_SCOPES) --prefix precursor \
@@ -87,7 +87,7 @@ PRECURSOR_CONES_CHECK := $(PRECURSOR_DIR)/cones_check
 precursor-cones-check:
 	rm -rf $(PRECURSOR_CONES_CHECK)
 	mkdir -p $(PRECURSOR_CONES_CHECK)
-	openroad -python -exit flow/rxeq_lane/linkfix_cones.py \
+	openroad -python -exit flow/rxeq_lane/precursor_cones.py \
 		--old-synth $(LANE_RESULTS)/1_synth.odb \
 		--new-synth $(LINKFIX_LANE_WORK)/results/asap7/rxeq_lane/base/1_synth.odb \
 		--routed $(LINKFIX_LANE_START).odb --scope u_link/ --prefix linkfix \

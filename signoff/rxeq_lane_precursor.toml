@@ -1,11 +1,10 @@
 include = "signoff/rxeq_lane.limits.toml"
 design = "designs/rxeq_lane_precursor.json"
 
-# Precursor ECO of release 1.2 (section Clock recovery on any data of the
-# specification), run as the register link ECO was (section Register link
-# ECO): release 1.1's routed tile with the cones of the patched thresholds,
-# error slicer and LMS sums, after the release's repair round (flow variant
-# precursor)
+# Clock recovery ECO of release 1.2 (section Clock recovery ECO of the
+# specification): release 1.1's routed tile with the cones of the patched
+# thresholds, error slicer and LMS sums, after the release's repair round
+# (flow variant precursor)
 [vars]
 variant = "precursor"
 stage = "6_final"

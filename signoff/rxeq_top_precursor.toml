@@ -2,7 +2,7 @@ include = ["signoff/rxeq_top.limits.toml", "flow/rxeq_top/bump_sources.toml"]
 design = "designs/rxeq_top_precursor.json"
 patience = 4
 
-# Precursor ECO of release 1.2 (section Clock recovery on any data of the
+# Clock recovery ECO of release 1.2 (section Clock recovery ECO of the
 # specification): release 1.1's top database, unchanged, with the patched
 # tile's views and layout (flow variant precursor)
 [vars]
@@ -80,8 +80,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the core chains through the tiles are added by the flow's own scripts after synthesis"
 
-# the ECO's own targets, as the register link ECO's (section Register link
-# ECO of the specification)
+# the ECO's own targets (section Clock recovery ECO of the specification)
 [[goal]]
 figure = "cells_added"
 max = 0

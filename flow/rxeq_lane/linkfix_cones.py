@@ -6,8 +6,7 @@ and ports, evaluated with the Liberty functions of its cells. Registers and
 boundary nets of one instance path whose signatures differ from the routed
 tile's have changed. Their cones are written as a Tcl script of database
 edits on the routed tile, cut wherever the routed tile already has a net of
-the same signature, with a JSON summary. Several instance paths may be
-given, where cones cross between units; nets between them are then inside.
+the same signature, with a JSON summary.
 """
 
 import argparse
@@ -124,37 +123,29 @@ class Signatures:
                      for iterm in inputs(inst) if iterm.getMTerm().getName() in ("D",))
 
 
-def scope_of(name, scopes):
-    for scope in scopes:
-        if name.startswith(scope):
-            return scope
-    return None
-
-
-def registers(block, scopes):
+def registers(block, scope):
     return {base(inst.getName()): inst for inst in block.getInsts()
-            if is_register(inst) and scope_of(inst.getName(), scopes)}
+            if is_register(inst) and inst.getName().startswith(scope)}
 
 
-def boundary(block, scopes):
-    # nets driven by combinational cells inside the scopes and read outside them
+def boundary(block, scope):
+    # nets driven by combinational cells inside the scope and read outside it
     nets = {}
     for net in block.getNets():
         source = driver(net)
         if source is None or is_register(source.getInst()):
             continue
-        if not scope_of(source.getInst().getName(), scopes):
+        if not source.getInst().getName().startswith(scope):
             continue
         outside = list(net.getBTerms()) + [iterm for iterm in net.getITerms()
-                                           if not scope_of(iterm.getInst().getName(), scopes)]
+                                           if not iterm.getInst().getName().startswith(scope)]
         if outside:
             nets[net.getName()] = net
     return nets
 
 
-def cone(net, stop, cells, owners, owner):
-    # combinational cells behind a net, up to registers, ports and stop nets;
-    # each cell belongs to the scope of the first register or output that reaches it
+def cone(net, stop, cells):
+    # combinational cells behind a net, up to registers, ports and stop nets
     if net is None or net.getName() in stop:
         return
     source = driver(net)
@@ -164,9 +155,8 @@ def cone(net, stop, cells, owners, owner):
     if inst.getName() in cells:
         return
     cells[inst.getName()] = inst
-    owners[inst.getName()] = owner
     for iterm in inputs(inst):
-        cone(iterm.getNet(), stop, cells, owners, owner)
+        cone(iterm.getNet(), stop, cells)
 
 
 def feeds(source, target):
@@ -197,14 +187,12 @@ def main():
     parser.add_argument("--old-synth", required=True)
     parser.add_argument("--new-synth", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--scope", nargs="+", required=True, help="instance paths, such as u_link/")
+    parser.add_argument("--scope", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     args = parser.parse_args()
-    scopes = args.scope
-    tag = args.prefix
 
     functions = liberty_functions(args.liberty)
     old_block = load(args.old_synth)
@@ -212,9 +200,9 @@ def main():
     routed = load(args.routed)
     new = Signatures(new_block, functions)
     routed_sign = Signatures(routed, functions)
-    old_registers = registers(old_block, scopes)
-    new_registers = registers(new_block, scopes)
-    routed_registers = registers(routed, scopes)
+    old_registers = registers(old_block, args.scope)
+    new_registers = registers(new_block, args.scope)
+    routed_registers = registers(routed, args.scope)
 
     # what changed, against the routed tile; registers that the flow dropped
     # from the released tile (unloaded ones) are neither new nor changed
@@ -222,6 +210,14 @@ def main():
     removed = sorted(name for name in set(old_registers) - set(new_registers) if name in routed_registers)
     changed = sorted(name for name in set(new_registers) & set(routed_registers)
                      if new.register(new_registers[name]) != routed_sign.register(routed_registers[name]))
+    new_boundary = boundary(new_block, args.scope)
+    outputs = []
+    for name, net in sorted(new_boundary.items()):
+        routed_net_found = routed.findNet(name)
+        if routed_net_found is None:
+            sys.exit("linkfix: boundary net %s is not in the routed tile" % name)
+        if new.of(net) != routed_sign.of(routed_net_found):
+            outputs.append(name)
 
     # routed nets by signature, to cut the cones at
     by_signature = {}
@@ -232,22 +228,10 @@ def main():
         if source is None and not net.getBTerms():
             continue
         value = routed_sign.of(net)
-        inside = source is not None and scope_of(source.getInst().getName(), scopes) is not None
+        inside = source is not None and source.getInst().getName().startswith(args.scope)
         rank = (net.getName() != "", inside)
         if value not in by_signature or rank > by_signature[value][0]:
             by_signature[value] = (rank, net.getName())
-
-    new_boundary = boundary(new_block, scopes)
-    outputs = []
-    for name, net in sorted(new_boundary.items()):
-        routed_net_found = routed.findNet(name)
-        if routed_net_found is None:
-            # a copy that the flow's repair merged into a net of the same value
-            if new.of(net) in by_signature:
-                continue
-            sys.exit("%s: boundary net %s is not in the routed tile" % (tag, name))
-        if new.of(net) != routed_sign.of(routed_net_found):
-            outputs.append(name)
 
     # a net of the patched netlist that the routed tile has, by name or by
     # signature, is a cone input as it is
@@ -261,15 +245,12 @@ def main():
             stop[net.getName()] = by_signature[value][1]
 
     cells = {}
-    owners = {}
     for name in added + changed:
-        owner = scope_of(new_registers[name].getName(), scopes)
         for iterm in inputs(new_registers[name]):
-            cone(iterm.getNet(), stop, cells, owners, owner)
+            cone(iterm.getNet(), stop, cells)
     for name in outputs:
         stop.pop(name, None)
-        owner = scope_of(driver(new_boundary[name]).getInst().getName(), scopes)
-        cone(new_boundary[name], stop, cells, owners, owner)
+        cone(new_boundary[name], stop, cells)
 
     lines = ["# generated by flow/rxeq_lane/linkfix_cones.py; do not edit",
              "set block [ord::get_db_block]",
@@ -317,19 +298,13 @@ def main():
 
     renames = []
 
-    # nets of the patched netlist, as Tcl variables of the routed tile; new
-    # nets and cells are numbered within the scope that they are named under
+    # nets of the patched netlist, as Tcl variables of the routed tile
     net_vars = {}
-    counter = {"net": 0}
-    numbers = {}
+    counter = {"net": 0, "cell": 0}
 
-    def number(kind, scope):
-        numbers[kind, scope] = numbers.get((kind, scope), 0) + 1
-        return numbers[kind, scope]
-
-    def new_net(scope):
+    def new_net():
         counter["net"] += 1
-        name = "%s/%s_net_%d" % (scope.rstrip("/"), tag, number("net", scope))
+        name = "%s/%s_net_%d" % (args.scope.rstrip("/"), args.prefix, counter["net"])
         var = "n%d" % counter["net"]
         lines.append("set %s [odb::dbNet_create $block %s]" % (var, tcl_name(name)))
         return var
@@ -346,19 +321,19 @@ def main():
         elif source is None:
             ports = list(net.getBTerms())
             if not ports:
-                sys.exit("%s: undriven net %s in a cone" % (tag, name))
+                sys.exit("linkfix: undriven net %s in a cone" % name)
             var = "n_%d" % len(net_vars)
             lines.append("set %s [[$block findBTerm %s] getNet]" % (var, tcl_name(ports[0].getName())))
         elif is_register(source.getInst()):
             register = base(source.getInst().getName())
             pin = source.getMTerm().getName()
             if register in added:
-                var = new_net(scope_of(source.getInst().getName(), scopes))
+                var = new_net()
                 lines.append("[[linkfix_inst %s] findITerm %s] connect $%s"
                              % (tcl_name(new_registers[register].getName()), pin, var))
             else:
                 if register not in routed_registers:
-                    sys.exit("%s: cone input %s is not in the routed tile" % (tag, register))
+                    sys.exit("linkfix: cone input %s is not in the routed tile" % register)
                 routed_inst = routed_registers[register]
                 var = "n_%d" % len(net_vars)
                 lines.append("set %s [[linkfix_inst %s] findITerm %s]" % (var, tcl_name(routed_inst.getName()), pin))
@@ -366,7 +341,7 @@ def main():
                              % (var, var, tcl_name(routed_inst.getName() + "_" + pin)))
                 lines.append("set %s [$%s getNet]" % (var, var))
         else:
-            var = new_net(owners.get(source.getInst().getName()) or scopes[0])
+            var = new_net()
         net_vars[name] = var
         return var
 
@@ -402,11 +377,9 @@ def main():
         candidates = [other for other in sorted(routed_registers)
                       if other in new_registers and other not in added
                       and new_registers[other].findITerm("CLK").getNet().getName() == clock]
-        own = [other for other in candidates if scope_of(other, scopes) == scope_of(name, scopes)]
-        candidates = own or candidates
         near = [other for other in candidates if other in changed] or candidates
         if not near:
-            sys.exit("%s: no neighbour on %s for %s" % (tag, clock, name))
+            sys.exit("linkfix: no neighbour on %s for %s" % (clock, name))
         neighbour = routed_registers[near[0]]
         neighbours[name] = neighbour.getName()
         master = neighbour.getMaster().getName()
@@ -420,8 +393,8 @@ def main():
     # combinational cells of the changed cones
     for name in sorted(cells):
         inst = cells[name]
-        scope = owners[name]
-        cell_name = "%s/%s_%d" % (scope.rstrip("/"), tag, number("cell", scope))
+        counter["cell"] += 1
+        cell_name = "%s/%s_%d" % (args.scope.rstrip("/"), args.prefix, counter["cell"])
         lines.append("set c [odb::dbInst_create $block [linkfix_master %s] %s]"
                      % (inst.getMaster().getName(), tcl_name(cell_name)))
         lines.append("lappend linkfix_added $c")
@@ -462,9 +435,8 @@ def main():
         # a port buffer of the routed tile stays, and the new driver takes its input
         lines.append("foreach iterm [$target getITerms] {")
         lines.append("  set inst [$iterm getInst]")
-        lines.append("  if {[$iterm isOutputSignal]%s"
-                     " && [string match BUF* [[$inst getMaster] getName]]} {"
-                     % "".join(" && ![string match \"%s*\" [$inst getName]]" % scope for scope in scopes))
+        lines.append("  if {[$iterm isOutputSignal] && ![string match \"%s*\" [$inst getName]]"
+                     " && [string match BUF* [[$inst getMaster] getName]]} {" % args.scope)
         lines.append("    set target [[$inst findITerm A] getNet]")
         lines.append("  }")
         lines.append("}")
@@ -525,7 +497,7 @@ def main():
         out.write("\n".join(lines) + "\n")
 
     summary = {
-        "scope": scopes[0] if len(scopes) == 1 else scopes,
+        "scope": args.scope,
         "registers_added": [new_registers[name].getName() for name in added],
         "registers_removed": [routed_registers[name].getName() for name in removed],
         "registers_changed": [routed_registers[name].getName() for name in changed],
@@ -537,8 +509,8 @@ def main():
     }
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
-    print("%s: %d registers added, %d removed, %d changed, %d boundary nets changed, %d cone cells"
-          % (tag, len(added), len(removed), len(changed), len(outputs), len(cells)))
+    print("linkfix: %d registers added, %d removed, %d changed, %d boundary nets changed, %d cone cells"
+          % (len(added), len(removed), len(changed), len(outputs), len(cells)))
 
 
 main()

@@ -123,8 +123,12 @@ Open:
   (`eco/precursor/rtl.patch`), and the lane model, the tile and top benches
   and `make lock-*` meet the specification's clock recovery requirement
   with it, while release 1.1 fails each of those runs (run Clock recovery
-  on any data). Open: the ECO of the routed tile, whose cones are large
-  (149 registers added, 160 changed), the ECO sign-off runs of both levels,
+  on any data). Open: the ECO of the routed tile. Its first trial added
+  5,664 cells and removed 1,928 (149 registers added, 160 changed), took
+  the tile from 57.3% to 65.8% utilization, and did not route: the detailed
+  router was stopped at 32,472 violations after three passes (run
+  Precursor ECO of the tile). A cone copy that keeps the old compare of
+  each error bit and adds only the new one is the next trial. Also open: the ECO sign-off runs of both levels,
   the own checks, the scan table and hand-off of 1.2, and a clean `make
   signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
   codes late on the skewed pulse (and one at 26 to 28 on the negative
@@ -177,7 +181,9 @@ cycles late under the traffic rule of the notes (section Changes in release
 | benches of the ECO configurations at RTL (`make precursor-bench`) | tile 16 of 16 runs, top 23 of 23 with `+test=lanestart` from power-up, coverage passes |
 | tile mutants at RTL | 28 of 30 (one more equivalent), control 17 of 20 |
 | adapt sweep (`make lock-sweep`) | open: weak stable points remain 32 to 46 codes late on the skewed pulse |
-| tile ECO, sign-off, own checks, hand-off, clean `make signoff` | open |
+| tile ECO | first trial not routed: 5,664 cells added, 1,928 removed, utilization 57.3% to 65.8%, detailed route stopped at 32,472 violations after three passes (run Precursor ECO of the tile) |
+| tile sign-off (`signoff/rxeq_lane_precursor.toml`) | SIGNOFF FAIL on the missing routed database; lock, size, design, bench 16 of 16, coverage 99.3% / 95.0%, mutants 93.3% / 85.0% pass; gatesim 12 of 13 (every run on the patched synthesis passes) |
+| top sign-off, own checks, hand-off, clean `make signoff` | open, not run |
 
 ### Release 1.1
 
