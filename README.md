@@ -168,7 +168,9 @@ negative `TAP2` that ran away with the phase. The LMS error now also takes
 the link patch to the copy in `build/precursor/src`). The start-up sequence
 of the integration notes is unchanged, and its writes may land 1,100 lane
 cycles late under the traffic rule of the notes (section Changes in release
-1.2). Figures are from the run Clock recovery on any data.
+1.2). Figures are from the run Clock recovery on any data: the lane model
+and the patch of commit 317a088, the benches of commit d28e10e, and the
+ECO's first trial of commit 06eb7fe.
 
 | item | result |
 |---|---|
