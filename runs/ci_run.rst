@@ -16,6 +16,12 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+On a clean clone of commit 06eb7fe (release 1.2's first ECO trial and
+release 1.1's cone script restored) with an empty HOME and nothing else
+running, ``bash .ci/run`` exited 0 after 1,223 s (20.4 minutes, wall):
+``ci-function`` 1,020 s, ``ci-formal`` 631 s, ``ci-mutants`` 884 s,
+``ci-flow`` 1,223 s.
+
 On a clean clone of commit 0c9bac9 (release 1.2's benches and the
 ``precursor-bench`` target in ``ci-flow``) with an empty HOME, beside the
 release 1.2 tile ECO's routing at four threads, ``bash .ci/run`` exited 0

@@ -70,7 +70,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2459a03 |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), nothing pending; `--release`: PASS at both levels | Release run | 2459a03 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.1 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2459a03 |
-| CI | about 20 minutes | 19.9 minutes with release 1.2's bench runs, beside the tile ECO at four threads; 17.5 minutes before them with nothing else running (`bash .ci/run` in four parts on a clean clone) | CI run | 0c9bac9, 2a0db33 |
+| CI | about 20 minutes | 20.4 minutes with release 1.2's bench runs, nothing else running; 17.5 minutes before them (`bash .ci/run` in four parts on a clean clone) | CI run | 06eb7fe, 2a0db33 |
 
 ## Status
 
@@ -328,9 +328,10 @@ side, each at a fixed thread count:
   precursor-bench` (the benches of release 1.2's configurations at RTL and
   the tile bench's acquisition and tracking runs of `tests/precursor`).
 
-On a clean clone of commit 0c9bac9, with release 1.2's bench runs in
-`ci-flow`, it passed in 19.9 minutes beside the tile ECO's routing at four
-threads (`ci-function` 1,006 s, `ci-formal` 572 s, `ci-mutants` 874 s,
+On a clean clone of commit 06eb7fe, with release 1.2's bench runs in
+`ci-flow` and nothing else running, it passed in 20.4 minutes (`ci-flow`
+1,223 s, the longest part); on 0c9bac9 in 19.9 minutes beside the tile
+ECO's routing at four threads (`ci-function` 1,006 s, `ci-formal` 572 s, `ci-mutants` 874 s,
 `ci-flow` 1,188 s). On a clean clone of commit 2a0db33 with an empty HOME and nothing else
 running it passed in 17.5 minutes (`ci-function` 1,040 s, `ci-formal`
 840 s, `ci-mutants` 910 s, `ci-flow` 423 s), on commit 127a44b in 22.1
