@@ -131,8 +131,14 @@ n also takes ``h1`` off for the next decision,
 because at the loop's lock point the first pre-cursor equals ``h1``. The
 sums leave out the last symbol of each word, whose ``d[n+1]`` is the next
 word's first decision, so each lies from -23 to 23 and is odd. The error
-slicer has eight thresholds per tap state instead of four, indexed by
-``d[n+1]``, ``d[n-2]``, ``d[n-1]`` and ``d[n]``. At a fixed
+slicer keeps its eight error thresholds, now
+``L*d[n] + 2*h1*d[n-1] + h2*d[n-2]``, and uses them where ``d[n+1]`` equals
+``d[n-1]``. Where the two differ, the ``h1`` terms cancel and the threshold
+is ``L*d[n] + h2*d[n-2]``, the phase threshold, so the error bit is the
+phase detector's bit of that symbol. The last symbol takes ``d[n+1]`` as
+-1. ``make precursor-error-proof`` proves the tile's error bits equal to
+the sum above, with the taps and level of two cycles before, and fails on
+release 1.1's units. At a fixed
 sampling point whose first pre-cursor differs from ``h1`` the taps no
 longer settle at the pulse's cursors. On a pulse without a first
 pre-cursor (main cursor 16, ``h1`` 10, ``h2`` 5) they settle where the

@@ -611,20 +611,24 @@ functional ECO of the tile, named ``precursor``. The patch
 same kind of copy of ``rtl/`` and ``tb/``, and every design file of the ECO,
 the top's included, names that copy. The LMS error of each symbol also
 takes ``h1`` off for ``d[n+1]`` (chapter Equalizer arithmetic, LMS
-adaptation). The error thresholds in ``u_thresholds`` and their copies in
-``u_error_slicer`` double from 8 to 16, the error select gains a fourth
-index bit, and ``u_lms`` leaves the last symbol of a word out of its sums.
-The phase detector, the loop filter, the registers and every port are
-unchanged.
+adaptation). The eight error thresholds in ``u_thresholds`` take ``h1``
+twice and serve the symbols whose ``d[n+1]`` equals ``d[n-1]``; each error
+bit of ``u_error_slicer`` takes the phase compare where the two differ, so
+no threshold or compare is added; ``u_lms`` leaves the last symbol of a
+word out of its sums. The phase detector, the loop filter, the registers
+and every port are unchanged.
 
 The ECO starts from release 1.1's routed tile and is run as the register
 link ECO is, with ``u_thresholds``, ``u_error_slicer`` and ``u_lms`` as the
-exceptions of the ``[frozen]`` table. Its first edit adds 5,664 cells and
-removes 1,928, because synthesis maps each error bit's select and compare
-as one block, so most of the error slicer's compare logic is new. The
-targets are a quarter above that trial: at most 7,080 cells added, 2,410
-removed and 29,840 nets rerouted, with the slack limits of release 1.0.
-The top keeps release 1.1's netlist, with no cell added or removed.
+exceptions of the ``[frozen]`` table. The error bits are not copied from
+the patched synthesis, which merges the select into the compare logic:
+each takes an XNOR of the two decisions and an AO22 of the routed tile's
+own error and phase D inputs, checked against the patched synthesis before
+the edit is written (run Precursor ECO of the tile). The first trial of a
+form with sixteen thresholds added 5,664 cells and did not route. The
+targets are a quarter above the trial of this form, with the slack limits
+of release 1.0. The top keeps release 1.1's netlist, with no cell added or
+removed.
 
 Derivations
 -----------

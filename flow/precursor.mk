@@ -66,7 +66,12 @@ precursor-lane-gds: $(PRECURSOR_RESULTS)/6_final.gds
 
 $(PRECURSOR_KEYS)/edits: precursor-synth precursor-key-force
 	@for file in $(precursor_release_files); do test -f $$file || { echo "precursor: no $$file of release 1.1"; exit 1; }; done
-	$(call precursor_key,cat $(PRECURSOR_LANE_SYNTH) $(precursor_release_files) flow/rxeq_lane/precursor_cones.py)
+	$(call precursor_key,cat $(PRECURSOR_LANE_SYNTH) $(precursor_release_files) flow/rxeq_lane/precursor_cones.py flow/rxeq_lane/precursor_pair.py)
+
+# The error bits are left out of the cone copy: each takes a select of the
+# routed tile's own error and phase compares (precursor_pair.py), which
+# checks every new D against the patched synthesis before it writes.
+PRECURSOR_SKIP := ^u_error_slicer/error\\\[
 
 $(PRECURSOR_EDITS)/edits.tcl: $(PRECURSOR_KEYS)/edits
 	mkdir -p $(PRECURSOR_EDITS)
@@ -74,9 +79,16 @@ $(PRECURSOR_EDITS)/edits.tcl: $(PRECURSOR_KEYS)/edits
 		--old-synth $(PRECURSOR_OLD_SYNTH) \
 		--new-synth $(PRECURSOR_LANE_WORK)/results/asap7/rxeq_lane/base/1_synth.odb \
 		--routed $(PRECURSOR_LANE_START).odb --scope $(PRECURSOR_SCOPES) --prefix precursor \
+		--liberty "$(LINKFIX_LIBERTY)" --skip '$(PRECURSOR_SKIP)' \
+		--tcl $@.cones --summary $(PRECURSOR_EDITS)/summary.json > $(PRECURSOR_EDITS)/cones.log 2>&1 || { cat $(PRECURSOR_EDITS)/cones.log; exit 1; }
+	openroad -python -exit flow/rxeq_lane/precursor_pair.py \
+		--new-synth $(PRECURSOR_LANE_WORK)/results/asap7/rxeq_lane/base/1_synth.odb \
+		--routed $(PRECURSOR_LANE_START).odb --prefix precursor \
 		--liberty "$(LINKFIX_LIBERTY)" \
-		--tcl $@.new --summary $(PRECURSOR_EDITS)/summary.json > $(PRECURSOR_EDITS)/cones.log 2>&1 || { cat $(PRECURSOR_EDITS)/cones.log; exit 1; }
-	grep '^precursor:' $(PRECURSOR_EDITS)/cones.log
+		--tcl $@.pair --summary $(PRECURSOR_EDITS)/pairs.json > $(PRECURSOR_EDITS)/pair.log 2>&1 || { cat $(PRECURSOR_EDITS)/pair.log; exit 1; }
+	grep '^precursor:' $(PRECURSOR_EDITS)/cones.log $(PRECURSOR_EDITS)/pair.log
+	cat $@.cones $@.pair > $@.new
+	rm -f $@.cones $@.pair
 	mv $@.new $@
 
 # The cone copy took several scopes for this ECO. With the register link
@@ -98,22 +110,13 @@ precursor-cones-check:
 	cmp $(PRECURSOR_CONES_CHECK)/summary.json $(LINKFIX_EDITS)/summary.json
 	@echo "precursor-cones-check: the register link ECO's edits and summary are unchanged"
 
-# the patch, placed, then routed
-PRECURSOR_PLACE := $(PRECURSOR_EDIT_RESULTS)/precursor_place
-
+# the patch, placed and routed
 $(PRECURSOR_KEYS)/patch: $(PRECURSOR_EDITS)/edits.tcl precursor-key-force
 	$(call precursor_key,cat $(PRECURSOR_KEYS)/edits $(PRECURSOR_EDITS)/edits.tcl flow/rxeq_lane/precursor.tcl)
 
-$(PRECURSOR_PLACE).odb: $(PRECURSOR_KEYS)/patch
+$(PRECURSOR_EDIT_RESULTS)/6_final.odb: $(PRECURSOR_KEYS)/patch
 	$(PRECURSOR_ORFS) FLOW_VARIANT=precursor_edit run RUN_SCRIPT=$(abspath flow/rxeq_lane/precursor.tcl) RUN_LOG_NAME_STEM=9_1_precursor \
 		PRECURSOR_SOURCE=$(abspath $(PRECURSOR_LANE_START)) PRECURSOR_EDITS=$(abspath $(PRECURSOR_EDITS)/edits.tcl) || { rm -f $@; exit 1; }
-
-$(PRECURSOR_KEYS)/route: $(PRECURSOR_PLACE).odb precursor-key-force
-	$(call precursor_key,cat $(PRECURSOR_KEYS)/patch flow/rxeq_lane/precursor_route.tcl)
-
-$(PRECURSOR_EDIT_RESULTS)/6_final.odb: $(PRECURSOR_KEYS)/route
-	$(PRECURSOR_ORFS) FLOW_VARIANT=precursor_edit run RUN_SCRIPT=$(abspath flow/rxeq_lane/precursor_route.tcl) RUN_LOG_NAME_STEM=9_2_route \
-		PRECURSOR_SOURCE=$(abspath $(PRECURSOR_PLACE)) || { rm -f $@; exit 1; }
 	cp $(PRECURSOR_EDIT_RESULTS)/6_1_fill.sdc $(PRECURSOR_EDIT_RESULTS)/6_final.sdc
 	$(PRECURSOR_ORFS) FLOW_VARIANT=precursor_edit do-6_report || { rm -f $@; exit 1; }
 
@@ -121,7 +124,7 @@ $(PRECURSOR_EDIT_RESULTS)/6_final.odb: $(PRECURSOR_KEYS)/route
 PRECURSOR_REPAIR_RESULTS := $(PRECURSOR_LANE_WORK)/results/asap7/rxeq_lane/precursor_repair
 
 $(PRECURSOR_KEYS)/repair: $(PRECURSOR_EDIT_RESULTS)/6_final.odb precursor-key-force
-	$(call precursor_key,cat $(PRECURSOR_KEYS)/route flow/rxeq_lane/eco.tcl $(LANE_CONFIG))
+	$(call precursor_key,cat $(PRECURSOR_KEYS)/patch flow/rxeq_lane/eco.tcl $(LANE_CONFIG))
 
 $(PRECURSOR_REPAIR_RESULTS)/6_final.odb: $(PRECURSOR_KEYS)/repair
 	$(PRECURSOR_ORFS) FLOW_VARIANT=precursor_repair run RUN_SCRIPT=$(abspath flow/rxeq_lane/eco.tcl) RUN_LOG_NAME_STEM=9_3_repair \

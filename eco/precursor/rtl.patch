@@ -1,81 +1,77 @@
 diff -ru a/rtl/error_slicer.sv b/rtl/error_slicer.sv
 --- a/rtl/error_slicer.sv
 +++ b/rtl/error_slicer.sv
-@@ -8,7 +8,7 @@
-   input  logic [23:0] decision,
-   input  logic [TAPS-1:0] decision_previous,
-   input  logic decision_valid,
--  input  logic [18*(2**TAPS)-1:0] error_threshold,
-+  input  logic [36*(2**TAPS)-1:0] error_threshold,
-   input  logic [9*(2**TAPS)-1:0] phase_threshold,
-   input  logic [9*(2**TAPS)-1:0] monitor_threshold,
-   output logic [23:0] error,
-@@ -22,7 +22,7 @@
-   localparam int SYMBOLS = 24;
- 
-   // threshold copies beside the slicers, without reset
--  logic [18*STATES-1:0] error_copy;
-+  logic [36*STATES-1:0] error_copy;
-   logic [9*STATES-1:0] phase_copy;
-   logic [9*STATES-1:0] monitor_copy;
- 
-@@ -43,7 +43,7 @@
-   end
- 
-   // threshold select by the resolved decisions
--  logic [TAPS:0] error_index [SYMBOLS];
-+  logic [TAPS+1:0] error_index [SYMBOLS];
+@@ -47,6 +47,7 @@
    logic [TAPS-1:0] phase_index [SYMBOLS];
    logic [TAPS-1:0] monitor_index [SYMBOLS];
    logic [SYMBOLS-1:0] error_next;
-@@ -53,6 +53,7 @@
-   always_comb begin
-     for (int i = 0; i < SYMBOLS; i++) begin
-       error_index[i][0] = history[TAPS+i];
-+      error_index[i][TAPS+1] = i < SYMBOLS - 1 ? history[TAPS+i+1] : 1'b0;
-       phase_index[i][0] = history[TAPS+i];
-       for (int j = 1; j <= TAPS; j++) begin
-         error_index[i][j] = history[TAPS+i-j];
++  logic [SYMBOLS-1:0] error_pair;
+   logic [SYMBOLS-1:0] phase_next;
+   logic [SYMBOLS-1:0] monitor_next;
+ 
+@@ -61,8 +62,14 @@
+           phase_index[i][j-1] = history[TAPS+i-j];
+         end
+       end
+-      error_next[i] = 9'(signed'(sample_data[6*i+:6])) >= signed'(error_copy[9*error_index[i]+:9]);
++      // the lms error takes h1 off for d[n+1] as well as for d[n-1]: where
++      // the two are equal, the error thresholds hold 2 h1; where they differ,
++      // the h1 terms cancel and the phase threshold is the error threshold;
++      // the last symbol takes d[n+1] as -1, and the lms leaves it out
++      error_pair[i] = (i < SYMBOLS - 1 ? history[TAPS+i+1] : 1'b0) == history[TAPS+i-1];
+       phase_next[i] = 9'(signed'(sample_data[6*i+:6])) >= signed'(phase_copy[9*phase_index[i]+:9]);
++      error_next[i] = error_pair[i] ? 9'(signed'(sample_data[6*i+:6])) >= signed'(error_copy[9*error_index[i]+:9])
++                                    : phase_next[i];
+       monitor_next[i] = 9'(signed'(sample_monitor[6*i+:6])) >= signed'(monitor_copy[9*monitor_index[i]+:9]);
+     end
+   end
 diff -ru a/rtl/lane_thresholds.sv b/rtl/lane_thresholds.sv
 --- a/rtl/lane_thresholds.sv
 +++ b/rtl/lane_thresholds.sv
-@@ -6,7 +6,7 @@
-   input  logic [5:0] level,
-   input  logic [5:0] monitor_offset,
-   output logic [9*(2**TAPS)-1:0] data_threshold,
--  output logic [18*(2**TAPS)-1:0] error_threshold,
-+  output logic [36*(2**TAPS)-1:0] error_threshold,
-   output logic [9*(2**TAPS)-1:0] phase_threshold,
-   output logic [9*(2**TAPS)-1:0] monitor_threshold
- );
 @@ -18,6 +18,7 @@
    logic signed [8:0] post_term [STATES];
    logic signed [8:0] level_value;
    logic signed [8:0] offset_value;
-+  logic signed [8:0] precursor_value;
++  logic signed [8:0] error_term [STATES];
  
    always_comb begin
      for (int s = 0; s < STATES; s++) begin
-@@ -45,14 +46,20 @@
+@@ -42,6 +43,27 @@
+     end
+   end
+ 
++  // the error thresholds serve the symbols whose d[n+1] equals d[n-1], so
++  // h1 counts twice, once for d[n-1] and once for d[n+1]; the other symbols
++  // take the phase thresholds (error_slicer)
++  always_comb begin
++    for (int s = 0; s < STATES; s++) begin
++      error_term[s] = '0;
++      for (int j = 1; j <= TAPS; j++) begin
++        logic signed [8:0] tap;
++        tap = 9'(signed'(taps[6*j-6+:6]));
++        if (j == 1) begin
++          tap = tap <<< 1;
++        end
++        if (s[j-1]) begin
++          error_term[s] = error_term[s] + tap;
++        end else begin
++          error_term[s] = error_term[s] - tap;
++        end
++      end
++    end
++  end
++
    assign level_value = 9'(signed'(level));
    assign offset_value = 9'(signed'({1'b0, monitor_offset}) - 32);
  
-+  // the loop locks where h(-1) equals h1, so the lms error takes h1 off for d[n+1] as well
-+  assign precursor_value = 9'(signed'(taps[5:0]));
-+
-   // index bit 0 of the error and phase thresholds is d[n], the rest as above
-+  // and the top bit of the error index is d[n+1]
-   // no reset, because the registers follow the reset taps within one cycle
-   always_ff @(posedge clk) begin
+@@ -51,8 +73,8 @@
      for (int s = 0; s < STATES; s++) begin
        data_threshold[9*s+:9] <= tap_term[s];
        monitor_threshold[9*s+:9] <= offset_value + tap_term[s];
 -      error_threshold[18*s+:9] <= tap_term[s] - level_value;
 -      error_threshold[18*s+9+:9] <= tap_term[s] + level_value;
-+      error_threshold[18*s+:9] <= tap_term[s] - level_value - precursor_value;
-+      error_threshold[18*s+9+:9] <= tap_term[s] + level_value - precursor_value;
-+      error_threshold[18*STATES+18*s+:9] <= tap_term[s] - level_value + precursor_value;
-+      error_threshold[18*STATES+18*s+9+:9] <= tap_term[s] + level_value + precursor_value;
++      error_threshold[18*s+:9] <= error_term[s] - level_value;
++      error_threshold[18*s+9+:9] <= error_term[s] + level_value;
        if (s[0]) begin
          phase_threshold[9*s+:9] <= post_term[s] + level_value;
        end else begin
@@ -119,15 +115,3 @@ diff -ru a/rtl/lms_adapt.sv b/rtl/lms_adapt.sv
        if (j == 0) begin
          word_step_next[j] = 21'(word_sum) <<< level_step;
        end else begin
-diff -ru a/rtl/rxeq_lane.sv b/rtl/rxeq_lane.sv
---- a/rtl/rxeq_lane.sv
-+++ b/rtl/rxeq_lane.sv
-@@ -162,7 +162,7 @@
- 
-   // thresholds
-   logic [9*STATES-1:0] data_threshold;
--  logic [18*STATES-1:0] error_threshold;
-+  logic [36*STATES-1:0] error_threshold;
-   logic [9*STATES-1:0] phase_threshold;
-   logic [9*STATES-1:0] monitor_threshold;
- 

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
 
 # functional patch
 remove_fillers
+global_route -start_incremental
 source $::env(PRECURSOR_EDITS)
 foreach {old new} $linkfix_renamed {
   dict set before $new [dict get $before $old]
@@ -25,7 +26,10 @@ foreach {old new} $linkfix_renamed {
 # dead gates
 # Every cell whose outputs no longer reach a load is removed, starting from
 # the old cones' roots and the removed registers' nets. Objects are held by
-# name, since a removed one can't be asked for anything.
+# name, since a removed one can't be asked for anything. Nets left without
+# pins are destroyed only after the incremental global route: destroyed
+# during it, OpenROAD 26Q2 crashed in global_route -end_incremental
+# (signal 11 in updateDirtyRoutes).
 set pending $linkfix_swept
 set swept 0
 set swept_nets {}
@@ -40,9 +44,6 @@ while {[llength $pending]} {
       if {[$iterm isOutputSignal]} {
         lappend pending [list inst [[$iterm getInst] getName]]
       }
-    }
-    if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
-      odb::dbNet_destroy $net
     }
     continue
   }
@@ -194,5 +195,32 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "precursor: $rerouted nets changed"
-write_db $::env(RESULTS_DIR)/precursor_place.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/precursor_place.sdc
+global_route -end_incremental
+
+set emptied 0
+foreach name $swept_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "precursor: $emptied nets without pins destroyed"
+
+# detailed route, as the routing stage runs it
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/precursor_route_drc.rpt {*}$arguments -verbose 1
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

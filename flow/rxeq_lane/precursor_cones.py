@@ -202,6 +202,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--skip", help="changed registers whose names match this expression are left to another edit")
     args = parser.parse_args()
     scopes = args.scope
     tag = args.prefix
@@ -222,6 +223,10 @@ def main():
     removed = sorted(name for name in set(old_registers) - set(new_registers) if name in routed_registers)
     changed = sorted(name for name in set(new_registers) & set(routed_registers)
                      if new.register(new_registers[name]) != routed_sign.register(routed_registers[name]))
+    skipped = []
+    if args.skip:
+        skipped = [name for name in changed if re.search(args.skip, name)]
+        changed = [name for name in changed if name not in skipped]
 
     # routed nets by signature, to cut the cones at
     by_signature = {}
@@ -535,10 +540,15 @@ def main():
         "cone_cell_masters": sorted(cells[name].getMaster().getName() for name in cells),
         "neighbours": neighbours,
     }
+    if args.skip:
+        summary["registers_skipped"] = [routed_registers[name].getName() for name in skipped]
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
     print("%s: %d registers added, %d removed, %d changed, %d boundary nets changed, %d cone cells"
           % (tag, len(added), len(removed), len(changed), len(outputs), len(cells)))
+    if args.skip:
+        print("%s: %d changed registers left to another edit" % (tag, len(skipped)))
 
 
-main()
+if __name__ == "__main__":
+    main()
