@@ -244,3 +244,16 @@ $(PRECURSOR_TOP_VIEWS)/rxeq_top.lef $(PRECURSOR_TOP_VIEWS)/rxeq_top_slow.lib &: 
 $(PRECURSOR_TOP_VIEWS)/rxeq_top_typical.lib $(PRECURSOR_TOP_VIEWS)/rxeq_top_fast.lib: $(PRECURSOR_TOP_VIEWS)/rxeq_top_%.lib: $(PRECURSOR_TOP_RESULTS)/6_final.odb $(PRECURSOR_LANE_VIEWS)/key
 	mkdir -p $(PRECURSOR_TOP_VIEWS)
 	$(PRECURSOR_TOP_VIEW_ORFS) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$* || { rm -f $@; exit 1; }
+
+# the error-bit edit's own check, seen to fail: against release 1.1's
+# synthesis no select of the routed compares gives the D of an error bit
+.PHONY: precursor-pair-check
+precursor-pair-check:
+	mkdir -p $(PRECURSOR_DIR)/pair_check
+	@if openroad -python -exit flow/rxeq_lane/precursor_pair.py \
+		--new-synth $(PRECURSOR_OLD_SYNTH) --routed $(PRECURSOR_LANE_START).odb --prefix precursor \
+		--liberty "$(LINKFIX_LIBERTY)" --tcl $(PRECURSOR_DIR)/pair_check/pair.tcl \
+		--summary $(PRECURSOR_DIR)/pair_check/pairs.json > $(PRECURSOR_DIR)/pair_check/pair.log 2>&1; then \
+		echo "precursor-pair-check: the edit was written against release 1.1's synthesis"; exit 1; fi
+	@grep '^precursor: no select of ' $(PRECURSOR_DIR)/pair_check/pair.log || { cat $(PRECURSOR_DIR)/pair_check/pair.log; exit 1; }
+	@echo "precursor-pair-check: release 1.1's synthesis is refused, as it must be"

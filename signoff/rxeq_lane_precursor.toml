@@ -3,8 +3,9 @@ design = "designs/rxeq_lane_precursor.json"
 
 # Clock recovery ECO of release 1.2 (section Clock recovery ECO of the
 # specification): release 1.1's routed tile with the cones of the patched
-# thresholds, error slicer and LMS sums, after the release's repair round
-# (flow variant precursor)
+# thresholds and LMS sums, and a select of the routed error and phase
+# compares before each error bit, after the release's repair round (flow
+# variant precursor)
 [vars]
 variant = "precursor"
 stage = "6_final"
@@ -15,14 +16,14 @@ odb = "build/precursor/rxeq_lane/results/asap7/rxeq_lane/$variant/$stage.odb"
 gds = "build/precursor/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 
 # The start is the routed tile of release 1.1. The changed registers keep
-# their cells, places and names and take new cones, the second half of the
-# error thresholds and their copies are new, and the dead gates of the old
-# cones are removed.
+# their cells, places and names and take new cones, registers that the
+# patched synthesis holds once (threshold bits of equal value) are merged or
+# split, and the dead gates of the old cones are removed.
 [frozen]
 start = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/linkfix/6_final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
 except = ["u_thresholds.*", "u_error_slicer.*", "u_lms.*"]
-reason = "the precursor ECO changes only the thresholds (u_thresholds), the error slicer (u_error_slicer) and the LMS sums (u_lms): the new error thresholds for d[n+1] and their copies beside the slicers, which join the lane clock's scan chain, the new cones of the changed registers, the error selects with their fourth index bit, the LMS word sums without the last symbol, and the dead gates of the old cones"
+reason = "the precursor ECO changes only the thresholds (u_thresholds), the error slicer (u_error_slicer) and the LMS sums (u_lms): the error thresholds that take h1 twice, the threshold copies whose register was merged, the select of the error and phase compares before each error bit, the LMS word sums without the last symbol, new registers in the lane clock's scan chain, and the dead gates of the old cones"
 
 # the ECO's own targets, a quarter above the figures of the first trial of
 # the edit run (5,664 cells added, 1,928 removed, 23,869 nets routed again);

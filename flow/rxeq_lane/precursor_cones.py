@@ -188,6 +188,15 @@ def feeds(source, target):
     return False
 
 
+def constant(value):
+    # A net that reads all zeros or all ones under the random values may be a
+    # wide AND or OR that is rarely otherwise, not a constant: the precursor
+    # ECO's first cut of this kind joined a threshold's cone to a compare of
+    # the error slicer. Such nets are never cut at; a constant of the patched
+    # netlist keeps its own tie cell.
+    return value in (0, MASK)
+
+
 def tcl_name(name):
     return "{%s}" % name
 
@@ -237,6 +246,8 @@ def main():
         if source is None and not net.getBTerms():
             continue
         value = routed_sign.of(net)
+        if constant(value):
+            continue
         inside = source is not None and scope_of(source.getInst().getName(), scopes) is not None
         rank = (net.getName() != "", inside)
         if value not in by_signature or rank > by_signature[value][0]:
@@ -259,6 +270,8 @@ def main():
     stop = {}
     for net in new_block.getNets():
         value = new.of(net)
+        if constant(value):
+            continue
         same = routed.findNet(net.getName())
         if same is not None and routed_sign.of(same) == value:
             stop[net.getName()] = net.getName()
