@@ -27,6 +27,7 @@ all: lane-place top-place
 -include flow/precursor.mk
 -include flow/lock.mk
 -include flow/precursor_checks.mk
+-include flow/precursor_own.mk
 
 # function checks of both levels
 lint:

@@ -3,17 +3,139 @@ Precursor ECO of the tile
 
 Release 1.2 takes h1 off the LMS error for d[n+1] as well, as a second
 functional ECO of the tile (section Clock recovery ECO of the
-specification). The patch ``eco/precursor/rtl.patch``
-doubles the error thresholds in ``u_thresholds`` from 8 to 16 nine-bit
-registers, doubles their copies in ``u_error_slicer`` and gives its error
-index a fourth bit, and leaves the last symbol of a word out of the LMS sums
-in ``u_lms``. The ECO was run as the register link ECO was (run Register
-link ECO of the tile), from release 1.1's routed tile
+specification). The patch ``eco/precursor/rtl.patch`` gives the eight
+error thresholds in ``u_thresholds`` the value ``L*d[n] + 2*h1*d[n-1] +
+h2*d[n-2]``; in ``u_error_slicer`` each error bit takes that compare where
+``d[n+1]`` equals ``d[n-1]`` and the phase compare where they differ; and
+``u_lms`` leaves the last symbol of a word out of its sums. The ECO was run
+as the register link ECO was (run Register link ECO of the tile), from
+release 1.1's routed tile
 (``build/linkfix/rxeq_lane/results/asap7/rxeq_lane/linkfix/6_final.odb``),
-with release 1.1's patched synthesis as the old netlist, at four threads.
+with release 1.1's patched synthesis as the old netlist, at eight threads,
+on commit 0d6f81e.
+
+The error bits of this form are those of the first form, which doubled the
+thresholds (section First trial: sixteen thresholds): where ``d[n+1] =
+-d[n-1]`` the ``h1`` terms cancel and the threshold is the phase threshold.
+``make precursor-error-proof`` proves each of the 24 error bits equal to
+``x[n] >= L*d[n] + h1*(d[n-1] + d[n+1]) + h2*d[n-2]`` with the taps and
+level of two cycles before, by k-induction over four steps, one symbol a
+task (``formal/precursor_error.sby``), in about 12 minutes at four jobs;
+release 1.1's units fail it at symbols 5 and 23, as they must. The tile
+bench's runs of ``tests/precursor/run.sh`` give 1,024 of 1,024 cases and 3
+of 3 tracking runs on this form, as on the first, and
+``tests/model_compare`` with the patched file list matches the lane model
+with ``--lms-precursor`` on 6,000 edges in both reset orders (without the
+option: 649 wrong decision words).
 
 Edit
 ----
+
+``make precursor-edits`` applied the link patches and then the precursor
+patch to a copy of ``rtl/`` and ``tb/`` in ``build/precursor/src``,
+synthesized the tile with the release's settings, and ran the cone copy
+over the three units (``--scope u_thresholds/ u_error_slicer/ u_lms/``)
+with the error bits left out (``--skip``). Synthesis merges each error
+bit's select into its compare logic, so a copy of those cones would
+replace the slicer's compares (section First trial: sixteen thresholds).
+``flow/rxeq_lane/precursor_pair.py`` instead gives each error bit an XNOR
+of the resolve unit's QN outputs of ``d[n+1]`` and ``d[n-1]``, an inverter,
+and an AO22 of the routed tile's own D inputs of ``error[i]`` and
+``phase_error[i]`` (the last symbol: an inverter of ``d[22]``). Before it
+writes, it compares each new D by signature (256 random values of every
+register and port through the Liberty functions) with the D of the same
+register in the patched synthesis, and stops on a difference; ``make
+precursor-pair-check`` shows it refusing release 1.1's synthesis. The
+tools' own lines::
+
+  precursor: 9 registers added, 8 removed, 143 changed, 0 boundary nets changed, 749 cone cells
+  precursor: 24 changed registers left to another edit
+  precursor: 24 error bits take the select of their old D and the phase D, 71 cells added
+  precursor: 458 dead cells removed
+  precursor: 829 cells added
+  precursor: 1756 nets changed
+
+Of the 458 dead cells, 252 were in ``u_thresholds``, 203 in ``u_lms``, one
+in ``u_error_slicer`` and two were placement buffers. The 8 removed and 4
+of the 9 added registers are threshold bits that the patched synthesis
+holds once where their values are equal (the lowest bit of every error
+threshold is ``h2 xor L`` in both forms) or holds apart where they now
+differ; the copies beside the slicers that read them are among the changed
+registers. The other 5 added registers are LMS accumulator and word-step
+bits that the odd word sums need.
+
+An earlier run of this form, before commit 0d6f81e, cut a threshold's cone
+at a compare net of the error slicer, because that net, a wide OR of
+compares, read all ones under every random value and so matched a constant
+of the patched synthesis. Its worst setup path ran from
+``u_resolve/decision[9]`` through the error slicer into
+``u_thresholds/error_threshold[17]``, -20.4 ps after one repair round. The
+cone copy now never cuts at a net that reads all zeros or all ones; the
+constants of the patched netlist keep their own tie cells. With the
+register link ECO's arguments it still writes release 1.1's edits and
+summary byte for byte (``make precursor-cones-check``).
+
+An earlier form of the thresholds, which added ``h1`` to ``tap_term`` as a
+fourth operand instead of doubling ``h1`` in the sum, gave four adders in
+series from the LMS accumulators and -438.3 ps before repair
+(``u_lms/g_coefficient[2].accumulator[18]`` to
+``u_thresholds/error_threshold[15]``); with ``2*h1`` in the sum it gave
+-95.1 ps with the wrong cut above, and with the cut corrected the edit
+starts at +13.9 ps.
+
+Placement and routing
+---------------------
+
+New cells went into free sites beside their logic with every start cell
+locked, as in the first trial, and the edit and its route run in one stage
+(``flow/rxeq_lane/precursor.tcl``) with ``global_route -start_incremental``
+before the edits and ``-end_incremental`` after the wires of the 1,756
+changed nets are removed. Nets that the sweep leaves without pins are
+destroyed only after the incremental global route, since OpenROAD 26Q2
+crashed in ``-end_incremental`` (signal 11 in ``updateDirtyRoutes``) when
+they were destroyed during it; 466 such nets were destroyed after it. The
+detailed router needed seven passes, about ten minutes at eight threads::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 100% with 1723 violations.
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 100% with 288 violations.
+  [INFO DRT-0195] Start 2nd optimization iteration.
+      Completing 100% with 249 violations.
+  [INFO DRT-0195] Start 3rd optimization iteration.
+      Completing 100% with 26 violations.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 116396 um.
+
+Repair and names
+----------------
+
+The release's repair round (``flow/rxeq_lane/eco.tcl``) then ran twice, as
+in the register link ECO, each on the previous round's routed database with
+its parasitics::
+
+  edit       eco: worst setup 13.9 ps, worst hold 7.3 ps, 172 slew and 0 capacitance violations
+  round 1    eco: worst setup 13.1 ps, worst hold 9.9 ps, 0 slew and 0 capacitance violations
+  round 2    eco: nothing to repair, the routed database is kept
+
+Round 1 resized 8 cells, inserted 16 buffers on 13 nets for slew and 47
+hold buffers, and routed 131 nets again. The names stage renames no
+register, since none has a new synthesis name. The tile's own report
+(``lane_6_final.rpt``)::
+
+  6_final: 20618 cells, 2841.0 um2, utilization 58.2%, SLVT 21.1%
+  taps: 36.8 um2, utilization with taps 59.0%
+
+against release 1.1's 20,192 cells, 2,793.7 um2, 57.3% (58.0% with taps) and
+20.6% SLVT. No path fails at either corner in the flow's own timing.
+
+First trial: sixteen thresholds
+-------------------------------
+
+The first form of the patch doubled the error thresholds from 8 to 16 and
+gave the error select a fourth index bit. Its trial, at commit 06eb7fe, is
+kept here as run.
+
 
 ``make precursor-edits`` applied the link patches and then the precursor
 patch to a copy of ``rtl/`` and ``tb/`` in ``build/precursor/src``,
@@ -26,7 +148,7 @@ u_lms/``). The tool's own lines::
   precursor: 5664 cells added
   precursor: 6947 nets changed
 
-.. list-table:: Cells of the edit by unit
+.. list-table:: Cells of the first trial's edit by unit
    :header-rows: 1
 
    * - unit
@@ -66,8 +188,8 @@ precursor-cones-check``, which compares both with ``cmp``). Release 1.1's
 own script stays as released, so that its content-keyed stages are not run
 again.
 
-Placement and routing
----------------------
+Placement and routing of the first trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 New cells went into free sites beside their logic with every start cell
 locked. Two changes to the register link ECO's placement were needed at
