@@ -167,7 +167,9 @@ def check_routed(path, settings):
     if not match:
         raise ValueError(f"{path} gives no utilization with taps")
     utilization = float(match.group(1))
-    if abs(utilization - target) > ROUTED_TOLERANCE:
+    # the report gives one decimal, so 59.0 against 58 is one point, not
+    # 1.0000000000000142
+    if round(abs(utilization - target), 6) > ROUTED_TOLERANCE:
         return [f"routed utilization {utilization:.1f}% is outside {target:g} +- {ROUTED_TOLERANCE:g}%"], utilization
     return [], utilization
 

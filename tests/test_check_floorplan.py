@@ -136,3 +136,14 @@ def test_pins_on_adjacent_tracks_fail(tmp_path):
     south[1]["x"] = round(south[0]["x"] + 0.036, 4)
     code, output = run_check(tmp_path, report)
     assert code == 1 and "leave no free track" in output, output
+
+
+def test_routed_tile_one_point_off_passes(tmp_path):
+    # the report's one decimal: 59.0 against 58 is within one point
+    code, output = run_routed(tmp_path, "taps: 36.8 um2, utilization with taps 59.0%\n")
+    assert code == 0 and "routed 59.0%" in output, output
+
+
+def test_routed_tile_just_over_one_point_fails(tmp_path):
+    code, output = run_routed(tmp_path, "taps: 36.8 um2, utilization with taps 59.1%\n")
+    assert code == 1 and "routed utilization 59.1%" in output, output

@@ -358,9 +358,13 @@ both levels' GDS, abstracts, Liberty views for SS, TT and FF, final
 netlists, parasitics and constraints, and the per-instance IR map
 (`ir_map.csv`, `ir_map.rst` and a picture per rail).
 
-`make signoff` and `make handoff` are the targets of release 1.1 (register
-link ECO, section Register link ECO): release 1.0 rebuilt, the ECO on
-its tile, both ECO sign-off runs and the own checks on 1.1. The
+`make signoff` and `make handoff` are the targets of release 1.2 (clock
+recovery ECO, section Release 1.2): release 1.0 and release 1.1's tile and
+top databases rebuilt, the precursor ECO on 1.1's routed tile
+(`make precursor-lane`, `precursor-lane-gds`, `precursor-lane-views`,
+`precursor-abstract`, `precursor-top`), both precursor sign-off runs and
+the own checks on 1.2 (`flow/precursor_own.mk`). Release 1.1 stays
+buildable with `make signoff-1.1` and `make handoff-1.1`. The
 top's stages read the tile's views of its repaired, routed database
 (`build/rxeq_lane/views_final`); CI and `make top-early-synth` read the
 placed tile's (`build/rxeq_lane/views_placed`).
@@ -369,7 +373,10 @@ Other targets: `make lane-place`, `make lane-eco`, `make top-place`, `make
 top-final-views`, `make pictures`, `make top-route-image`, `make bench`,
 `make mutants`, `make mutant-proofs`, `make top-bumps-check`, the register
 link studies `make link-proof-long`, `make startup-late` and `make
-fastcore-sweep` (each a few minutes to half an hour, outside CI), and the
+fastcore-sweep`, release 1.2's `make precursor-error-proof` (each error
+bit against the specification's LMS error), `make precursor-acquire-1.1`,
+`make precursor-pair-check`, `make precursor-cones-check` and the lane
+model sets `make lock-*` (each a few minutes to half an hour, outside CI), and the
 failing cases of the own checks (`make own-checks-test`,
 `flat-timing-test`, `flat-ir-test`, `wells-check-test`). The stages of each
 level are in `flow/rxeq_lane.mk` and `flow/rxeq_top.mk`, and each stage
