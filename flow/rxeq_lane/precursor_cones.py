@@ -20,7 +20,10 @@ import sys
 
 import odb
 
-WIDTH = 256
+# Random values a net: with 256, the precursor ECO cut LMS and threshold
+# cones at old nets that differ from the new ones only in rare cases (the
+# equivalence check found 77 registers), so each signature holds 2**18.
+WIDTH = 1 << 18
 MASK = (1 << WIDTH) - 1
 
 
@@ -84,10 +87,28 @@ def liberty_functions(patterns):
 
 
 class Signatures:
+    # leaves by number, shared by every netlist, for the supports below
+    leaves = {}
+
     def __init__(self, block, functions):
         self.block = block
         self.functions = functions
         self.memo = {}
+        self.supports = {}
+
+    @classmethod
+    def leaf_bit(cls, key):
+        return 1 << cls.leaves.setdefault(key, len(cls.leaves))
+
+    def support(self, net):
+        # the registers and ports that a net's cone reads, as a bit set; two
+        # nets are taken as equal only if their supports are equal too, since
+        # a carry that a new register feeds differs from the old one only
+        # when a long run of bits propagates, which random values miss
+        if net is None:
+            return 0
+        self.of(net)
+        return self.supports[net.getName()]
 
     @staticmethod
     def leaf(key):
@@ -100,23 +121,32 @@ class Signatures:
         if key in self.memo:
             return self.memo[key]
         self.memo[key] = self.leaf("loop:" + key)
+        self.supports[key] = self.leaf_bit("loop:" + key)
         source = driver(net)
         if source is None:
             ports = [bterm.getName() for bterm in net.getBTerms()]
-            value = self.leaf("port:" + ports[0]) if ports else self.leaf("undriven:" + key)
+            name = "port:" + ports[0] if ports else "undriven:" + key
+            value = self.leaf(name)
+            support = self.leaf_bit(name)
         else:
             inst = source.getInst()
             pin = source.getMTerm().getName()
             function = self.functions.get((inst.getMaster().getName(), pin))
             if is_register(inst) or function is None:
-                value = self.leaf("reg:%s.%s" % (base(inst.getName()), pin))
+                name = "reg:%s.%s" % (base(inst.getName()), pin)
+                value = self.leaf(name)
+                support = self.leaf_bit(name)
             else:
                 values = {iterm.getMTerm().getName(): self.of(iterm.getNet()) for iterm in inputs(inst)}
+                support = 0
+                for iterm in inputs(inst):
+                    support |= self.support(iterm.getNet())
                 if function.strip() in ("0", "1"):
                     value = MASK if function.strip() == "1" else 0
                 else:
                     value = eval(function, {}, values) & MASK
         self.memo[key] = value
+        self.supports[key] = support
         return value
 
     def register(self, inst):
@@ -248,6 +278,7 @@ def main():
         value = routed_sign.of(net)
         if constant(value):
             continue
+        value = (value, routed_sign.support(net))
         inside = source is not None and scope_of(source.getInst().getName(), scopes) is not None
         rank = (net.getName() != "", inside)
         if value not in by_signature or rank > by_signature[value][0]:
@@ -259,7 +290,7 @@ def main():
         routed_net_found = routed.findNet(name)
         if routed_net_found is None:
             # a copy that the flow's repair merged into a net of the same value
-            if new.of(net) in by_signature:
+            if (new.of(net), new.support(net)) in by_signature:
                 continue
             sys.exit("%s: boundary net %s is not in the routed tile" % (tag, name))
         if new.of(net) != routed_sign.of(routed_net_found):
@@ -272,8 +303,9 @@ def main():
         value = new.of(net)
         if constant(value):
             continue
+        value = (value, new.support(net))
         same = routed.findNet(net.getName())
-        if same is not None and routed_sign.of(same) == value:
+        if same is not None and (routed_sign.of(same), routed_sign.support(same)) == value:
             stop[net.getName()] = net.getName()
         elif value in by_signature:
             stop[net.getName()] = by_signature[value][1]

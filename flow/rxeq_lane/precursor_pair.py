@@ -17,8 +17,8 @@ symbol is NOT d[22]) and ne its inverse. Both D nets carry the same reset
 and valid gating, so the select may follow it. The decisions are the QN
 outputs of the resolve unit's registers; an XNOR of two QN equals that of
 the decisions. Before any edit is written, the signature of each new D
-(random register and port values through the Liberty functions, as in the
-cone copy) is compared with the patched synthesis's D of the same
+(2**18 random register and port values through the Liberty functions, as
+in the cone copy) is compared with the patched synthesis's D of the same
 register, and any difference stops the script.
 """
 
