@@ -1043,3 +1043,8 @@ integrator:
 - The lane locks within 6 codes of its lock point with every decision
   right by cycle 1,524 on the lane model, over 3,000 starts on each named
   pulse (run Clock recovery on any data).
+- The tile's pins, pin order, outline and abstract are release 1.1's; its
+  netlist, layout, parasitics and Liberty views are new (run Precursor ECO
+  of the tile), and the top is release 1.1's netlist with the new tiles
+  merged in. The lane scan chains change length (section Scan, Release
+  1.2), and no register, port or reset value changes.

@@ -150,7 +150,9 @@ class Signatures:
         return value
 
     def register(self, inst):
-        return tuple((iterm.getMTerm().getName(), self.of(iterm.getNet()))
+        # a register is changed if its D differs in value or in support: a
+        # carry that a new register feeds can match on every random value
+        return tuple((iterm.getMTerm().getName(), self.of(iterm.getNet()), self.support(iterm.getNet()))
                      for iterm in inputs(inst) if iterm.getMTerm().getName() in ("D",))
 
 
