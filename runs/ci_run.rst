@@ -16,6 +16,15 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+On a clean clone of commit 0a15a5a (release 1.2's present form of the
+patch, whose benches ``make precursor-bench`` runs in ``ci-flow``) with an
+empty HOME, beside the tile ECO's edit and route at eight threads, ``bash
+.ci/run`` exited 0 after 1,598 s (26.6 minutes of parts, 26 min 51 s wall
+with the install): ``ci-function`` 1,289 s, ``ci-formal`` 1,028 s,
+``ci-mutants`` 1,119 s, ``ci-flow`` 1,598 s. The release 1.2 benches passed
+(tile 16 of 16 runs, top 23 of 23). The later commits change the ECO's
+cone copy, records and documents; ``make doc-check`` passes on them.
+
 On a clean clone of commit 06eb7fe (release 1.2's first ECO trial and
 release 1.1's cone script restored) with an empty HOME and nothing else
 running, ``bash .ci/run`` exited 0 after 1,223 s (20.4 minutes, wall):

@@ -12,7 +12,8 @@ as the register link ECO was (run Register link ECO of the tile), from
 release 1.1's routed tile
 (``build/linkfix/rxeq_lane/results/asap7/rxeq_lane/linkfix/6_final.odb``),
 with release 1.1's patched synthesis as the old netlist, at eight threads,
-on commit 0d6f81e.
+on commit 7fd958b. Earlier runs of this form cut cones wrongly (section
+Wrong cuts of the cone copy); their figures are not the ECO's.
 
 The error bits of this form are those of the first form, which doubled the
 thresholds (section First trial: sixteen thresholds): where ``d[n+1] =
@@ -48,15 +49,14 @@ register in the patched synthesis, and stops on a difference; ``make
 precursor-pair-check`` shows it refusing release 1.1's synthesis. The
 tools' own lines::
 
-  precursor: 9 registers added, 8 removed, 143 changed, 0 boundary nets changed, 749 cone cells
+  precursor: 9 registers added, 8 removed, 191 changed, 0 boundary nets changed, 1108 cone cells
   precursor: 24 changed registers left to another edit
   precursor: 24 error bits take the select of their old D and the phase D, 71 cells added
-  precursor: 458 dead cells removed
-  precursor: 829 cells added
-  precursor: 1756 nets changed
+  precursor: 841 dead cells removed
+  precursor: 1188 cells added
+  precursor: 2636 nets changed
 
-Of the 458 dead cells, 252 were in ``u_thresholds``, 203 in ``u_lms``, one
-in ``u_error_slicer`` and two were placement buffers. The 8 removed and 4
+The 8 removed and 4
 of the 9 added registers are threshold bits that the patched synthesis
 holds once where their values are equal (the lowest bit of every error
 threshold is ``h2 xor L`` in both forms) or holds apart where they now
@@ -64,16 +64,40 @@ differ; the copies beside the slicers that read them are among the changed
 registers. The other 5 added registers are LMS accumulator and word-step
 bits that the odd word sums need.
 
-An earlier run of this form, before commit 0d6f81e, cut a threshold's cone
-at a compare net of the error slicer, because that net, a wide OR of
-compares, read all ones under every random value and so matched a constant
-of the patched synthesis. Its worst setup path ran from
-``u_resolve/decision[9]`` through the error slicer into
-``u_thresholds/error_threshold[17]``, -20.4 ps after one repair round. The
-cone copy now never cuts at a net that reads all zeros or all ones; the
-constants of the patched netlist keep their own tie cells. With the
-register link ECO's arguments it still writes release 1.1's edits and
-summary byte for byte (``make precursor-cones-check``).
+Wrong cuts of the cone copy
+---------------------------
+
+The cone copy cuts a copied cone wherever the routed tile has a net of the
+same signature. Three runs of this form showed that signatures alone are
+not enough, and each fix is in ``flow/rxeq_lane/precursor_cones.py``; with
+the register link ECO's arguments it still writes release 1.1's edits and
+summary byte for byte after each (``make precursor-cones-check``).
+
+- A near-constant net. A run before commit 0d6f81e cut a threshold's cone
+  at a compare net of the error slicer, because that net, a wide OR of
+  compares, read all ones under every random value and so matched a
+  constant of the patched synthesis. Its worst setup path ran from
+  ``u_resolve/decision[9]`` through the error slicer into
+  ``u_thresholds/error_threshold[17]``, -20.4 ps after one repair round.
+  The cone copy now never cuts at a net that reads all zeros or all ones.
+- Rare differences. The tile sign-off run of commit 1f5911b (256 random
+  values a signature) failed ``equiv`` on 77 registers (the three LMS
+  accumulators, ``word_step[53]`` and nine threshold bits) and ``gatesim``
+  on the final netlist's ``+test=latency``. The new low bits of the word
+  sums (``word_step[0]``, ``accumulator[0]``) feed carries that differ from
+  the old ones only when a long run of bits propagates, which random values
+  miss. Signatures now hold 2**18 values (commit 0a15a5a), and a cut also
+  needs equal register supports.
+- A changed register taken as unchanged. With 2**18 values,
+  ``u_lms/g_coefficient[0].accumulator[17]`` still matched its old D on
+  every value, so its old cone was kept; a check of the edited database
+  with other random values (65,536, own seed, a scratch script, not
+  committed) found it. A register is now changed if its D differs in value
+  or in support (commit 7fd958b). The same check on the edit of 7fd958b
+  finds no difference in any unit of the ECO, and the three registers that
+  it finds outside them (``u_eye/dwell_left[7]``, ``[17]``,
+  ``u_pd/group_sum[0]``) differ the same way on release 1.1's signed-off
+  tile, so they come from the script, not the ECO.
 
 An earlier form of the thresholds, which added ``h1`` to ``tap_term`` as a
 fourth operand instead of doubling ``h1`` in the sum, gave four adders in
@@ -93,19 +117,8 @@ before the edits and ``-end_incremental`` after the wires of the 1,756
 changed nets are removed. Nets that the sweep leaves without pins are
 destroyed only after the incremental global route, since OpenROAD 26Q2
 crashed in ``-end_incremental`` (signal 11 in ``updateDirtyRoutes``) when
-they were destroyed during it; 466 such nets were destroyed after it. The
-detailed router needed seven passes, about ten minutes at eight threads::
-
-  [INFO DRT-0195] Start 0th optimization iteration.
-      Completing 100% with 1723 violations.
-  [INFO DRT-0195] Start 1st optimization iteration.
-      Completing 100% with 288 violations.
-  [INFO DRT-0195] Start 2nd optimization iteration.
-      Completing 100% with 249 violations.
-  [INFO DRT-0195] Start 3rd optimization iteration.
-      Completing 100% with 26 violations.
-  [INFO DRT-0199]   Number of violations = 0.
-  Total wire length = 116396 um.
+they were destroyed during it. The detailed router ended with 0
+violations in about 15 minutes at eight threads, beside a CI run.
 
 Repair and names
 ----------------
@@ -114,20 +127,58 @@ The release's repair round (``flow/rxeq_lane/eco.tcl``) then ran twice, as
 in the register link ECO, each on the previous round's routed database with
 its parasitics::
 
-  edit       eco: worst setup 13.9 ps, worst hold 7.3 ps, 172 slew and 0 capacitance violations
-  round 1    eco: worst setup 13.1 ps, worst hold 9.9 ps, 0 slew and 0 capacitance violations
+  edit       eco: worst setup 8.7 ps, worst hold 4.3 ps, 204 slew and 0 capacitance violations
+  round 1    eco: worst setup 7.7 ps, worst hold 10.0 ps, 0 slew and 0 capacitance violations
   round 2    eco: nothing to repair, the routed database is kept
 
-Round 1 resized 8 cells, inserted 16 buffers on 13 nets for slew and 47
-hold buffers, and routed 131 nets again. The names stage renames no
-register, since none has a new synthesis name. The tile's own report
-(``lane_6_final.rpt``)::
+The names stage renames no register, since none has a new synthesis name.
+The tile's own report (``lane_6_final.rpt``) gives 20,599 cells, 2,837.7
+um2, 58.2% utilization, 58.9% with taps, and 21.1% SLVT (release 1.1:
+20,192 cells, 2,793.7 um2, 57.3%, 58.0% and 20.6%). The own checks were run
+only on the database of commit 1f5911b, whose edit was wrong (routed
+utilization 59.0%, SLVT share, n-well taps and scan shift of every chain
+passed there, and the four-state reset of the patched RTL passed); they
+were not run again on this one.
 
-  6_final: 20618 cells, 2841.0 um2, utilization 58.2%, SLVT 21.1%
-  taps: 36.8 um2, utilization with taps 59.0%
+Sign-off trial
+--------------
 
-against release 1.1's 20,192 cells, 2,793.7 um2, 57.3% (58.0% with taps) and
-20.6% SLVT. No path fails at either corner in the flow's own timing.
+``signoff run signoff/rxeq_lane_precursor.toml --out
+build/checks/rxeq_lane_precursor.trial3 -j 12`` on the database of commit
+7fd958b, without ``--record``::
+
+  SIGNOFF FAIL rxeq_lane_precursor (not signed off): 27 passed; failed: frozen, goals
+  figures: ... cell_area_um2=2838.4 wire_length_um=1.1812e+05 power_mw=12.509
+           setup_slack_ns=0.007747 hold_slack_ns=0.010007 ...
+
+``equiv``, ``rtl`` and ``gatesim`` (24 of 24) pass, with ``slack`` (36 of
+36), ``drc``, ``lvs``, ``ir``, ``crossings``, ``mutants`` and the rest.
+Setup is +7.7 ps at SS (release 1.1: +17.1 ps) and hold +10.0 ps at FF
+(+6.7 ps). The two failures::
+
+  fail placement: 1 changes: u_regs._402_ (was 21.924 119.88 R0, is 21.87 119.88 R0)
+  fail logic: 1 changes: u_link.u_cancel_sync.meta (its logic differs from u_lms.g_coefficient[0].accumulator[0]$_SDFF_PP0_.QN on)
+  fail cells_added: 1256 (at most 1115)
+  fail cells_removed: 849 (at most 583)
+  fail nets_rerouted: 2848 (at most 2500)
+
+The goals were set from the run of commit 1f5911b, whose edit was wrong;
+they are now a quarter above this trial (1,570, 1,061 and 3,560), not yet
+run. ``u_regs._402_`` is a cell that the repair round moved, not yet in the
+``except`` list. The ``logic`` failure is a scan chain fault of the edit: a
+new LMS register, ``g_coefficient[0].accumulator[0]``, was joined to a
+chain in front of ``u_link.u_cancel_sync.meta``, the first stage of a
+core-clock synchronizer, which the chain rules forbid; the cone copy's
+chain placement must skip such a neighbour. Not fixed.
+
+``make precursor-abstract`` fails: the tile's LEF differs from release
+1.1's in its obstruction outlines, which now start at x = 0.373 um in place
+of 0.432 um on every layer, because the router took one new net,
+``u_thresholds/precursor_net_252``, on M5 and M6 to x = 0.396 um, west of
+the core. A routing blockage west of the core in the edit stage should keep
+the abstract. Not fixed. The top was not built with this tile, and its
+sign-off, the own checks that read sign-off runs (flat timing, flat IR), the
+hand-off and a clean ``make signoff`` of 1.2 were not run on it.
 
 First trial: sixteen thresholds
 -------------------------------
@@ -246,10 +297,10 @@ and adds only the compare of the new thresholds and a select, which would
 keep most of the 1,625 dead cells of the error slicer in place and halve
 its new logic, or a core of more rows (the abstract would then change).
 
-Timing
-------
+Release 1.1's timing
+--------------------
 
-No timing of the ECO exists yet. The figures of release 1.1 that the ECO
+The figures of release 1.1 that the ECO
 will be judged against, from its tile and top sign-off runs
 (``scripts/timing_excerpt.py``)::
 
@@ -275,8 +326,8 @@ worst hold path, ``u_slicer/monitor_delay[453]`` to
 should be read again once the ECO is routed, because every signal net was
 routed again.
 
-Sign-off
---------
+Sign-off run of the first trial
+-------------------------------
 
 ``signoff run signoff/rxeq_lane_precursor.toml --out
 build/checks/rxeq_lane_precursor -j 4`` ran without a routed tile and

@@ -22,23 +22,24 @@ gds = "build/precursor/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 [frozen]
 start = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/linkfix/6_final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = ["u_thresholds.*", "u_error_slicer.*", "u_lms.*", "place723", "place724", "u_regs._448_", "u_regs._449_"]
-reason = "the precursor ECO changes only the thresholds (u_thresholds), the error slicer (u_error_slicer) and the LMS sums (u_lms): the error thresholds that take h1 twice, the threshold copies whose register was merged, the select of the error and phase compares before each error bit, the LMS word sums without the last symbol, new registers in the lane clock's scan chain, and the dead gates of the old cones; place723 and place724 are the placement buffers that fed two threshold copies from registers that the patched synthesis merges, dead once the copies read the merged register; u_regs._448_ and u_regs._449_ are the inverters of two LMS step bits, which now also drive the new word-sum logic, upsized by the release's repair round and legalized beside their places"
+except = ["u_thresholds.*", "u_error_slicer.*", "u_lms.*", "place723", "place724", "u_regs._448_", "u_regs._449_", "u_regs._402_"]
+reason = "the precursor ECO changes only the thresholds (u_thresholds), the error slicer (u_error_slicer) and the LMS sums (u_lms): the error thresholds that take h1 twice, the threshold copies whose register was merged, the select of the error and phase compares before each error bit, the LMS word sums without the last symbol, new registers in the lane clock's scan chain, and the dead gates of the old cones; place723 and place724 are the placement buffers that fed two threshold copies from registers that the patched synthesis merges, dead once the copies read the merged register; u_regs._448_, u_regs._449_ and u_regs._402_ are inverters of LMS step and coefficient-write bits, which now also drive the new LMS logic, upsized by the release's repair round and legalized beside their places"
 
 # the ECO's own targets, a quarter above the figures of the first trial of
-# this form of the edit (892 cells added, 466 removed, 2,000 nets routed
-# again; run Precursor ECO of the tile)
+# this form whose edit is functionally right (signoff run of commit 7fd958b:
+# 1,256 cells added, 849 removed, 2,848 nets routed again; run Precursor ECO
+# of the tile); the earlier trials of this form cut cones wrongly
 [[goal]]
 figure = "cells_added"
-max = 1115
+max = 1570
 
 [[goal]]
 figure = "cells_removed"
-max = 583
+max = 1061
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 3560
 
 [[mode]]
 name = "func"

@@ -31,9 +31,12 @@ buildable with `make signoff-1.0`.
 Release 1.2 is in preparation and not released: it fixes the clock
 recovery's false lock (design review, finding 33) with a new LMS error in
 the tile, as a second functional ECO (`eco/precursor/`). The fix meets the
-specification's clock recovery requirement at RTL and on the lane model;
-the tile's layout ECO and the sign-off of 1.2 are open (section Release 1.2
-in preparation).
+specification's clock recovery requirement at RTL and on the lane model.
+The tile's ECO is routed with timing met, and its sign-off trial passes 27
+checks and fails `frozen` and `goals`; its abstract, the top and the
+sign-off of 1.2 are open (section Release 1.2 in preparation). `make
+signoff` and `make handoff` now build release 1.2, which is not released;
+release 1.1 is built by `make signoff-1.1` and `make handoff-1.1`.
 
 ## Targets and results
 
@@ -70,7 +73,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2459a03 |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), nothing pending; `--release`: PASS at both levels | Release run | 2459a03 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.1 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2459a03 |
-| CI | about 20 minutes | 20.4 minutes with release 1.2's bench runs, nothing else running; 17.5 minutes before them (`bash .ci/run` in four parts on a clean clone) | CI run | 06eb7fe, 2a0db33 |
+| CI | about 20 minutes | 26.8 minutes beside the tile ECO's routing at eight threads; 20.4 minutes with release 1.2's bench runs, nothing else running; 17.5 minutes before them (`bash .ci/run` in four parts on a clean clone) | CI run | 0a15a5a, 06eb7fe, 2a0db33 |
 
 ## Status
 
@@ -123,14 +126,21 @@ Open:
   (`eco/precursor/rtl.patch`), and the lane model, the tile and top benches
   and `make lock-*` meet the specification's clock recovery requirement
   with it, while release 1.1 fails each of those runs (run Clock recovery
-  on any data). Open: the ECO of the routed tile. Its first trial added
-  5,664 cells and removed 1,928 (149 registers added, 160 changed), took
-  the tile from 57.3% to 65.8% utilization, and did not route: the detailed
-  router was stopped at 32,472 violations after three passes (run
-  Precursor ECO of the tile). A cone copy that keeps the old compare of
-  each error bit and adds only the new one is the next trial. Also open: the ECO sign-off runs of both levels,
-  the own checks, the scan table and hand-off of 1.2, and a clean `make
-  signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
+  on any data). The patch keeps eight error thresholds, with `h1` taken
+  twice, and each error bit takes the phase compare where `d[n+1]` and
+  `d[n-1]` differ; `make precursor-error-proof` proves every error bit
+  equal to the specification's sum. The tile ECO of commit 7fd958b routes
+  with 0 violations, setup +7.7 ps at SS and hold +10.0 ps at FF, 58.9%
+  utilization with taps; its sign-off trial passes 27 checks, `equiv`,
+  `rtl` and `gatesim` among them, and fails `frozen` (a new LMS register
+  joined a scan chain in front of a synchronizer's first stage, and one
+  repair-moved cell not listed) and `goals` (set from a wrong earlier
+  trial, now reset, not run). `make precursor-abstract` fails: one new net
+  was routed 36 nm west of the core, which widens the obstructions (run
+  Precursor ECO of the tile). Open: those three faults, the top with the
+  patched tile, both ECO sign-off runs with `--record`, the own checks on
+  the final database (run only on an earlier, wrong edit), the scan table
+  and hand-off of 1.2, and a clean `make signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
   codes late on the skewed pulse (and one at 26 to 28 on the negative
   post-cursor pulse from one start), so "no second stable point" is not
   shown. A new tile mutant (`accumulator_sum[15]` in a saturation compare)
@@ -168,9 +178,10 @@ negative `TAP2` that ran away with the phase. The LMS error now also takes
 the link patch to the copy in `build/precursor/src`). The start-up sequence
 of the integration notes is unchanged, and its writes may land 1,100 lane
 cycles late under the traffic rule of the notes (section Changes in release
-1.2). Figures are from the run Clock recovery on any data: the lane model
-and the patch of commit 317a088, the benches of commit d28e10e, and the
-ECO's first trial of commit 06eb7fe.
+1.2). Figures are from the run Clock recovery on any data (the lane model
+of commit 317a088 and the benches of commit d28e10e, on the first form of
+the patch, whose error bits the present form equals) and from the run
+Precursor ECO of the tile (commits 1edb847 to 7fd958b).
 
 | item | result |
 |---|---|
@@ -183,9 +194,13 @@ ECO's first trial of commit 06eb7fe.
 | benches of the ECO configurations at RTL (`make precursor-bench`) | tile 16 of 16 runs, top 23 of 23 with `+test=lanestart` from power-up, coverage passes |
 | tile mutants at RTL | 28 of 30 (one more equivalent), control 17 of 20 |
 | adapt sweep (`make lock-sweep`) | open: weak stable points remain 32 to 46 codes late on the skewed pulse |
-| tile ECO | first trial not routed: 5,664 cells added, 1,928 removed, utilization 57.3% to 65.8%, detailed route stopped at 32,472 violations after three passes (run Precursor ECO of the tile) |
-| tile sign-off (`signoff/rxeq_lane_precursor.toml`) | SIGNOFF FAIL on the missing routed database; lock, size, design, bench 16 of 16, coverage 99.3% / 95.0%, mutants 93.3% / 85.0% pass; gatesim 12 of 13 (every run on the patched synthesis passes) |
-| top sign-off, own checks, hand-off, clean `make signoff` | open, not run |
+| error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
+| present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
+| tile ECO (commit 7fd958b) | edit: 9 registers added, 8 removed, 191 changed, 24 error bits by select (71 cells), 1,188 cells added, 841 dead removed; router 0 violations; one repair round: setup +7.7 ps, hold +10.0 ps; 58.9% utilization with taps |
+| tile sign-off trial (no `--record`) | SIGNOFF FAIL: 27 passed (equiv, rtl, gatesim 24 of 24, slack, drc, lvs, ir, mutants); failed `frozen` (scan chain into a synchronizer's first stage; one repair-moved cell) and `goals` (targets from a wrong earlier trial) |
+| abstract (`make precursor-abstract`) | differs: obstructions start at 0.373 um, not 0.432 um (one net routed west of the core) |
+| first form's ECO trial (commit 06eb7fe) | not routed: 5,664 cells added, 1,928 removed, utilization 57.3% to 65.8% |
+| top sign-off, own checks on the final tile, hand-off, clean `make signoff` | open, not run |
 
 ### Release 1.1
 
@@ -328,7 +343,9 @@ side, each at a fixed thread count:
   precursor-bench` (the benches of release 1.2's configurations at RTL and
   the tile bench's acquisition and tracking runs of `tests/precursor`).
 
-On a clean clone of commit 06eb7fe, with release 1.2's bench runs in
+On a clean clone of commit 0a15a5a it passed in 26.8 minutes beside the
+tile ECO's routing at eight threads (`ci-function` 1,289 s, `ci-formal`
+1,028 s, `ci-mutants` 1,119 s, `ci-flow` 1,598 s). On a clean clone of commit 06eb7fe, with release 1.2's bench runs in
 `ci-flow` and nothing else running, it passed in 20.4 minutes (`ci-flow`
 1,223 s, the longest part); on 0c9bac9 in 19.9 minutes beside the tile
 ECO's routing at four threads (`ci-function` 1,006 s, `ci-formal` 572 s, `ci-mutants` 874 s,
