@@ -884,3 +884,32 @@ both noise levels, which the lane model had to gain.
      - ``make lock-track`` (20,000 cycles and the phase step on each
        pulse); the tile bench's ``+test=track``.
      - fixed at RTL, not signed off
+   * - 39
+     - The ECO's cone copy took two nets as equal when their values agreed
+       under random register values. A near-constant compare of the error
+       slicer was taken for a constant of a threshold cone, and old LMS
+       carries, which differ from the new ones only on long propagate
+       runs, were reused; one LMS accumulator bit was judged unchanged. The
+       tile's sign-off run failed ``equiv`` on 77 registers and ``gatesim``
+       on the final netlist.
+     - high
+     - No cut at a net that reads constant; 2**18 random values a
+       signature; a cut and an unchanged register need equal register
+       supports as well as equal values (run Precursor ECO of the tile,
+       section Wrong cuts of the cone copy).
+     - The tile's ``equiv``, ``rtl`` and ``gatesim`` pass on the edit of
+       commit 7fd958b; ``make precursor-cones-check`` gives release 1.1's
+       edits byte for byte.
+     - fixed in the cone copy; release 1.2 not signed off
+   * - 40
+     - The precursor ECO's edit joins a new LMS register to a scan chain in
+       front of ``u_link.u_cancel_sync.meta``, the first stage of a
+       core-clock synchronizer, and routes one new net west of the core,
+       which widens the tile's obstructions in its abstract.
+     - high
+     - The cone copy's chain placement must skip a neighbour whose next
+       scan cell is a synchronizer's stage, and the edit stage needs a
+       routing blockage west of the core.
+     - The tile's ``frozen`` check (``logic``) and ``make
+       precursor-abstract``, both failing on commit 7fd958b.
+     - open

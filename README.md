@@ -137,7 +137,8 @@ Open:
   repair-moved cell not listed) and `goals` (set from a wrong earlier
   trial, now reset, not run). `make precursor-abstract` fails: one new net
   was routed 36 nm west of the core, which widens the obstructions (run
-  Precursor ECO of the tile). Open: those three faults, the top with the
+  Precursor ECO of the tile; design review findings 39, fixed, and 40,
+  open). Open: those three faults, the top with the
   patched tile, both ECO sign-off runs with `--record`, the own checks on
   the final database (run only on an earlier, wrong edit), the scan table
   and hand-off of 1.2, and a clean `make signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
