@@ -902,14 +902,17 @@ both noise levels, which the lane model had to gain.
        edits byte for byte.
      - fixed in the cone copy; release 1.2 not signed off
    * - 40
-     - The precursor ECO's edit joins a new LMS register to a scan chain in
-       front of ``u_link.u_cancel_sync.meta``, the first stage of a
-       core-clock synchronizer, and routes one new net west of the core,
-       which widens the tile's obstructions in its abstract.
+     - On the precursor ECO's tile the ``frozen`` check reports that the
+       logic of ``u_link.u_cancel_sync.meta``, the first stage of a
+       core-clock synchronizer, now differs and reads the new LMS register
+       ``g_coefficient[0].accumulator[0]``, most likely through the scan
+       chain that the new register joined (not yet traced). The edit also
+       routes one new net west of the core, which widens the tile's
+       obstructions in its abstract.
      - high
-     - The cone copy's chain placement must skip a neighbour whose next
-       scan cell is a synchronizer's stage, and the edit stage needs a
-       routing blockage west of the core.
+     - Trace the chain around the new register and keep new registers
+       out of any chain position ahead of a synchronizer's stage; a
+       routing blockage west of the core in the edit stage.
      - The tile's ``frozen`` check (``logic``) and ``make
        precursor-abstract``, both failing on commit 7fd958b.
      - open

@@ -165,11 +165,12 @@ Setup is +7.7 ps at SS (release 1.1: +17.1 ps) and hold +10.0 ps at FF
 The goals were set from the run of commit 1f5911b, whose edit was wrong;
 they are now a quarter above this trial (1,570, 1,061 and 3,560), not yet
 run. ``u_regs._402_`` is a cell that the repair round moved, not yet in the
-``except`` list. The ``logic`` failure is a scan chain fault of the edit: a
-new LMS register, ``g_coefficient[0].accumulator[0]``, was joined to a
-chain in front of ``u_link.u_cancel_sync.meta``, the first stage of a
-core-clock synchronizer, which the chain rules forbid; the cone copy's
-chain placement must skip such a neighbour. Not fixed.
+``except`` list. The ``logic`` failure names ``u_link.u_cancel_sync.meta``, the first
+stage of a core-clock synchronizer, whose logic now reads the new LMS
+register ``g_coefficient[0].accumulator[0]``. The most likely cause is the
+scan chain that the new register joined after its neighbour, which would
+then feed the synchronizer's scan input; this was not traced, and it is not
+fixed.
 
 ``make precursor-abstract`` fails: the tile's LEF differs from release
 1.1's in its obstruction outlines, which now start at x = 0.373 um in place
