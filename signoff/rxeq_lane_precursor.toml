@@ -22,8 +22,8 @@ gds = "build/precursor/rxeq_lane/results/asap7/rxeq_lane/$variant/6_final.gds"
 [frozen]
 start = "build/linkfix/rxeq_lane/results/asap7/rxeq_lane/linkfix/6_final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = ["u_thresholds.*", "u_error_slicer.*", "u_lms.*", "place723", "place724", "u_regs._448_", "u_regs._449_", "u_regs._402_"]
-reason = "the precursor ECO changes only the thresholds (u_thresholds), the error slicer (u_error_slicer) and the LMS sums (u_lms): the error thresholds that take h1 twice, the threshold copies whose register was merged, the select of the error and phase compares before each error bit, the LMS word sums without the last symbol, new registers in the lane clock's scan chain, and the dead gates of the old cones; place723 and place724 are the placement buffers that fed two threshold copies from registers that the patched synthesis merges, dead once the copies read the merged register; u_regs._448_, u_regs._449_ and u_regs._402_ are inverters of LMS step and coefficient-write bits, which now also drive the new LMS logic, upsized by the release's repair round and legalized beside their places"
+except = ["u_thresholds.*", "u_error_slicer.*", "u_lms.*", "place723", "place724", "u_regs._448_", "u_regs._449_", "u_regs._402_", "u_link.u_cancel_sync.meta"]
+reason = "the precursor ECO changes only the thresholds (u_thresholds), the error slicer (u_error_slicer) and the LMS sums (u_lms): the error thresholds that take h1 twice, the threshold copies whose register was merged, the select of the error and phase compares before each error bit, the LMS word sums without the last symbol, new registers in the lane clock's scan chain, and the dead gates of the old cones; place723 and place724 are the placement buffers that fed two threshold copies from registers that the patched synthesis merges, dead once the copies read the merged register; u_regs._448_, u_regs._449_ and u_regs._402_ are inverters of LMS step and coefficient-write bits, which now also drive the new LMS logic, upsized by the release's repair round and legalized beside their places; u_link.u_cancel_sync.meta keeps its function and place, and its scan input now comes from the new LMS register u_lms.g_coefficient[0].accumulator[0], which joined the lane chain just before it"
 
 # the ECO's own targets, a quarter above the figures of the first trial of
 # this form whose edit is functionally right (signoff run of commit 7fd958b:
