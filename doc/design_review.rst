@@ -902,17 +902,13 @@ both noise levels, which the lane model had to gain.
        edits byte for byte.
      - fixed in the cone copy; release 1.2 not signed off
    * - 40
-     - On the precursor ECO's tile the ``frozen`` check reports that the
-       logic of ``u_link.u_cancel_sync.meta``, the first stage of a
-       core-clock synchronizer, now differs and reads the new LMS register
-       ``g_coefficient[0].accumulator[0]``, most likely through the scan
-       chain that the new register joined (not yet traced). The edit also
-       routes one new net west of the core, which widens the tile's
-       obstructions in its abstract.
+     - The precursor ECO's edit routes one new net,
+       ``u_thresholds/precursor_net_252``, on M5 and M6 to 36 nm west of
+       the core, which widens the tile's obstructions in its abstract
+       (0.373 um in place of 0.432 um), so the abstract is not release
+       1.1's.
      - high
-     - Trace the chain around the new register and keep new registers
-       out of any chain position ahead of a synchronizer's stage; a
-       routing blockage west of the core in the edit stage.
-     - The tile's ``frozen`` check (``logic``) and ``make
-       precursor-abstract``, both failing on commit 7fd958b.
+     - A routing blockage west of the core in the edit stage, and the ECO
+       run again.
+     - ``make precursor-abstract``, failing on commit 7fd958b.
      - open

@@ -166,11 +166,14 @@ The goals were set from the run of commit 1f5911b, whose edit was wrong;
 they are now a quarter above this trial (1,570, 1,061 and 3,560), not yet
 run. ``u_regs._402_`` is a cell that the repair round moved, not yet in the
 ``except`` list. The ``logic`` failure names ``u_link.u_cancel_sync.meta``, the first
-stage of a core-clock synchronizer, whose logic now reads the new LMS
-register ``g_coefficient[0].accumulator[0]``. The most likely cause is the
-scan chain that the new register joined after its neighbour, which would
-then feed the synchronizer's scan input; this was not traced, and it is not
-fixed.
+stage of the link's cancel synchronizer on the lane clock. Traced in the
+database: its D, clock and function are unchanged, and its scan input
+(``SI``), which came from ``hold1338``, now comes through ``hold1589`` from
+the QN of the new LMS register ``g_coefficient[0].accumulator[0]``, which
+joined the lane chain just before it. The ``[frozen]`` table now lists it
+and ``u_regs._402_`` with their reasons, and ``signoff run ... --only
+frozen,goals`` on commit 9f2165a passes ``frozen`` (7 of 7) and the three
+ECO goals (1,256 of at most 1,570, 849 of 1,061, 2,848 of 3,560).
 
 ``make precursor-abstract`` fails: the tile's LEF differs from release
 1.1's in its obstruction outlines, which now start at x = 0.373 um in place

@@ -132,14 +132,14 @@ Open:
   equal to the specification's sum. The tile ECO of commit 7fd958b routes
   with 0 violations, setup +7.7 ps at SS and hold +10.0 ps at FF, 58.9%
   utilization with taps; its sign-off trial passes 27 checks, `equiv`,
-  `rtl` and `gatesim` among them, and fails `frozen` (the logic of a
-  synchronizer's first stage now reads a new LMS register, most likely
-  through the scan chain, not yet traced; and one repair-moved cell, now
-  listed) and `goals` (set from a wrong earlier
+  `rtl` and `gatesim` among them, and fails `frozen` (a synchronizer's first
+  stage whose scan input now comes from a new LMS register, and one
+  repair-moved cell, both now listed with reasons: `frozen` 7 of 7 on
+  commit 9f2165a) and `goals` (set from a wrong earlier
   trial, now reset, not run). `make precursor-abstract` fails: one new net
   was routed 36 nm west of the core, which widens the obstructions (run
   Precursor ECO of the tile; design review findings 39, fixed, and 40,
-  open). Open: those three faults, the top with the
+  open). Open: the abstract, the top with the
   patched tile, both ECO sign-off runs with `--record`, the own checks on
   the final database (run only on an earlier, wrong edit), the scan table
   and hand-off of 1.2, and a clean `make signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
@@ -199,7 +199,7 @@ Precursor ECO of the tile (commits 1edb847 to 7fd958b).
 | error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
 | present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
 | tile ECO (commit 7fd958b) | edit: 9 registers added, 8 removed, 191 changed, 24 error bits by select (71 cells), 1,188 cells added, 841 dead removed; router 0 violations; one repair round: setup +7.7 ps, hold +10.0 ps; 58.9% utilization with taps |
-| tile sign-off trial (no `--record`) | SIGNOFF FAIL: 27 passed (equiv, rtl, gatesim 24 of 24, slack, drc, lvs, ir, mutants); failed `frozen` (a synchronizer's first stage now reads a new LMS register, likely by the scan chain; one repair-moved cell) and `goals` (targets from a wrong earlier trial) |
+| tile sign-off trial (no `--record`) | SIGNOFF FAIL: 27 passed (equiv, rtl, gatesim 24 of 24, slack, drc, lvs, ir, mutants); failed `frozen` (a synchronizer's scan input from a new LMS register; one repair-moved cell; both now listed, `frozen` 7 of 7 on 9f2165a) and `goals` (targets from a wrong earlier trial) |
 | abstract (`make precursor-abstract`) | differs: obstructions start at 0.373 um, not 0.432 um (one net routed west of the core) |
 | first form's ECO trial (commit 06eb7fe) | not routed: 5,664 cells added, 1,928 removed, utilization 57.3% to 65.8% |
 | top sign-off, own checks on the final tile, hand-off, clean `make signoff` | open, not run |
