@@ -906,6 +906,42 @@ The lane chains keep their polarity. Each tile's core chain (chain 4) is
 127 flip-flops long and inverts, and the top's core chains keep the
 polarity of release 1.0.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is not released. The precursor ECO adds nine lane-clock
+flip-flops to each tile and removes eight (threshold bits that synthesis
+now holds once), so the lane chains change length and two change polarity;
+the core chains are release 1.1's. The table below is the output of ``make
+precursor-scan-shift`` (``scripts/scan_shift.py --table``) on the tile
+database of commit 7fd958b inside release 1.1's top netlist, which shifted
+every chain intact. It replaces the one above for release 1.2 once 1.2 is
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - path
+     - length and polarity
+   * - 4N to 4N+3
+     - north edge above tile N
+     - ``clk_laneN``
+     - straight to tile N's chains 0 to 3 (its ``scan_in[3:0]`` and
+       ``scan_out[3:0]``), with no flip-flop of the top
+     - 701, 707, 699 and 702 flip-flops; chains 4N, 4N+1 and 4N+2 invert the
+       shifted data, 4N+3 keeps it
+   * - 32 + k, k = 0 to 3
+     - east edge
+     - ``clk_core``
+     - the core chain of tile 2k, then that of tile 2k + 1 (each tile's
+       ``scan_in[4]`` to ``scan_out[4]``), then a quarter of the top's own
+       core flip-flops
+     - 421 flip-flops for chain 32 (inverting), 422 for chains 33 to 35
+       (true)
+
 Hand-off views
 --------------
 

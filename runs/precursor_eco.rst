@@ -134,11 +134,16 @@ its parasitics::
 The names stage renames no register, since none has a new synthesis name.
 The tile's own report (``lane_6_final.rpt``) gives 20,599 cells, 2,837.7
 um2, 58.2% utilization, 58.9% with taps, and 21.1% SLVT (release 1.1:
-20,192 cells, 2,793.7 um2, 57.3%, 58.0% and 20.6%). The own checks were run
-only on the database of commit 1f5911b, whose edit was wrong (routed
-utilization 59.0%, SLVT share, n-well taps and scan shift of every chain
-passed there, and the four-state reset of the patched RTL passed); they
-were not run again on this one.
+20,192 cells, 2,793.7 um2, 57.3%, 58.0% and 20.6%). Own checks on this
+database (commit 4dfeb3d's build): ``make precursor-lane-check-routed``
+passes (routed 58.9%, placed 55.3%); ``make precursor-slvt-share`` passes
+(tile 21.08%, flat hierarchy 19.96% of 174,062 cells, with release 1.1's
+top netlist); ``make precursor-scan-shift`` shifts the tile's 5 chains
+(701, 707, 699 and 702 lane flip-flops, core chain unchanged) and the
+top's 36 intact, and writes the scan table of the integration notes; the
+four-state reset of the patched RTL passed at both levels. The n-well check,
+flat timing and flat IR need the top with this tile and were not run on
+it.
 
 Sign-off trial
 --------------
