@@ -145,6 +145,29 @@ four-state reset of the patched RTL passed at both levels. The n-well check,
 flat timing and flat IR need the top with this tile and were not run on
 it.
 
+Sign-off run
+------------
+
+``signoff run signoff/rxeq_lane_precursor.toml --record -j 8`` on commit
+9f2165a, the database of commit 7fd958b's edit::
+
+  SIGNOFF PASS rxeq_lane_precursor: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  figures: bench_symbols_per_cycle=24 bench_cdr_latency_cycles=9 synth_cells=18803 die_area_um2=5036.5
+           core_area_um2=4879.3 cell_area_um2=2838.4 wire_length_um=1.1812e+05 power_mw=12.509 period_ns=0.931
+           setup_slack_ns=0.007747 hold_slack_ns=0.010007 timed_endpoints=12060 exceptions=10
+           excepted_endpoints=652 max_delays_ns=2.793
+
+``frozen`` 7 of 7 (1,256 cells added, 849 removed, 9 resized, 8 moved,
+2,848 nets rerouted, against targets of 1,570, 1,061 and 3,560), ``equiv``
+and ``rtl`` pass (``rtl`` rests on 20,000 random cycles for 14 of 9,133
+points, ``u_link.eye_count`` among them, as its note says), ``gatesim`` 24
+of 24, coverage 99.33% of lines and 95.09% of branches, mutants 29 of 30
+(2 more proved equivalent) and 17 of 20 control mutants, whose four
+survivors are release 1.1's link survivors (``lane_awake``,
+``acknowledge``, ``episode``), IR drop 0.446% VDD and 0.366% VSS. The
+record rows are in ``runs/signoff.csv``. The abstract (below) and the top
+are still open, so the tile is not release 1.2.
+
 Sign-off trial
 --------------
 

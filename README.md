@@ -32,9 +32,9 @@ Release 1.2 is in preparation and not released: it fixes the clock
 recovery's false lock (design review, finding 33) with a new LMS error in
 the tile, as a second functional ECO (`eco/precursor/`). The fix meets the
 specification's clock recovery requirement at RTL and on the lane model.
-The tile's ECO is routed with timing met, and its sign-off trial passes 27
-checks and fails `frozen` and `goals`; its abstract, the top and the
-sign-off of 1.2 are open (section Release 1.2 in preparation). `make
+The tile's ECO is routed and its sign-off run gives SIGNOFF PASS (28
+checks, recorded); its abstract differs from release 1.1's by one net
+routed west of the core, so the top and its sign-off of 1.2 are open (section Release 1.2 in preparation). `make
 signoff` and `make handoff` now build release 1.2, which is not released;
 release 1.1 is built by `make signoff-1.1` and `make handoff-1.1`.
 
@@ -199,7 +199,8 @@ Precursor ECO of the tile (commits 1edb847 to 7fd958b).
 | error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
 | present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
 | tile ECO (commit 7fd958b) | edit: 9 registers added, 8 removed, 191 changed, 24 error bits by select (71 cells), 1,188 cells added, 841 dead removed; router 0 violations; one repair round: setup +7.7 ps, hold +10.0 ps; 58.9% utilization with taps |
-| tile sign-off trial (no `--record`) | SIGNOFF FAIL: 27 passed (equiv, rtl, gatesim 24 of 24, slack, drc, lvs, ir, mutants); failed `frozen` (a synchronizer's scan input from a new LMS register; one repair-moved cell; both now listed, `frozen` 7 of 7 on 9f2165a) and `goals` (targets from a wrong earlier trial) |
+| tile sign-off (`signoff run signoff/rxeq_lane_precursor.toml --record`, commit 9f2165a) | SIGNOFF PASS, 28 checks: setup +7.7 ps at SS, hold +10.0 ps at FF, frozen 1,256 added, 849 removed, 2,848 nets rerouted (targets 1,570, 1,061, 3,560), equiv, rtl, gatesim 24 of 24, coverage 99.33% / 95.09%, mutants 29 of 30 / 17 of 20, IR 0.446% VDD; an earlier trial failed `frozen` on a synchronizer's scan input from a new LMS register and one repair-moved cell, now listed with reasons |
+| own checks on the tile | routed utilization 58.9%, SLVT 21.08% (flat 19.96%), scan shift of the tile's 5 and the top's 36 chains pass; n-well, flat timing and flat IR need the top, not run |
 | abstract (`make precursor-abstract`) | differs: obstructions start at 0.373 um, not 0.432 um (one net routed west of the core) |
 | first form's ECO trial (commit 06eb7fe) | not routed: 5,664 cells added, 1,928 removed, utilization 57.3% to 65.8% |
 | top sign-off, own checks on the final tile, hand-off, clean `make signoff` | open, not run |
