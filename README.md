@@ -131,18 +131,17 @@ Open:
   `d[n-1]` differ; `make precursor-error-proof` proves every error bit
   equal to the specification's sum. The tile ECO of commit 7fd958b routes
   with 0 violations, setup +7.7 ps at SS and hold +10.0 ps at FF, 58.9%
-  utilization with taps; its sign-off trial passes 27 checks, `equiv`,
-  `rtl` and `gatesim` among them, and fails `frozen` (a synchronizer's first
-  stage whose scan input now comes from a new LMS register, and one
-  repair-moved cell, both now listed with reasons: `frozen` 7 of 7 on
-  commit 9f2165a) and `goals` (set from a wrong earlier
-  trial, now reset, not run). `make precursor-abstract` fails: one new net
+  utilization with taps; a first sign-off trial failed only `frozen` (a
+  synchronizer's scan input now from a new LMS register, one repair-moved
+  cell; both now listed with reasons) and `goals` (set from a wrong earlier
+  trial, now reset). `make precursor-abstract` fails: one new net
   was routed 36 nm west of the core, which widens the obstructions (run
   Precursor ECO of the tile; design review findings 39, fixed, and 40,
-  open). Open: the abstract, the top with the
-  patched tile, both ECO sign-off runs with `--record`, the own checks on
-  the final database (run only on an earlier, wrong edit), the scan table
-  and hand-off of 1.2, and a clean `make signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
+  open). The tile's ECO sign-off run gives SIGNOFF PASS with `--record`
+  (commit 9f2165a). Open: the abstract, the top with the patched tile and
+  its ECO sign-off run, the n-well, flat timing and flat IR checks that
+  need it, the hand-off of 1.2, `--release` runs and a clean `make
+  signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
   codes late on the skewed pulse (and one at 26 to 28 on the negative
   post-cursor pulse from one start), so "no second stable point" is not
   shown. A new tile mutant (`accumulator_sum[15]` in a saturation compare)
