@@ -16,6 +16,13 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+On a clean clone of commit bd3f405 with an empty HOME, beside the release
+1.2 tile sign-off run at eight threads, ``bash .ci/run`` exited 0 after
+1,448 s (24 min 18 s wall with the install): ``ci-function`` 1,203 s,
+``ci-formal`` 1,013 s, ``ci-mutants`` 1,035 s, ``ci-flow`` 1,448 s. The
+later commits change the tile ECO's ``[frozen]`` table, records and
+documents; ``make doc-check`` passes on them.
+
 On a clean clone of commit 0a15a5a (release 1.2's present form of the
 patch, whose benches ``make precursor-bench`` runs in ``ci-flow``) with an
 empty HOME, beside the tile ECO's edit and route at eight threads, ``bash

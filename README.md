@@ -73,7 +73,7 @@ recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2459a03 |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), nothing pending; `--release`: PASS at both levels | Release run | 2459a03 |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.1 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2459a03 |
-| CI | about 20 minutes | 26.8 minutes beside the tile ECO's routing at eight threads; 20.4 minutes with release 1.2's bench runs, nothing else running; 17.5 minutes before them (`bash .ci/run` in four parts on a clean clone) | CI run | 0a15a5a, 06eb7fe, 2a0db33 |
+| CI | about 20 minutes | 24.3 minutes beside the tile's ECO sign-off run at eight threads; 26.8 minutes beside the tile ECO's routing; 20.4 minutes with release 1.2's bench runs, nothing else running; 17.5 minutes before them (`bash .ci/run` in four parts on a clean clone) | CI run | bd3f405, 0a15a5a, 06eb7fe, 2a0db33 |
 
 ## Status
 
@@ -345,7 +345,10 @@ side, each at a fixed thread count:
   precursor-bench` (the benches of release 1.2's configurations at RTL and
   the tile bench's acquisition and tracking runs of `tests/precursor`).
 
-On a clean clone of commit 0a15a5a it passed in 26.8 minutes beside the
+On a clean clone of commit bd3f405 it passed in 24.3 minutes beside the
+tile's ECO sign-off run at eight threads (`ci-function` 1,203 s,
+`ci-formal` 1,013 s, `ci-mutants` 1,035 s, `ci-flow` 1,448 s); on 0a15a5a
+in 26.8 minutes beside the
 tile ECO's routing at eight threads (`ci-function` 1,289 s, `ci-formal`
 1,028 s, `ci-mutants` 1,119 s, `ci-flow` 1,598 s). On a clean clone of commit 06eb7fe, with release 1.2's bench runs in
 `ci-flow` and nothing else running, it passed in 20.4 minutes (`ci-flow`
