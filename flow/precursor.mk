@@ -112,7 +112,7 @@ precursor-cones-check:
 
 # the patch, placed and routed
 $(PRECURSOR_KEYS)/patch: $(PRECURSOR_EDITS)/edits.tcl precursor-key-force
-	$(call precursor_key,cat $(PRECURSOR_KEYS)/edits $(PRECURSOR_EDITS)/edits.tcl flow/rxeq_lane/precursor.tcl)
+	$(call precursor_key,cat $(PRECURSOR_KEYS)/edits $(PRECURSOR_EDITS)/edits.tcl flow/rxeq_lane/precursor.tcl flow/rxeq_lane/core_wires.tcl)
 
 $(PRECURSOR_EDIT_RESULTS)/6_final.odb: $(PRECURSOR_KEYS)/patch
 	$(PRECURSOR_ORFS) FLOW_VARIANT=precursor_edit run RUN_SCRIPT=$(abspath flow/rxeq_lane/precursor.tcl) RUN_LOG_NAME_STEM=9_1_precursor \
@@ -257,3 +257,21 @@ precursor-pair-check:
 		echo "precursor-pair-check: the edit was written against release 1.1's synthesis"; exit 1; fi
 	@grep '^precursor: no select of ' $(PRECURSOR_DIR)/pair_check/pair.log || { cat $(PRECURSOR_DIR)/pair_check/pair.log; exit 1; }
 	@echo "precursor-pair-check: release 1.1's synthesis is refused, as it must be"
+
+# the edit stage's check that no signal wire leaves the core's width
+# (flow/rxeq_lane/core_wires.tcl), on release 1.1's routed tile: it passes
+# at the core's edges and must fail with the bounds 0.2 um inside them,
+# where the tile's westmost wires lie
+.PHONY: precursor-core-wires-check
+precursor-core-wires-check:
+	mkdir -p $(PRECURSOR_DIR)/core_wires_check
+	CORE_WIRES_ODB=$(PRECURSOR_LANE_START).odb CORE_WIRES_MARGIN=0 \
+		openroad -exit -no_splash flow/rxeq_lane/core_wires.tcl > $(PRECURSOR_DIR)/core_wires_check/edges.log 2>&1 \
+		|| { cat $(PRECURSOR_DIR)/core_wires_check/edges.log; exit 1; }
+	grep '^core wires: .* 0 nets outside' $(PRECURSOR_DIR)/core_wires_check/edges.log
+	@if CORE_WIRES_ODB=$(PRECURSOR_LANE_START).odb CORE_WIRES_MARGIN=0.2 \
+		openroad -exit -no_splash flow/rxeq_lane/core_wires.tcl > $(PRECURSOR_DIR)/core_wires_check/inside.log 2>&1; then \
+		echo "precursor-core-wires-check: bounds inside the wires passed"; exit 1; fi
+	@grep '^core wires: .* [1-9][0-9]* nets outside' $(PRECURSOR_DIR)/core_wires_check/inside.log \
+		|| { cat $(PRECURSOR_DIR)/core_wires_check/inside.log; exit 1; }
+	@echo "precursor-core-wires-check: passes at the core's edges and fails 0.2 um inside them, as it must"

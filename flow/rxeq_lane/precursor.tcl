@@ -211,6 +211,28 @@ foreach name $swept_nets {
 }
 puts "precursor: $emptied nets without pins destroyed"
 
+# no wire outside the core's width
+# Release 1.1's tile has no wire west or east of its core, and its abstract
+# takes its obstructions from the wires. The edit's first route took one new
+# net on M5 and M6 to 36 nm west of the core, which widened the abstract.
+# Routing blockages on the signal layers over the strips between the die's
+# and the core's west and east edges keep the router out of them (no pin
+# lies on those edges). They are taken out again before the database is
+# written, so that the abstract does not carry them.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set tech [[ord::get_db] getTech]
+set edge_blockages {}
+foreach name {M2 M3 M4 M5 M6} {
+  set layer [$tech findLayer $name]
+  foreach {x1 x2} [list [$die xMin] [$core xMin] [$core xMax] [$die xMax]] {
+    if {$x2 > $x1} {
+      lappend edge_blockages [odb::dbObstruction_create $block $layer $x1 [$die yMin] $x2 [$die yMax]]
+    }
+  }
+}
+puts "precursor: [llength $edge_blockages] routing blockages beside the core"
+
 # detailed route, as the routing stage runs it
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -218,6 +240,16 @@ append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route -output_drc $::env(REPORTS_DIR)/precursor_route_drc.rpt {*}$arguments -verbose 1
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# every signal wire stays within the core's width
+source [file join [file dirname [info script]] core_wires.tcl]
+if {[core_wires_outside $block [$core xMin] [$core xMax]]} {
+  puts "precursor: a signal wire lies outside the core's width"
+  exit 1
+}
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
