@@ -908,7 +908,14 @@ both noise levels, which the lane model had to gain.
        (0.373 um in place of 0.432 um), so the abstract is not release
        1.1's.
      - high
-     - A routing blockage west of the core in the edit stage, and the ECO
-       run again.
-     - ``make precursor-abstract``, failing on commit 7fd958b.
-     - open
+     - Routing blockages on M2 to M6 over the strips west and east of the
+       core during the edit stage's detailed route, taken out before the
+       database is written, and a check in the stage that no signal wire
+       leaves the core's width (``flow/rxeq_lane/core_wires.tcl``), and
+       the ECO run again.
+     - ``make precursor-abstract``, failing on commit 7fd958b and passing
+       on commit bf58a12's build; the stage's check reads 0 nets outside
+       the core after the edit and after each repair round, and ``make
+       precursor-core-wires-check`` fails 0.2 um inside the core's edges,
+       as it must (run Precursor ECO of the tile, section Abstract).
+     - fixed

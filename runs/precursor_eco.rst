@@ -12,8 +12,11 @@ as the register link ECO was (run Register link ECO of the tile), from
 release 1.1's routed tile
 (``build/linkfix/rxeq_lane/results/asap7/rxeq_lane/linkfix/6_final.odb``),
 with release 1.1's patched synthesis as the old netlist, at eight threads,
-on commit 7fd958b. Earlier runs of this form cut cones wrongly (section
-Wrong cuts of the cone copy); their figures are not the ECO's.
+first on commit 7fd958b and again on commit bf58a12, whose edit stage keeps
+the router inside the core's width (section Abstract); the figures below
+are from the run of bf58a12 where they differ. Earlier runs of this form
+cut cones wrongly (section Wrong cuts of the cone copy); their figures are
+not the ECO's.
 
 The error bits of this form are those of the first form, which doubled the
 thresholds (section First trial: sixteen thresholds): where ``d[n+1] =
@@ -127,14 +130,19 @@ The release's repair round (``flow/rxeq_lane/eco.tcl``) then ran twice, as
 in the register link ECO, each on the previous round's routed database with
 its parasitics::
 
-  edit       eco: worst setup 8.7 ps, worst hold 4.3 ps, 204 slew and 0 capacitance violations
-  round 1    eco: worst setup 7.7 ps, worst hold 10.0 ps, 0 slew and 0 capacitance violations
+  edit       eco: worst setup 8.7 ps, worst hold 4.3 ps, 196 slew and 0 capacitance violations
+  round 1    eco: 142 nets to route again
+             eco: worst setup 7.8 ps, worst hold 10.0 ps, 0 slew and 0 capacitance violations
   round 2    eco: nothing to repair, the routed database is kept
 
+(commit bf58a12; on 7fd958b the edit had 204 slew violations and round 1
+ended at +7.7 ps setup.)
+
 The names stage renames no register, since none has a new synthesis name.
-The tile's own report (``lane_6_final.rpt``) gives 20,599 cells, 2,837.7
-um2, 58.2% utilization, 58.9% with taps, and 21.1% SLVT (release 1.1:
-20,192 cells, 2,793.7 um2, 57.3%, 58.0% and 20.6%). Own checks on this
+The tile's own report (``lane_6_final.rpt``, commit bf58a12) gives 20,598
+cells, 2,837.6 um2, 58.2% utilization, 58.9% with taps, and 21.1% SLVT
+(commit 7fd958b: 20,599 cells, 2,837.7 um2; release 1.1: 20,192 cells,
+2,793.7 um2, 57.3%, 58.0% and 20.6%). Own checks on this
 database (commit 4dfeb3d's build): ``make precursor-lane-check-routed``
 passes (routed 58.9%, placed 55.3%); ``make precursor-slvt-share`` passes
 (tile 21.08%, flat hierarchy 19.96% of 174,062 cells, with release 1.1's
@@ -148,25 +156,320 @@ it.
 Sign-off run
 ------------
 
-``signoff run signoff/rxeq_lane_precursor.toml --record -j 8`` on commit
-9f2165a, the database of commit 7fd958b's edit::
+``signoff run signoff/rxeq_lane_precursor.toml --record -j 7`` on commit
+bf58a12's build, in 14.5 minutes::
 
   SIGNOFF PASS rxeq_lane_precursor: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
   figures: bench_symbols_per_cycle=24 bench_cdr_latency_cycles=9 synth_cells=18803 die_area_um2=5036.5
-           core_area_um2=4879.3 cell_area_um2=2838.4 wire_length_um=1.1812e+05 power_mw=12.509 period_ns=0.931
-           setup_slack_ns=0.007747 hold_slack_ns=0.010007 timed_endpoints=12060 exceptions=10
+           core_area_um2=4879.3 cell_area_um2=2838.4 wire_length_um=1.1814e+05 power_mw=12.509 period_ns=0.931
+           setup_slack_ns=0.007797 hold_slack_ns=0.010007 timed_endpoints=12060 exceptions=10
            excepted_endpoints=652 max_delays_ns=2.793
 
-``frozen`` 7 of 7 (1,256 cells added, 849 removed, 9 resized, 8 moved,
-2,848 nets rerouted, against targets of 1,570, 1,061 and 3,560), ``equiv``
-and ``rtl`` pass (``rtl`` rests on 20,000 random cycles for 14 of 9,133
-points, ``u_link.eye_count`` among them, as its note says), ``gatesim`` 24
-of 24, coverage 99.33% of lines and 95.09% of branches, mutants 29 of 30
-(2 more proved equivalent) and 17 of 20 control mutants, whose four
-survivors are release 1.1's link survivors (``lane_awake``,
-``acknowledge``, ``episode``), IR drop 0.446% VDD and 0.366% VSS. The
-record rows are in ``runs/signoff.csv``. The abstract (below) and the top
-are still open, so the tile is not release 1.2.
+``frozen`` 7 of 7, and the ECO goals: 1,255 cells added, 849 removed and
+2,846 nets rerouted (targets 1,570, 1,061 and 3,560). ``equiv`` (2,948 of
+2,948 registers and 120 of 120 outputs against the patched synthesis) and
+``rtl`` (3,001 of 3,015 registers proved, 0 differences in 64 random runs
+of 20,000 cycles) pass, ``gatesim`` 24 of 24, coverage 99.33% of lines and
+95.09% of branches, mutants 29 of 30 (2 more proved equivalent) and 17 of
+20 control mutants, whose survivors are release 1.1's link survivors
+(``lane_awake``, ``acknowledge``, ``episode``), IR drop 0.446% VDD and
+0.366% VSS. The record rows in ``runs/signoff.csv`` are this run's.
+
+The worst path of each mode and corner (``scripts/timing_excerpt.py``),
+against release 1.1's in section Release 1.1's timing::
+
+  mode   corner  setup      hold      (release 1.1: setup, hold)
+  func   SS        7.8 ps   25.1 ps   ( 17.1 ps, 23.0 ps)
+  func   TT      117.2 ps   16.0 ps   (123.6 ps, 15.7 ps)
+  func   FF      171.2 ps   10.0 ps   (173.5 ps,  6.7 ps)
+  shift  SS      390.1 ps   25.1 ps   (393.5 ps, 23.0 ps)
+  shift  TT      562.4 ps   16.0 ps   (564.5 ps, 15.7 ps)
+  shift  FF      643.3 ps   10.0 ps   (645.9 ps,  6.7 ps)
+
+The worst setup path is still ``u_error_slicer/data[20]`` to the port
+``dec_data[20]`` at SS; the worst hold path moved to
+``u_slicer/data_delay[181]`` to ``data_delay[206]`` at FF, outside the
+ECO's units.
+
+The earlier run on commit 9f2165a, with the database of commit 7fd958b's
+edit, also gave SIGNOFF PASS with 28 checks (setup +7.7 ps, hold +10.0 ps,
+1,256 cells added, 849 removed, 2,848 nets rerouted); that tile's abstract
+was not release 1.1's (section Abstract).
+
+Abstract
+--------
+
+On commit 7fd958b ``make precursor-abstract`` failed: the tile's LEF
+differed from release 1.1's in its obstruction outlines, which started at
+x = 0.373 um in place of 0.432 um on every layer, because the router took
+one new net, ``u_thresholds/precursor_net_252``, on M5 and M6 to x = 0.396
+um, west of the core (design review, finding 40).
+
+From commit bf58a12 the edit stage puts routing blockages on M2 to M6 over
+the strips between the die's and the core's west and east edges (no pin
+lies on those edges) before its detailed route, and takes them out before
+the database is written, so that the abstract does not carry them. It then
+reads every signal wire's shapes (``flow/rxeq_lane/core_wires.tcl``) and
+stops if one lies outside the core's width. The stage's lines::
+
+  precursor: 10 routing blockages beside the core
+  [INFO DRT-0199]   Number of violations = 0.
+  core wires: 379939 shapes read, 0 nets outside x = 432 to 36288
+
+The repair rounds route without the blockages (their script is release
+1.1's); the same check on each round's database read 380,738 shapes and 0
+nets outside. ``make precursor-abstract`` then passes::
+
+  precursor-abstract: the patched tile's abstract equals release 1.1's
+
+``make precursor-core-wires-check`` runs the check on release 1.1's routed
+tile: it passes at the core's edges (362,049 shapes, 0 nets outside) and
+fails with bounds 0.2 um inside them (19 nets outside), as it must.
+
+Sign-off trial
+--------------
+
+``signoff run signoff/rxeq_lane_precursor.toml --out
+build/checks/rxeq_lane_precursor.trial3 -j 12`` on the database of commit
+7fd958b, without ``--record``::
+
+  SIGNOFF FAIL rxeq_lane_precursor (not signed off): 27 passed; failed: frozen, goals
+  figures: ... cell_area_um2=2838.4 wire_length_um=1.1812e+05 power_mw=12.509
+           setup_slack_ns=0.007747 hold_slack_ns=0.010007 ...
+
+``equiv``, ``rtl`` and ``gatesim`` (24 of 24) pass, with ``slack`` (36 of
+36), ``drc``, ``lvs``, ``ir``, ``crossings``, ``mutants`` and the rest.
+Setup is +7.7 ps at SS (release 1.1: +17.1 ps) and hold +10.0 ps at FF
+(+6.7 ps). The two failures::
+
+  fail placement: 1 changes: u_regs._402_ (was 21.924 119.88 R0, is 21.87 119.88 R0)
+  fail logic: 1 changes: u_link.u_cancel_sync.meta (its logic differs from u_lms.g_coefficient[0].accumulator[0]$_SDFF_PP0_.QN on)
+  fail cells_added: 1256 (at most 1115)
+  fail cells_removed: 849 (at most 583)
+  fail nets_rerouted: 2848 (at most 2500)
+
+The goals were set from the run of commit 1f5911b, whose edit was wrong;
+they are now a quarter above this trial (1,570, 1,061 and 3,560), not yet
+run. ``u_regs._402_`` is a cell that the repair round moved, not yet in the
+``except`` list. The ``logic`` failure names ``u_link.u_cancel_sync.meta``, the first
+stage of the link's cancel synchronizer on the lane clock. Traced in the
+database: its D, clock and function are unchanged, and its scan input
+(``SI``), which came from ``hold1338``, now comes through ``hold1589`` from
+the QN of the new LMS register ``g_coefficient[0].accumulator[0]``, which
+joined the lane chain just before it. The ``[frozen]`` table now lists it
+and ``u_regs._402_`` with their reasons, and ``signoff run ... --only
+frozen,goals`` on commit 9f2165a passes ``frozen`` (7 of 7) and the three
+ECO goals (1,256 of at most 1,570, 849 of 1,061, 2,848 of 3,560).
+
+The abstract of that database differed from release 1.1's (section
+Abstract).
+
+First trial: sixteen thresholds): where ``d[n+1] =
+-d[n-1]`` the ``h1`` terms cancel and the threshold is the phase threshold.
+``make precursor-error-proof`` proves each of the 24 error bits equal to
+``x[n] >= L*d[n] + h1*(d[n-1] + d[n+1]) + h2*d[n-2]`` with the taps and
+level of two cycles before, by k-induction over four steps, one symbol a
+task (``formal/precursor_error.sby``), in about 12 minutes at four jobs;
+release 1.1's units fail it at symbols 5 and 23, as they must. The tile
+bench's runs of ``tests/precursor/run.sh`` give 1,024 of 1,024 cases and 3
+of 3 tracking runs on this form, as on the first, and
+``tests/model_compare`` with the patched file list matches the lane model
+with ``--lms-precursor`` on 6,000 edges in both reset orders (without the
+option: 649 wrong decision words).
+
+Edit
+----
+
+``make precursor-edits`` applied the link patches and then the precursor
+patch to a copy of ``rtl/`` and ``tb/`` in ``build/precursor/src``,
+synthesized the tile with the release's settings, and ran the cone copy
+over the three units (``--scope u_thresholds/ u_error_slicer/ u_lms/``)
+with the error bits left out (``--skip``). Synthesis merges each error
+bit's select into its compare logic, so a copy of those cones would
+replace the slicer's compares (section First trial: sixteen thresholds).
+``flow/rxeq_lane/precursor_pair.py`` instead gives each error bit an XNOR
+of the resolve unit's QN outputs of ``d[n+1]`` and ``d[n-1]``, an inverter,
+and an AO22 of the routed tile's own D inputs of ``error[i]`` and
+``phase_error[i]`` (the last symbol: an inverter of ``d[22]``). Before it
+writes, it compares each new D by signature (256 random values of every
+register and port through the Liberty functions) with the D of the same
+register in the patched synthesis, and stops on a difference; ``make
+precursor-pair-check`` shows it refusing release 1.1's synthesis. The
+tools' own lines::
+
+  precursor: 9 registers added, 8 removed, 191 changed, 0 boundary nets changed, 1108 cone cells
+  precursor: 24 changed registers left to another edit
+  precursor: 24 error bits take the select of their old D and the phase D, 71 cells added
+  precursor: 841 dead cells removed
+  precursor: 1188 cells added
+  precursor: 2636 nets changed
+
+The 8 removed and 4
+of the 9 added registers are threshold bits that the patched synthesis
+holds once where their values are equal (the lowest bit of every error
+threshold is ``h2 xor L`` in both forms) or holds apart where they now
+differ; the copies beside the slicers that read them are among the changed
+registers. The other 5 added registers are LMS accumulator and word-step
+bits that the odd word sums need.
+
+Wrong cuts of the cone copy
+---------------------------
+
+The cone copy cuts a copied cone wherever the routed tile has a net of the
+same signature. Three runs of this form showed that signatures alone are
+not enough, and each fix is in ``flow/rxeq_lane/precursor_cones.py``; with
+the register link ECO's arguments it still writes release 1.1's edits and
+summary byte for byte after each (``make precursor-cones-check``).
+
+- A near-constant net. A run before commit 0d6f81e cut a threshold's cone
+  at a compare net of the error slicer, because that net, a wide OR of
+  compares, read all ones under every random value and so matched a
+  constant of the patched synthesis. Its worst setup path ran from
+  ``u_resolve/decision[9]`` through the error slicer into
+  ``u_thresholds/error_threshold[17]``, -20.4 ps after one repair round.
+  The cone copy now never cuts at a net that reads all zeros or all ones.
+- Rare differences. The tile sign-off run of commit 1f5911b (256 random
+  values a signature) failed ``equiv`` on 77 registers (the three LMS
+  accumulators, ``word_step[53]`` and nine threshold bits) and ``gatesim``
+  on the final netlist's ``+test=latency``. The new low bits of the word
+  sums (``word_step[0]``, ``accumulator[0]``) feed carries that differ from
+  the old ones only when a long run of bits propagates, which random values
+  miss. Signatures now hold 2**18 values (commit 0a15a5a), and a cut also
+  needs equal register supports.
+- A changed register taken as unchanged. With 2**18 values,
+  ``u_lms/g_coefficient[0].accumulator[17]`` still matched its old D on
+  every value, so its old cone was kept; a check of the edited database
+  with other random values (65,536, own seed, a scratch script, not
+  committed) found it. A register is now changed if its D differs in value
+  or in support (commit 7fd958b). The same check on the edit of 7fd958b
+  finds no difference in any unit of the ECO, and the three registers that
+  it finds outside them (``u_eye/dwell_left[7]``, ``[17]``,
+  ``u_pd/group_sum[0]``) differ the same way on release 1.1's signed-off
+  tile, so they come from the script, not the ECO.
+
+An earlier form of the thresholds, which added ``h1`` to ``tap_term`` as a
+fourth operand instead of doubling ``h1`` in the sum, gave four adders in
+series from the LMS accumulators and -438.3 ps before repair
+(``u_lms/g_coefficient[2].accumulator[18]`` to
+``u_thresholds/error_threshold[15]``); with ``2*h1`` in the sum it gave
+-95.1 ps with the wrong cut above, and with the cut corrected the edit
+starts at +13.9 ps.
+
+Placement and routing
+---------------------
+
+New cells went into free sites beside their logic with every start cell
+locked, as in the first trial, and the edit and its route run in one stage
+(``flow/rxeq_lane/precursor.tcl``) with ``global_route -start_incremental``
+before the edits and ``-end_incremental`` after the wires of the 1,756
+changed nets are removed. Nets that the sweep leaves without pins are
+destroyed only after the incremental global route, since OpenROAD 26Q2
+crashed in ``-end_incremental`` (signal 11 in ``updateDirtyRoutes``) when
+they were destroyed during it. The detailed router ended with 0
+violations in about 15 minutes at eight threads, beside a CI run.
+
+Repair and names
+----------------
+
+The release's repair round (``flow/rxeq_lane/eco.tcl``) then ran twice, as
+in the register link ECO, each on the previous round's routed database with
+its parasitics::
+
+  edit       eco: worst setup 8.7 ps, worst hold 4.3 ps, 196 slew and 0 capacitance violations
+  round 1    eco: 142 nets to route again
+             eco: worst setup 7.8 ps, worst hold 10.0 ps, 0 slew and 0 capacitance violations
+  round 2    eco: nothing to repair, the routed database is kept
+
+(commit bf58a12; on 7fd958b the edit had 204 slew violations and round 1
+ended at +7.7 ps setup.)
+
+The names stage renames no register, since none has a new synthesis name.
+The tile's own report (``lane_6_final.rpt``, commit bf58a12) gives 20,598
+cells, 2,837.6 um2, 58.2% utilization, 58.9% with taps, and 21.1% SLVT
+(commit 7fd958b: 20,599 cells, 2,837.7 um2; release 1.1: 20,192 cells,
+2,793.7 um2, 57.3%, 58.0% and 20.6%). Own checks on this
+database (commit 4dfeb3d's build): ``make precursor-lane-check-routed``
+passes (routed 58.9%, placed 55.3%); ``make precursor-slvt-share`` passes
+(tile 21.08%, flat hierarchy 19.96% of 174,062 cells, with release 1.1's
+top netlist); ``make precursor-scan-shift`` shifts the tile's 5 chains
+(701, 707, 699 and 702 lane flip-flops, core chain unchanged) and the
+top's 36 intact, and writes the scan table of the integration notes; the
+four-state reset of the patched RTL passed at both levels. The n-well check,
+flat timing and flat IR need the top with this tile and were not run on
+it.
+
+Sign-off run
+------------
+
+``signoff run signoff/rxeq_lane_precursor.toml --record -j 7`` on commit
+bf58a12's build, in 14.5 minutes::
+
+  SIGNOFF PASS rxeq_lane_precursor: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  figures: bench_symbols_per_cycle=24 bench_cdr_latency_cycles=9 synth_cells=18803 die_area_um2=5036.5
+           core_area_um2=4879.3 cell_area_um2=2838.4 wire_length_um=1.1814e+05 power_mw=12.509 period_ns=0.931
+           setup_slack_ns=0.007797 hold_slack_ns=0.010007 timed_endpoints=12060 exceptions=10
+           excepted_endpoints=652 max_delays_ns=2.793
+
+``frozen`` 7 of 7, and the ECO goals: 1,255 cells added, 849 removed and
+2,846 nets rerouted (targets 1,570, 1,061 and 3,560). ``equiv`` (2,948 of
+2,948 registers and 120 of 120 outputs against the patched synthesis) and
+``rtl`` (3,001 of 3,015 registers proved, 0 differences in 64 random runs
+of 20,000 cycles) pass, ``gatesim`` 24 of 24, coverage 99.33% of lines and
+95.09% of branches, mutants 29 of 30 (2 more proved equivalent) and 17 of
+20 control mutants, whose survivors are release 1.1's link survivors
+(``lane_awake``, ``acknowledge``, ``episode``), IR drop 0.446% VDD and
+0.366% VSS. The record rows in ``runs/signoff.csv`` are this run's.
+
+The worst path of each mode and corner (``scripts/timing_excerpt.py``),
+against release 1.1's in section Release 1.1's timing::
+
+  mode   corner  setup      hold      (release 1.1: setup, hold)
+  func   SS        7.8 ps   25.1 ps   ( 17.1 ps, 23.0 ps)
+  func   TT      117.2 ps   16.0 ps   (123.6 ps, 15.7 ps)
+  func   FF      171.2 ps   10.0 ps   (173.5 ps,  6.7 ps)
+  shift  SS      390.1 ps   25.1 ps   (393.5 ps, 23.0 ps)
+  shift  TT      562.4 ps   16.0 ps   (564.5 ps, 15.7 ps)
+  shift  FF      643.3 ps   10.0 ps   (645.9 ps,  6.7 ps)
+
+The worst setup path is still ``u_error_slicer/data[20]`` to the port
+``dec_data[20]`` at SS; the worst hold path moved to
+``u_slicer/data_delay[181]`` to ``data_delay[206]`` at FF, outside the
+ECO's units.
+
+The earlier run on commit 9f2165a, with the database of commit 7fd958b's
+edit, also gave SIGNOFF PASS with 28 checks (setup +7.7 ps, hold +10.0 ps,
+1,256 cells added, 849 removed, 2,848 nets rerouted); that tile's abstract
+was not release 1.1's (section Abstract).
+
+Abstract
+--------
+
+On commit 7fd958b ``make precursor-abstract`` failed: the tile's LEF
+differed from release 1.1's in its obstruction outlines, which started at
+x = 0.373 um in place of 0.432 um on every layer, because the router took
+one new net, ``u_thresholds/precursor_net_252``, on M5 and M6 to x = 0.396
+um, west of the core (design review, finding 40).
+
+From commit bf58a12 the edit stage puts routing blockages on M2 to M6 over
+the strips between the die's and the core's west and east edges (no pin
+lies on those edges) before its detailed route, and takes them out before
+the database is written, so that the abstract does not carry them. It then
+reads every signal wire's shapes (``flow/rxeq_lane/core_wires.tcl``) and
+stops if one lies outside the core's width. The stage's lines::
+
+  precursor: 10 routing blockages beside the core
+  [INFO DRT-0199]   Number of violations = 0.
+  core wires: 379939 shapes read, 0 nets outside x = 432 to 36288
+
+The repair rounds route without the blockages (their script is release
+1.1's); the same check on each round's database read 380,738 shapes and 0
+nets outside. ``make precursor-abstract`` then passes::
+
+  precursor-abstract: the patched tile's abstract equals release 1.1's
+
+``make precursor-core-wires-check`` runs the check on release 1.1's routed
+tile: it passes at the core's edges (362,049 shapes, 0 nets outside) and
+fails with bounds 0.2 um inside them (19 nets outside), as it must.
 
 Sign-off trial
 --------------

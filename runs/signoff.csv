@@ -31,7 +31,7 @@ rxeq_lane_linkfix,timed_endpoints,12056
 rxeq_lane_linkfix,wire_length_um,108761
 rxeq_lane_precursor,bench_cdr_latency_cycles,9
 rxeq_lane_precursor,bench_symbols_per_cycle,24
-rxeq_lane_precursor,cell_area_um2,2838.45
+rxeq_lane_precursor,cell_area_um2,2838.38
 rxeq_lane_precursor,core_area_um2,4879.28
 rxeq_lane_precursor,die_area_um2,5036.52
 rxeq_lane_precursor,excepted_endpoints,652
@@ -39,11 +39,11 @@ rxeq_lane_precursor,exceptions,10
 rxeq_lane_precursor,hold_slack_ns,0.010007
 rxeq_lane_precursor,max_delays_ns,2.793
 rxeq_lane_precursor,period_ns,0.931
-rxeq_lane_precursor,power_mw,12.5087
-rxeq_lane_precursor,setup_slack_ns,0.007747
+rxeq_lane_precursor,power_mw,12.5085
+rxeq_lane_precursor,setup_slack_ns,0.007797
 rxeq_lane_precursor,synth_cells,18803
 rxeq_lane_precursor,timed_endpoints,12060
-rxeq_lane_precursor,wire_length_um,118121
+rxeq_lane_precursor,wire_length_um,118143
 rxeq_top,bench_cdr_latency_cycles,9
 rxeq_top,bench_symbols_per_cycle,24
 rxeq_top,cell_area_um2,1042.83

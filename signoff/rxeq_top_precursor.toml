@@ -40,7 +40,7 @@ name = "rxeq_lane"
 lef = "build/precursor/views/rxeq_lane.lef"
 gds = "build/precursor/rxeq_lane/results/asap7/rxeq_lane/precursor/6_final.gds"
 lib = { slow = "build/precursor/views/rxeq_lane_slow.lib", typical = "build/precursor/views/rxeq_lane_typical.lib", fast = "build/precursor/views/rxeq_lane_fast.lib" }
-report = "build/checks/rxeq_lane_precursor/report.json"
+report = "build/signoff/rxeq_lane_precursor/report.json"
 
 # every port: a mid-size buffer drives it, and an output drives one
 # receiving buffer and about 20 um of wire
