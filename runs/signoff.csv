@@ -74,3 +74,18 @@ rxeq_top_linkfix,setup_slack_ns,0.049028
 rxeq_top_linkfix,synth_cells,5051
 rxeq_top_linkfix,timed_endpoints,9746
 rxeq_top_linkfix,wire_length_um,222122
+rxeq_top_precursor,bench_cdr_latency_cycles,9
+rxeq_top_precursor,bench_symbols_per_cycle,24
+rxeq_top_precursor,cell_area_um2,1042.83
+rxeq_top_precursor,core_area_um2,74744.8
+rxeq_top_precursor,die_area_um2,76273.2
+rxeq_top_precursor,excepted_endpoints,72
+rxeq_top_precursor,exceptions,6
+rxeq_top_precursor,hold_slack_ns,0.017311
+rxeq_top_precursor,max_delays_ns,12.793
+rxeq_top_precursor,period_ns,0.931
+rxeq_top_precursor,power_mw,114.375
+rxeq_top_precursor,setup_slack_ns,0.025324
+rxeq_top_precursor,synth_cells,5051
+rxeq_top_precursor,timed_endpoints,9746
+rxeq_top_precursor,wire_length_um,222122
