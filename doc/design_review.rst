@@ -789,8 +789,8 @@ raised.
        the model against the RTL and the data alignments are in the run
        Start-up with a late LMS start (``tests/startup_late/trace.sh``,
        ``model/startup_trace.py``).
-     - fixed at RTL by release 1.2's LMS error (findings 34 to 38, run
-       Clock recovery on any data); release 1.2 not signed off
+     - fixed in release 1.2 (commit 2460d0a) by its LMS error (findings 34
+       to 38, run Clock recovery on any data), signed off at both levels
 
 Review of the clock recovery plan of release 1.2
 ------------------------------------------------
@@ -827,7 +827,7 @@ both noise levels, which the lane model had to gain.
      - ``model/lock.py`` on every named pulse (``make lock-compare``,
        ``make lock-heldout``, ``make lock-track``, ``make lock-sweep``);
        the tile bench's runs of ``tests/precursor/run.sh``.
-     - fixed at RTL, not signed off
+     - fixed in release 1.2 (commit 2460d0a), signed off
    * - 35
      - Write lateness bounded only by the bench's own controller. A lane
        reset alone while the controller reads a ``HIST`` count during a
@@ -842,7 +842,7 @@ both noise levels, which the lane model had to gain.
      - ``make lock-late`` on the lane model; ``tests/precursor/run.sh``
        with the writes at the latest landing; the top bench with one lane
        reset while another lane's traffic runs.
-     - fixed at RTL, not signed off
+     - fixed in release 1.2 (commit 2460d0a), signed off
    * - 36
      - 256 start states cannot show "any data", and a held-out failure had
        no rule. A fix that fails one start in 200 passes 256 held-out
@@ -883,7 +883,7 @@ both noise levels, which the lane model had to gain.
        the lock point after ``PHASE`` is written 16 codes late.
      - ``make lock-track`` (20,000 cycles and the phase step on each
        pulse); the tile bench's ``+test=track``.
-     - fixed at RTL, not signed off
+     - fixed in release 1.2 (commit 2460d0a), signed off
    * - 39
      - The ECO's cone copy took two nets as equal when their values agreed
        under random register values. A near-constant compare of the error
@@ -900,7 +900,7 @@ both noise levels, which the lane model had to gain.
      - The tile's ``equiv``, ``rtl`` and ``gatesim`` pass on the edit of
        commit 7fd958b; ``make precursor-cones-check`` gives release 1.1's
        edits byte for byte.
-     - fixed in the cone copy; release 1.2 not signed off
+     - fixed in the cone copy; release 1.2 signed off on it
    * - 40
      - The precursor ECO's edit routes one new net,
        ``u_thresholds/precursor_net_252``, on M5 and M6 to 36 nm west of

@@ -909,14 +909,13 @@ polarity of release 1.0.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 is not released. The precursor ECO adds nine lane-clock
+The precursor ECO of release 1.2 adds nine lane-clock
 flip-flops to each tile and removes eight (threshold bits that synthesis
 now holds once), so the lane chains change length and two change polarity;
-the core chains are release 1.1's. The table below is the output of ``make
-precursor-scan-shift`` (``scripts/scan_shift.py --table``) on the tile
-database of commit 7fd958b inside release 1.1's top netlist, which shifted
-every chain intact. It replaces the one above for release 1.2 once 1.2 is
-released.
+the core chains are release 1.1's. The table below replaces the one above for
+release 1.2. It is the output of ``make precursor-scan-shift``
+(``scripts/scan_shift.py --table``) on the 1.2 databases of the release's
+build (commit 2460d0a), which shifted every chain intact.
 
 .. list-table::
    :header-rows: 1
@@ -949,10 +948,12 @@ Each level is built by OpenROAD-flow-scripts from the repository's
 ``Makefile``, in ``build/rxeq_lane/`` and ``build/rxeq_top/``. ``make
 handoff-1.0`` builds both levels to their repaired final stage (flow
 variant ``eco``) and collects the views below in ``build/handoff/``, with a
-``SHA256SUMS`` list. ``make handoff`` collects the same views of release
-1.1 from the register link ECO (flow variant ``linkfix``, in
-``build/linkfix/``): the patched tile and the released top with the
-patched tiles merged in. The sign-off runs read the same databases.
+``SHA256SUMS`` list. ``make handoff-1.1`` collects the same views of
+release 1.1 from the register link ECO (flow variant ``linkfix``, in
+``build/linkfix/``), and ``make handoff`` those of release 1.2 from the
+clock recovery ECO (flow variant ``precursor``, in ``build/precursor/``):
+the patched tile and the released top with the patched tiles merged in.
+The sign-off runs read the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -1003,10 +1004,12 @@ patched tiles merged in. The sign-off runs read the same databases.
 ``make handoff`` runs ``make flat-ir`` and copies the map beside the views,
 then writes ``SHA256SUMS`` over every file.
 
-The views of release 1.1 come from ``make signoff`` on a clean clone of
-commit 2459a03, and those of release 1.0 from the same on commit 8fe3373.
-Their sums are listed in the runs Release 1.1 from a clean checkout and
-Release 1.0 from a clean checkout. A rebuild gives the same files, except
+The views of release 1.2 come from ``make signoff`` on a clean clone of
+commit 2460d0a, those of release 1.1 from ``make signoff`` on a
+clean clone of commit 2459a03 (now ``make signoff-1.1``), and those of release 1.0 from the same on
+commit 8fe3373. Their sums are listed in the runs Release 1.2 from a clean
+checkout, Release 1.1 from a clean checkout and Release 1.0 from a clean
+checkout. A rebuild gives the same files, except
 for the dates in the GDS and SPEF files and, in release 1.0, the order of
 lines in the top's Liberty views.
 
@@ -1051,7 +1054,7 @@ Register link ECO of the specification). For the integrator:
 Changes in release 1.2
 ----------------------
 
-Release 1.2 is in preparation and is not released. It changes the LMS
+Release 1.2 (commit 2460d0a) changes the LMS
 error slicer inside each tile, so that the clock recovery locks on any data
 and stays locked (specification, section Clock recovery on any data). The
 error now also takes ``h1`` off for the next decision ``d[n+1]``, because
@@ -1082,5 +1085,10 @@ integrator:
 - The tile's pins, pin order, outline and abstract are release 1.1's; its
   netlist, layout, parasitics and Liberty views are new (run Precursor ECO
   of the tile), and the top is release 1.1's netlist with the new tiles
-  merged in. The lane scan chains change length (section Scan, Release
+  merged in. The tile's worst setup path at SS, ``u_error_slicer/data[20]``
+  to ``dec_data[20]``, has +7.8 ps (release 1.1: +17.1 ps), so the top's
+  decision outputs have +25.3 ps at SS (49.0 ps), and flat timing of the
+  whole hierarchy +19.9 ps on those paths; hold at FF is +10.0 ps in the
+  tile (6.7 ps). The other modes and corners are within 7 ps of release
+  1.1 (run Precursor ECO of the tile, section Sign-off run). The lane scan chains change length (section Scan, Release
   1.2), and no register, port or reset value changes.

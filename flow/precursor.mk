@@ -275,3 +275,17 @@ precursor-core-wires-check:
 	@grep '^core wires: .* [1-9][0-9]* nets outside' $(PRECURSOR_DIR)/core_wires_check/inside.log \
 		|| { cat $(PRECURSOR_DIR)/core_wires_check/inside.log; exit 1; }
 	@echo "precursor-core-wires-check: passes at the core's edges and fails 0.2 um inside them, as it must"
+
+# the patched tile's placement by unit with the precursor ECO's cells
+# marked (cells of the final netlist that release 1.1's has not), written
+# into runs/
+PRECURSOR_PICTURE := runs/rxeq_lane_precursor_units.png
+.PHONY: precursor-picture
+precursor-picture: $(PRECURSOR_PICTURE)
+
+$(PRECURSOR_DIR)/eco_cells.txt: $(PRECURSOR_RESULTS)/6_final.odb flow/rxeq_lane/eco_cells.py
+	$(PYTHON) flow/rxeq_lane/eco_cells.py --start $(LINKFIX_RESULTS)/6_final.v --final $(PRECURSOR_RESULTS)/6_final.v --out $@
+
+$(PRECURSOR_PICTURE): $(PRECURSOR_DIR)/eco_cells.txt flow/rxeq_lane/unit_picture.tcl
+	PICTURE_ODB=$(PRECURSOR_RESULTS)/6_final.odb PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_ECO_CELLS=$< \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -exit flow/rxeq_lane/unit_picture.tcl

@@ -226,6 +226,71 @@ nets outside. ``make precursor-abstract`` then passes::
 tile: it passes at the core's edges (362,049 shapes, 0 nets outside) and
 fails with bounds 0.2 um inside them (19 nets outside), as it must.
 
+The top with the patched tile
+-----------------------------
+
+``make precursor-top precursor-top-views precursor-top-report`` copied
+release 1.1's routed top database unchanged and merged the patched tile's
+GDS into it (``do-gds``), and wrote the top's views, one session a corner.
+``signoff run signoff/rxeq_top_precursor.toml --record -j 8`` on commit
+7337da2's configuration (its record rows are commit 2460d0a), in 29.7
+minutes::
+
+  SIGNOFF PASS rxeq_top_precursor: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` 3 of 3 (ports, netlist and logic unchanged) and the goals (0
+cells added, 0 removed); ``levels`` reads the tile's run, which says PASS.
+Setup +25.3 ps at SS on ``u_lane4`` to ``dec4_data[20]`` (release 1.1:
++49.0 ps on ``dec6_data[16]``), which follows the tile's slower decision
+outputs, and hold +17.3 ps at FF on ``mgmt_in_data[29]`` into the parser,
+as in release 1.1. The bench's 12 runs with ``+test=lanestart`` pass, and
+``gatesim`` 24 of 24 on both netlists; coverage 98.97% of lines and 95.33%
+of branches; mutants 29 of 30 and 17 of 20 control mutants, whose
+survivors are release 1.1's link survivors; IR drop 0.714% VDD and 0.554%
+VSS (release 1.1: 0.695% and 0.539%), DRC and LVS clean.
+
+A first top run of this configuration failed ``power`` and ``ir``, since
+its ``[[macro]]`` entry named the tile's report in the folder of an earlier
+trial (``build/checks/``) and not the sign-off run's default folder, which
+``make signoff`` writes; commit 7337da2 corrected the path, and that run
+was stopped.
+
+The worst path of each mode and corner (``scripts/timing_excerpt.py``)::
+
+  mode   corner  setup       hold
+  func   SS        25.3 ps   34.9 ps
+  func   TT       153.1 ps   22.4 ps
+  func   FF       222.1 ps   17.3 ps
+  shift  SS      6880.9 ps   34.9 ps
+  shift  TT      7104.6 ps   22.4 ps
+  shift  FF      7231.0 ps   17.3 ps
+
+Own checks on 1.2
+-----------------
+
+On the same build (``make precursor-own-checks``, ``make handoff``):
+
+- ``make precursor-flat-timing``: the whole hierarchy at SS and FF in both
+  modes, every path met; least setup +19.9 ps (``dec_out`` paths at SS),
+  least hold +9.6 ps inside the tiles at FF, ``phy`` inputs' hold +39.2 ps
+  at FF.
+- ``make precursor-flat-ir``: every tile instance passes at 1.0 and 1.25 times the
+  workload (114.38 mW at 1.0 times); worst 1.014% and 1.267% of the supply
+  at ``u_lane2`` on VDD (release 1.1: 0.991% and 1.238%), the top's own
+  cells 0.636% VDD and 0.552% VSS at 1.0 times; the per-instance map is
+  in the hand-off.
+- ``make precursor-wells-check``: all 2,744 n-well regions of the merged
+  top reach a tap cell (15,646 taps).
+- ``make precursor-scan-shift``: the tile's 5 chains and the top's 36 shift
+  intact (lane chains 701, 707, 699 and 702 flip-flops), and the scan table
+  of the integration notes (section Scan, Release 1.2) is its output.
+- ``make precursor-reset-xprop``: four-state reset of the patched RTL at
+  both levels passes.
+- ``make precursor-lane-check-routed``: placed 55.3%, routed 58.9% with
+  taps, 518 pins, 5 chains of 2,920 flip-flops.
+- ``make precursor-slvt-share``: tile 21.08% of 20,598 cells, the top's
+  own cells 0%, the flat hierarchy 19.96% of 174,054 cells.
+
 Sign-off trial
 --------------
 
@@ -688,8 +753,8 @@ release 1.1). The new survivor is in ``u_lms``::
 
 The top's sign-off run was not started, since the tile did not pass.
 
-Commands
---------
+Commands of the first trial
+---------------------------
 
 Each at four threads (``PRECURSOR_THREADS``), from the project's root::
 
@@ -706,8 +771,8 @@ after it are ``precursor-lane-gds``, ``precursor-lane-views``,
 ``precursor-top-report``, and each stage reruns only when the content of
 its inputs changes.
 
-What was not run
-----------------
+What the first trial did not run
+--------------------------------
 
 - The ECO's routing, both repair rounds, the names stage, the final report,
   the GDS, the tile's views and the abstract comparison with release 1.1.
