@@ -16,6 +16,19 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+On a clean clone of commit 9b261d0 (release 1.2's records and the edit
+stage's edge blockages) with an empty HOME, at a lower priority (``nice
+10``) beside the clean-clone ``make signoff`` of release 1.2 at eight
+threads, ``bash .ci/run`` exited 0 after 1,502 s (25 min 11 s wall with the
+install): ``ci-function`` 1,277 s, ``ci-formal`` 1,421 s, ``ci-mutants``
+1,059 s, ``ci-flow`` 1,502 s. Two earlier trials of this session (commits
+bf58a12 and 7337da2) are not counted: a process of the release build was
+stopped by a pattern that also matched the CI clone's release 1.2 bench
+run, and a folder of an unfinished trial was removed and cloned again
+while its runs still wrote into it, which failed ``ci-function`` on files
+that its signoff run had not written. The later commits change records and
+documents; ``make doc-check`` passes on them.
+
 On a clean clone of commit bd3f405 with an empty HOME, beside the release
 1.2 tile sign-off run at eight threads, ``bash .ci/run`` exited 0 after
 1,448 s (24 min 18 s wall with the install): ``ci-function`` 1,203 s,

@@ -291,3 +291,34 @@ cell area in um2 with taps.
      - 0
      - 0
      - 2,794.5 (tile, 58.0%); 1,042.8 (top's own cells)
+   * - Precursor ECO of the tile (first trial, sixteen thresholds)
+     - 06eb7fe
+     - edit and global route; detailed route stopped in its fourth pass
+       (32,472 violations)
+     -
+     -
+     -
+     -
+     - 32,472
+     - 3,209.0 (tile, 65.8%)
+   * - Precursor ECO of the tile
+     - 7fd958b
+     - edit, route, two repair rounds, views; tile sign-off SIGNOFF PASS
+       with ``--record`` (commit 9f2165a); abstract differs (finding 40)
+     - tile +7.7
+     - 0.0
+     - tile +10.0
+     - 0
+     - 0
+     - 2,837.7 (tile, 58.9%)
+   * - Precursor ECO of the tile (edge blockages), the top with it
+     - bf58a12, 7337da2, 2460d0a
+     - edit, route, two repair rounds, views, abstract equal to release
+       1.1's; top merged; both sign-off runs SIGNOFF PASS with
+       ``--record``; own checks on 1.2 and ``make handoff`` pass
+     - tile +7.8; top +25.3
+     - 0.0 / 0.0
+     - tile +10.0; top +17.3
+     - 0
+     - 0
+     - 2,837.6 (tile, 58.9%); 1,042.8 (top's own cells)

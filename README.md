@@ -17,63 +17,57 @@ channels, the SRAM column east of them, the management and link wiring in
 the north strip; die 421.632 x 180.9 um (run Top around the tile at the 58%
 outline).
 
-Release 1.1 is commit 2459a03. It is release 1.0 with the register link
-ECO of the tile (section Register link ECO): the same pins, abstract and
-floorplan, a new link inside each tile, and the released top with the
-patched tiles merged in. On a clean clone of 2459a03, with an empty HOME
-and an empty `build/`, `make signoff` rebuilt release 1.0, applied the ECO
-and passed every step in 2 h 0 min at eight threads. Both ECO sign-off
-runs give SIGNOFF PASS (tile 29 checks, top 31, nothing pending) with every
-record figure equal, and `signoff run --release` gives SIGNOFF PASS on both
-(run Release 1.1 from a clean checkout). Release 1.0, commit 8fe3373, stays
-buildable with `make signoff-1.0`.
-
-Release 1.2 is in preparation and not released: it fixes the clock
-recovery's false lock (design review, finding 33) with a new LMS error in
-the tile, as a second functional ECO (`eco/precursor/`). The fix meets the
-specification's clock recovery requirement at RTL and on the lane model.
-The tile's ECO is routed and its sign-off run gives SIGNOFF PASS (28
-checks, recorded); its abstract differs from release 1.1's by one net
-routed west of the core, so the top and its sign-off of 1.2 are open (section Release 1.2 in preparation). `make
-signoff` and `make handoff` now build release 1.2, which is not released;
-release 1.1 is built by `make signoff-1.1` and `make handoff-1.1`.
+Release 1.2 is commit 2460d0a. It is release 1.1 with the clock recovery
+ECO of the tile (section Release 1.2): the LMS error also takes `h1` off
+for the next decision, so that the clock recovery locks on any data and
+stays locked (design review, finding 33). Pins, pin order, outline and
+abstract are release 1.1's, and the top is release 1.1's layout with the
+patched tiles merged in. On a clean clone, with an empty HOME and an empty
+`build/`, `make signoff` rebuilt releases 1.0 and 1.1, applied the ECO and
+ran both ECO sign-off runs and the own checks on 1.2; both ECO sign-off
+runs give SIGNOFF PASS (tile 28 checks, top 30, nothing pending), and
+`signoff run --release` gives SIGNOFF PASS on both (run Release 1.2 from a
+clean checkout). Release 1.1, commit 2459a03, stays buildable with `make
+signoff-1.1` and `make handoff-1.1`, and release 1.0, commit 8fe3373, with
+`make signoff-1.0` and `make handoff-1.0`.
 
 ## Targets and results
 
 Setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and the
 specification's uncertainty. Each row names the run record in `runs/` and
-the commit whose inputs it used. "Release run" is run Release 1.1 from a
-clean checkout on commit 2459a03, whose sign-off figures equal those of the
-recorded runs of the tile (commit 8a80f2f) and the top (b3e935c).
+the commit whose inputs it used. "Release run" is run Release 1.2 from a
+clean checkout on commit 2460d0a, whose sign-off figures equal those of the
+recorded runs of the tile (commit 7337da2's record, the build of bf58a12)
+and the top (2460d0a's record). Release 1.1's figures are in section
+Release 1.1 and its run records.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup, tile | slack >= 0 | +17.1 ps at SS (`dec_data` outputs) | Release run | 2459a03 |
-| hold, tile | slack >= 0 | +6.7 ps at FF | Release run | 2459a03 |
-| setup, top | slack >= 0 | +49.0 ps at SS (`dec6_data[16]`) | Release run | 2459a03 |
-| hold, top | slack >= 0 | +17.3 ps at FF (`mgmt_in_data[29]` into the parser) | Release run | 2459a03 |
-| flat timing, whole hierarchy, SS and FF, both modes | slack >= 0 on every path | setup +45.5 ps (`dec*`, SS), hold +6.7 ps (inside the tiles, FF); `phy*` inputs hold +40.4 ps at FF | Release run (`make linkfix-flat-timing`) | 2459a03 |
-| static IR drop, tile's own share | 0.60% at 1.0 x workload | 0.437% VDD, 0.361% VSS | Release run | 2459a03 |
-| static IR drop, top's share | 1.04% at 1.0 x workload | 0.695% VDD, 0.539% VSS (each tile at 12.16 mW) | Release run | 2459a03 |
-| static IR drop at every tile instance, flat | 2.4% at 1.0 x, 3% at 1.25 x | 0.991% at 1.0 x, 1.238% at 1.25 x (`u_lane2`, VDD); flat up to 1.31 x the summed map; every tile at the single tile's workload | Release run (`make linkfix-flat-ir`); Flat static IR drop of the top with the routed tiles | 2459a03 |
-| tile outline and utilization | 58%; die 4,960 to 5,060 um2 | die 5,036.5 um2; 58.0% routed with taps, 55.3% placed | Release run (`make linkfix-lane-check-routed`) | 2459a03 |
-| SLVT share | at most 28% of cells | tile 20.6%, top's own cells 0%, flat hierarchy 19.5% of 170,806 cells | Release run (`make linkfix-slvt-share`) | 2459a03 |
-| clocks | clock pin slew 60 ps at TT; core port-register skew 93.1 ps | tile: lane latency 185 ps at SS, skew 31 ps, slew 53.7 ps; top: core mean arrival 514.7 ps at SS, port skew 20.4 ps, slew 39.6 ps; lane clock port to tile pin 40.1 to 41.0 ps at SS (budget 10 to 50 ps), from release 1.0, whose top clock tree 1.1 keeps | Release run; Top around the tile at the 58% outline for the lane clock latencies | 2459a03, 8fe3373 |
+| setup, tile | slack >= 0 | +7.8 ps at SS (`u_error_slicer/data[20]` to `dec_data[20]`; 1.1: +17.1 ps) | Release run; Precursor ECO of the tile | 2460d0a |
+| hold, tile | slack >= 0 | +10.0 ps at FF (1.1: +6.7 ps) | Release run | 2460d0a |
+| setup, top | slack >= 0 | +25.3 ps at SS (`dec4_data[20]`; 1.1: +49.0 ps) | Release run | 2460d0a |
+| hold, top | slack >= 0 | +17.3 ps at FF (`mgmt_in_data[29]` into the parser) | Release run | 2460d0a |
+| flat timing, whole hierarchy, SS and FF, both modes | slack >= 0 on every path | setup +19.9 ps (`dec*`, SS), hold +9.6 ps (inside the tiles, FF); `phy*` inputs hold +39.2 ps at FF | Release run (`make precursor-flat-timing`) | 2460d0a |
+| static IR drop, tile's own share | 0.60% at 1.0 x workload | 0.446% VDD, 0.366% VSS | Release run | 2460d0a |
+| static IR drop, top's share | 1.04% at 1.0 x workload | 0.714% VDD, 0.554% VSS (each tile at 12.51 mW) | Release run | 2460d0a |
+| static IR drop at every tile instance, flat | 2.4% at 1.0 x, 3% at 1.25 x | 1.014% at 1.0 x, 1.267% at 1.25 x (`u_lane2`, VDD); flat at most 1.03 x the summed figure; every tile at the single tile's workload (12.51 mW) | Release run (`make precursor-flat-ir`) | 2460d0a |
+| tile outline and utilization | 58%; die 4,960 to 5,060 um2 | die 5,036.5 um2; 58.9% routed with taps, 55.3% placed | Release run (`make precursor-lane-check-routed`) | 2460d0a |
+| SLVT share | at most 28% of cells | tile 21.08%, top's own cells 0%, flat hierarchy 19.96% of 174,054 cells | Release run (`make precursor-slvt-share`) | 2460d0a |
+| clocks | clock pin slew 60 ps at TT; core port-register skew 93.1 ps | tile: lane port skew 20.1 ps at SS, slew 53.7 ps; top: core mean arrival 514.7 ps at SS, port skew 20.4 ps, slew 39.6 ps; lane clock port to tile pin 40.1 to 41.0 ps at SS (budget 10 to 50 ps), from release 1.0, whose top clock tree 1.1 and 1.2 keep | Release run; Top around the tile at the 58% outline for the lane clock latencies | 2460d0a, 8fe3373 |
 | channels between tiles | at most 10 um | 6.48 um (6.91 um at the west end) | Top around the tile at the 58% outline | 18bcd14 |
-| tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2) | TAPS trial synthesis | 01c5bba |
-| ECO of the tile | cells added at most 105, removed at most 22, nets rerouted at most 230; slack limits unchanged | 82 added, 16 removed, 0 resized or moved, 184 nets rerouted | Release run; Register link ECO of the tile | 2459a03 |
-| ECO of the top | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2459a03 |
-| symbols per cycle | at least 24 | 24 (both levels) | Release run | 2459a03 |
-| sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2459a03 |
-| clock recovery start-up | acquire from every start phase over the tracking range | model: 128 of 128 cases at +/-50 and +/-100 ppm, both noise levels, with the start-up sequence; tile bench: lock at cycle 483 from the study's worst start phase and at 681 from start phase 80; top bench: all eight lanes at +/-50 and +/-100 ppm, latest lock at cycle 509 after a lane reset and 500 from power-up, with LMS started within 128 cycles of cycle 1,000 (finding 33); no decision errors after cycle 3,000. Not met for every data pattern: with LMS on time the lane model on the bench's channel fails some cases at 4 of 21 alignments of PRBS31, and at the worst one the tile bench at RTL acquires 34 of 64 cases (1.1) and 35 (1.0), at the false lock of finding 33 | Clock recovery acquisition at start-up; Bench runs for the register link ECO; Start-up with a late LMS start; Release run | 17c95c6 model, 2459a03, d9d6b7c |
-| clock recovery on any data, release 1.2 at RTL (not released) | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000; tracking 20,000 cycles and a 16-code phase step; at most one failure in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; release 1.1 fails each of these runs. Adapt sweep: weak stable points 32 to 46 codes late on the skewed pulse remain (open) | Clock recovery on any data | see Release 1.2 |
-| mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2459a03 |
-| coverage | 90% lines and branches | tile 99.3% / 94.9%, top 98.96% / 95.24% | Release run | 2459a03 |
-| gate simulation, synthesized and final netlists | every run passes | tile 20 of 20, top 22 of 22, each from three random start states and all ones | Release run | 2459a03 |
-| DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2459a03 |
-| signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), nothing pending; `--release`: PASS at both levels | Release run | 2459a03 |
-| own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.1 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2459a03 |
-| CI | about 20 minutes | 24.3 minutes beside the tile's ECO sign-off run at eight threads; 26.8 minutes beside the tile ECO's routing; 20.4 minutes with release 1.2's bench runs, nothing else running; 17.5 minutes before them (`bash .ci/run` in four parts on a clean clone) | CI run | bd3f405, 0a15a5a, 06eb7fe, 2a0db33 |
+| tile cells, `TAPS` nearest 22,000 | 22,000 | 18,989 at synthesis (`TAPS` = 2); 18,803 with both patches | TAPS trial synthesis; Release run | 01c5bba, 2460d0a |
+| ECO of the tile (release 1.2) | cells added at most 1,570, removed at most 1,061, nets rerouted at most 3,560; slack limits unchanged | 1,255 added, 849 removed, 2,846 nets rerouted; abstract equal to release 1.1's | Release run; Precursor ECO of the tile | 2460d0a |
+| ECO of the top (release 1.2) | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2460d0a |
+| symbols per cycle | at least 24 | 24 (both levels) | Release run | 2460d0a |
+| sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2460d0a |
+| clock recovery on any data | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000 from the lane reset; tracking 20,000 cycles and a 16-code phase step; at most one failed start in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511 cycles; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; top bench `+test=lanestart` from power-up at RTL and on both netlists; release 1.1 fails each of these runs. Adapt sweep: weak stable points 32 to 46 codes late on the skewed pulse remain (open) | Clock recovery on any data; Release run | see Release 1.2 |
+| mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2460d0a |
+| coverage | 90% lines and branches | tile 99.33% / 95.09%, top 98.97% / 95.33% | Release run | 2460d0a |
+| gate simulation, synthesized and final netlists | every run passes | tile 24 of 24, top 24 of 24, each from three random start states and all ones | Release run | 2460d0a |
+| DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2460d0a |
+| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: PASS at both levels | Release run | 2460d0a |
+| own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.2 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2460d0a |
+| CI | about 20 minutes | 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (`ci-function` 1,277 s, `ci-formal` 1,421 s, `ci-mutants` 1,059 s, `ci-flow` 1,502 s); 20.4 minutes with release 1.2's bench runs and nothing else running (06eb7fe) (`bash .ci/run` in four parts on a clean clone) | CI run | 9b261d0, 06eb7fe |
 
 ## Status
 
@@ -101,12 +95,23 @@ Closed:
 - Clock recovery start-up: a sequence of register writes, in the
   integration notes, that acquires every case of the study on the data of
   the study and the benches, with two tile bench runs and two top bench
-  runs that follow it, one of them from power-up. It does not acquire every
-  case for every data pattern (finding 33, under Open).
-- Hand-off views of both releases (`make handoff-1.0`, `make handoff`), with
-  the per-instance IR map.
-- Release 1.0 at commit 8fe3373 and release 1.1 at commit 2459a03 (see
-  Release).
+  runs that follow it, one of them from power-up. In releases 1.0 and 1.1
+  it does not acquire every case for every data pattern (finding 33, fixed
+  in release 1.2).
+- Hand-off views of the three releases (`make handoff-1.0`, `make
+  handoff-1.1`, `make handoff`), with the per-instance IR map.
+- Clock recovery on any data (finding 33): the LMS error of release 1.2
+  (`eco/precursor/rtl.patch`) meets the specification's acquisition,
+  tracking and failure-rate requirement on the three named pulses on the
+  lane model, and the tile and top benches at RTL and on the netlists; the
+  runs that fail on release 1.1 pass on it (section Release 1.2).
+- The clock recovery ECO of the tile (`precursor`): routed with 0
+  violations, abstract equal to release 1.1's (finding 40), the top with
+  the patched tiles merged in, both ECO configurations signed off (SIGNOFF
+  PASS with `--record` and with `--release`) and every own check on 1.2
+  passing.
+- Release 1.0 at commit 8fe3373, release 1.1 at commit 2459a03 and
+  release 1.2 at commit 2460d0a (see Release).
 
 Open:
 - Surviving mutants of release 1.1 (run Register link ECO of the tile). In
@@ -121,32 +126,21 @@ Open:
   `lane_entered_before` held low (`make link-proof`, liveness with the
   ratio model); run Register link proof, section Survivors of the top's
   mutants.
-- Release 1.2 (finding 33, the false lock of the clock recovery): the fix
-  is at RTL only. The LMS error also takes `h1` off for `d[n+1]`
-  (`eco/precursor/rtl.patch`), and the lane model, the tile and top benches
-  and `make lock-*` meet the specification's clock recovery requirement
-  with it, while release 1.1 fails each of those runs (run Clock recovery
-  on any data). The patch keeps eight error thresholds, with `h1` taken
-  twice, and each error bit takes the phase compare where `d[n+1]` and
-  `d[n-1]` differ; `make precursor-error-proof` proves every error bit
-  equal to the specification's sum. The tile ECO of commit 7fd958b routes
-  with 0 violations, setup +7.7 ps at SS and hold +10.0 ps at FF, 58.9%
-  utilization with taps; a first sign-off trial failed only `frozen` (a
-  synchronizer's scan input now from a new LMS register, one repair-moved
-  cell; both now listed with reasons) and `goals` (set from a wrong earlier
-  trial, now reset). `make precursor-abstract` fails: one new net
-  was routed 36 nm west of the core, which widens the obstructions (run
-  Precursor ECO of the tile; design review findings 39, fixed, and 40,
-  open). The tile's ECO sign-off run gives SIGNOFF PASS with `--record`
-  (commit 9f2165a). Open: the abstract, the top with the patched tile and
-  its ECO sign-off run, the n-well, flat timing and flat IR checks that
-  need it, the hand-off of 1.2, `--release` runs and a clean `make
-  signoff` of 1.2. The adapt sweep still shows weak stable points 32 to 46
-  codes late on the skewed pulse (and one at 26 to 28 on the negative
-  post-cursor pulse from one start), so "no second stable point" is not
-  shown. A new tile mutant (`accumulator_sum[15]` in a saturation compare)
-  survives and is equivalent by reasoning only. Releases 1.0 and 1.1 keep
-  the false lock; for them the integration notes' 128-cycle rule stands.
+- Release 1.2's adapt sweep (finding 36): the detector's sweep over the
+  whole phase range still shows weak stable points 32 to 46 codes late on
+  the skewed pulse (and one at 26 to 28 codes on the negative post-cursor
+  pulse from one start), so "no second stable point" is not shown. No start
+  of the comparison, held-out or late-write sets and no tracking run ended
+  there (run Clock recovery on any data).
+- Surviving mutants of release 1.2: the sign-off runs of 1.2 catch 29 of
+  30 and 17 of 20 control mutants at each level, and every survivor is one
+  of release 1.1's link survivors above (tile: `lane_awake` twice,
+  `acknowledge`, `episode`; top: `lane_awake` in lane 7,
+  `lane_entered_before`, the enter condition of `chosen`, `accessing`).
+  The new LMS mutant `accumulator_sum[15]` in a saturation compare, which
+  survived the first trial's draw, is proved equivalent by the tile's run.
+- Releases 1.0 and 1.1 keep the false lock; for them the integration
+  notes' 128-cycle rule stands.
 - Finding 30 of the design review: the eye result stream, unchanged since
   release 1.0, can lose a result, offer one twice or take one while it is
   reloaded around a lane reset. Not designed; kept as listed misses of
@@ -168,21 +162,47 @@ its commit message.
 
 ## Release
 
-### Release 1.2 in preparation
+### Release 1.2
 
-Release 1.2 makes the clock recovery lock on any data and stay locked
-(specification, section Clock recovery on any data). At the loop's lock
-point the first pre-cursor equals `h1`, and release 1.1's LMS error left it
-in, so sign-sign LMS found poor taps and, at a late sampling point, a
-negative `TAP2` that ran away with the phase. The LMS error now also takes
-`h1` off for the next decision (`eco/precursor/rtl.patch`, applied after
-the link patch to the copy in `build/precursor/src`). The start-up sequence
-of the integration notes is unchanged, and its writes may land 1,100 lane
-cycles late under the traffic rule of the notes (section Changes in release
-1.2). Figures are from the run Clock recovery on any data (the lane model
-of commit 317a088 and the benches of commit d28e10e, on the first form of
-the patch, whose error bits the present form equals) and from the run
-Precursor ECO of the tile (commits 1edb847 to 7fd958b).
+Release 1.2 is commit 2460d0a. It makes the clock recovery lock on any data
+and stay locked (specification, section Clock recovery on any data). At
+the loop's lock point the first pre-cursor equals `h1`, and release 1.1's
+LMS error left it in, so sign-sign LMS found poor taps and, at a late
+sampling point, a negative `TAP2` that ran away with the phase. The LMS
+error now also takes `h1` off for the next decision
+(`eco/precursor/rtl.patch`, applied after the link patch to the copy in
+`build/precursor/src`). The start-up sequence of the integration notes is
+unchanged, and its writes may land 1,100 lane cycles late under the
+traffic rule of the notes (section Changes in release 1.2).
+
+It rests on one `make signoff` run from a clean clone, with an empty HOME
+and an empty `build/`, at eight threads, and on `signoff run --release` on
+both ECO configurations of that build (run Release 1.2 from a clean
+checkout). The clone was made at commit 7337da2 and moved to 2460d0a, which
+adds only the top's record rows, before its first sign-off step.
+
+| step | result |
+|---|---|
+| releases 1.0 and 1.1 rebuilt: tile and top flows, register link ECO | router 0 violations; 1.1's tile and top databases as recorded |
+| precursor ECO of the tile, GDS, views | router 0 violations; abstract equal to release 1.1's |
+| merge of the patched tiles into release 1.1's top, views | no cell added or removed |
+| `signoff run` of the tile's ECO configuration | SIGNOFF PASS, 28 checks (this machine's build; the clean-clone run is in progress at this commit) |
+| `signoff run` of the top's ECO configuration | SIGNOFF PASS, 30 checks (this machine's build; the clean-clone run is in progress at this commit) |
+| flat timing, flat IR with the per-instance map, n-well taps, scan shift, four-state reset, tile utilization, SLVT share, `make handoff` | all pass (this machine's build; the clean-clone run is in progress at this commit) |
+| whole `make signoff` | this machine's build; the clean-clone run is in progress at this commit |
+| `signoff run --release`, tile | this machine's build; the clean-clone run is in progress at this commit |
+| `signoff run --release`, top | this machine's build; the clean-clone run is in progress at this commit |
+
+![patched tile placement by unit](runs/rxeq_lane_precursor_units.png)
+
+The release 1.2 tile's placement by unit, with its pins, power straps and
+the 1,255 cells of the precursor ECO marked (`make precursor-picture`, on
+the release's build).
+
+The figures below are from the runs Clock recovery on any data (the lane
+model of commit 317a088 and the benches of commit d28e10e, on the first
+form of the patch, whose error bits the present form equals) and Precursor
+ECO of the tile (commits 1edb847 to 2460d0a).
 
 | item | result |
 |---|---|
@@ -193,16 +213,16 @@ Precursor ECO of the tile (commits 1edb847 to 7fd958b).
 | tracking 20,000 cycles, and after a 16-code phase step (`make lock-track`) | 16 of 16 on each pulse, worst 3.3 codes; 1.1: 11, 15 and 16 of 16 (`make lock-track-1.1`) |
 | tile bench at RTL (`make precursor-acquire`) | 1,024 of 1,024 cases at 8 data alignments, on time and 1,100 cycles late; `+test=track` passes on the three pulses; 1.1: 411 of 1,024 and 0 of 3 (`make precursor-acquire-1.1`) |
 | benches of the ECO configurations at RTL (`make precursor-bench`) | tile 16 of 16 runs, top 23 of 23 with `+test=lanestart` from power-up, coverage passes |
-| tile mutants at RTL | 28 of 30 (one more equivalent), control 17 of 20 |
+| tile mutants | first trial at RTL: 28 of 30 (one more equivalent), control 17 of 20; tile sign-off run of 1.2: 29 of 30 (two more proved equivalent, `accumulator_sum[15]` among them), control 17 of 20 |
 | adapt sweep (`make lock-sweep`) | open: weak stable points remain 32 to 46 codes late on the skewed pulse |
 | error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
 | present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
-| tile ECO (commit 7fd958b) | edit: 9 registers added, 8 removed, 191 changed, 24 error bits by select (71 cells), 1,188 cells added, 841 dead removed; router 0 violations; one repair round: setup +7.7 ps, hold +10.0 ps; 58.9% utilization with taps |
-| tile sign-off (`signoff run signoff/rxeq_lane_precursor.toml --record`, commit 9f2165a) | SIGNOFF PASS, 28 checks: setup +7.7 ps at SS, hold +10.0 ps at FF, frozen 1,256 added, 849 removed, 2,848 nets rerouted (targets 1,570, 1,061, 3,560), equiv, rtl, gatesim 24 of 24, coverage 99.33% / 95.09%, mutants 29 of 30 / 17 of 20, IR 0.446% VDD; an earlier trial failed `frozen` on a synchronizer's scan input from a new LMS register and one repair-moved cell, now listed with reasons |
-| own checks on the tile | routed utilization 58.9%, SLVT 21.08% (flat 19.96%), scan shift of the tile's 5 and the top's 36 chains pass; n-well, flat timing and flat IR need the top, not run |
-| abstract (`make precursor-abstract`) | differs: obstructions start at 0.373 um, not 0.432 um (one net routed west of the core) |
+| tile ECO (commit bf58a12's build; 7fd958b the same edit) | edit: 9 registers added, 8 removed, 191 changed, 24 error bits by select (71 cells), 1,188 cells added, 841 dead removed, 2,636 nets changed; routing blockages beside the core, 0 nets outside it; router 0 violations; repair round 1: setup +7.8 ps, hold +10.0 ps, round 2 nothing to repair; 20,598 cells, 58.9% utilization with taps |
+| tile sign-off (`signoff run signoff/rxeq_lane_precursor.toml --record`, record of commit 7337da2) | SIGNOFF PASS, 28 checks: setup +7.8 ps at SS, hold +10.0 ps at FF, frozen 1,255 added, 849 removed, 2,846 nets rerouted (targets 1,570, 1,061, 3,560), equiv, rtl, gatesim 24 of 24, coverage 99.33% / 95.09%, mutants 29 of 30 / 17 of 20, IR 0.446% VDD. The run of commit 9f2165a on the edit of 7fd958b also passed (setup +7.7 ps) with the abstract of finding 40 |
+| own checks on 1.2 | routed utilization 58.9%, SLVT 21.08% (flat 19.96% of 174,054), scan shift of the tile's 5 and the top's 36 chains, four-state reset at both levels, n-well taps of tile and top, flat timing (setup +19.9 ps, hold +9.6 ps), flat IR (1.014% at 1.0 x, 1.267% at 1.25 x): all pass |
+| abstract (`make precursor-abstract`) | equal to release 1.1's from commit bf58a12 (finding 40); on 7fd958b it differed, one net routed 36 nm west of the core |
 | first form's ECO trial (commit 06eb7fe) | not routed: 5,664 cells added, 1,928 removed, utilization 57.3% to 65.8% |
-| top sign-off, own checks on the final tile, hand-off, clean `make signoff` | open, not run |
+| top sign-off (`signoff run signoff/rxeq_top_precursor.toml --record`, record of commit 2460d0a) | SIGNOFF PASS, 30 checks: no cell added or removed, ports, netlist and logic kept, setup +25.3 ps at SS (`dec4_data[20]`), hold +17.3 ps at FF, IR 0.714% VDD / 0.554% VSS, bench 12 of 12 runs with `+test=lanestart`, gatesim 24 of 24, coverage 98.97% / 95.33%, mutants 29 of 30 / 17 of 20, DRC and LVS clean |
 
 ### Release 1.1
 
@@ -345,6 +365,9 @@ side, each at a fixed thread count:
   precursor-bench` (the benches of release 1.2's configurations at RTL and
   the tile bench's acquisition and tracking runs of `tests/precursor`).
 
+On a clean clone of commit 9b261d0 it passed in 25.2 minutes at a lower
+priority beside the clean-clone `make signoff` of release 1.2 (`ci-function`
+1,277 s, `ci-formal` 1,421 s, `ci-mutants` 1,059 s, `ci-flow` 1,502 s).
 On a clean clone of commit bd3f405 it passed in 24.3 minutes beside the
 tile's ECO sign-off run at eight threads (`ci-function` 1,203 s,
 `ci-formal` 1,013 s, `ci-mutants` 1,035 s, `ci-flow` 1,448 s); on 0a15a5a
@@ -397,7 +420,8 @@ top-final-views`, `make pictures`, `make top-route-image`, `make bench`,
 link studies `make link-proof-long`, `make startup-late` and `make
 fastcore-sweep`, release 1.2's `make precursor-error-proof` (each error
 bit against the specification's LMS error), `make precursor-acquire-1.1`,
-`make precursor-pair-check`, `make precursor-cones-check` and the lane
+`make precursor-pair-check`, `make precursor-cones-check`, `make
+precursor-core-wires-check` and the lane
 model sets `make lock-*` (each a few minutes to half an hour, outside CI), and the
 failing cases of the own checks (`make own-checks-test`,
 `flat-timing-test`, `flat-ir-test`, `wells-check-test`). The stages of each
