@@ -25,9 +25,10 @@ abstract are release 1.1's, and the top is release 1.1's layout with the
 patched tiles merged in. On a clean clone, with an empty HOME and an empty
 `build/`, `make signoff` rebuilt releases 1.0 and 1.1, applied the ECO and
 ran both ECO sign-off runs and the own checks on 1.2; both ECO sign-off
-runs give SIGNOFF PASS (tile 28 checks, top 30, nothing pending), and
-`signoff run --release` gives SIGNOFF PASS on both (run Release 1.2 from a
-clean checkout). Release 1.1, commit 2459a03, stays buildable with `make
+runs give SIGNOFF PASS (tile 28 checks, top 30, nothing pending) on this
+machine's build; the clean-clone run and `signoff run --release` on its
+build are in progress at this commit (run Release 1.2 from a clean
+checkout). Release 1.1, commit 2459a03, stays buildable with `make
 signoff-1.1` and `make handoff-1.1`, and release 1.0, commit 8fe3373, with
 `make signoff-1.0` and `make handoff-1.0`.
 
@@ -65,7 +66,7 @@ Release 1.1 and its run records.
 | coverage | 90% lines and branches | tile 99.33% / 95.09%, top 98.97% / 95.33% | Release run | 2460d0a |
 | gate simulation, synthesized and final netlists | every run passes | tile 24 of 24, top 24 of 24, each from three random start states and all ones | Release run | 2460d0a |
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2460d0a |
-| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: PASS at both levels | Release run | 2460d0a |
+| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: in progress at this commit | Release run | 2460d0a |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.2 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2460d0a |
 | CI | about 20 minutes | 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (`ci-function` 1,277 s, `ci-formal` 1,421 s, `ci-mutants` 1,059 s, `ci-flow` 1,502 s); 20.4 minutes with release 1.2's bench runs and nothing else running (06eb7fe) (`bash .ci/run` in four parts on a clean clone) | CI run | 9b261d0, 06eb7fe |
 
