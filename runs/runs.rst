@@ -322,3 +322,15 @@ cell area in um2 with taps.
      - 0
      - 0
      - 2,837.6 (tile, 58.9%); 1,042.8 (top's own cells)
+   * - Release 1.2 from a clean checkout
+     - 2460d0a
+     - releases 1.0 and 1.1 rebuilt, the precursor ECO, both sign-off runs
+       SIGNOFF PASS (tile 29 checks, top 31) with every record figure
+       equal; own checks on 1.2 and hand-off pass, exit 0; release bars
+       PASS at both levels on that build; 2 h 30 min
+     - tile +7.8; top +25.3
+     - 0.0 / 0.0
+     - tile +10.0; top +17.3
+     - 0
+     - 0
+     - 2,837.6 (tile, 58.9%); 1,042.8 (top's own cells)

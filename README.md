@@ -24,11 +24,13 @@ stays locked (design review, finding 33). Pins, pin order, outline and
 abstract are release 1.1's, and the top is release 1.1's layout with the
 patched tiles merged in. On a clean clone, with an empty HOME and an empty
 `build/`, `make signoff` rebuilt releases 1.0 and 1.1, applied the ECO and
-ran both ECO sign-off runs and the own checks on 1.2; both ECO sign-off
-runs give SIGNOFF PASS (tile 28 checks, top 30, nothing pending) on this
-machine's build; the clean-clone run and `signoff run --release` on its
-build are in progress at this commit (run Release 1.2 from a clean
-checkout). Release 1.1, commit 2459a03, stays buildable with `make
+ran both ECO sign-off runs and the own checks on 1.2, and ended with exit
+status 0 in 2 h 30 min. Both ECO sign-off runs give SIGNOFF PASS (tile 29
+checks, top 31, `record` 17 of 17 at each level, nothing pending), every
+own check passes, and `signoff run --release` on that build gives SIGNOFF
+PASS at both levels (run Release 1.2 from a clean checkout). The commits
+after 2460d0a change only run records and documents, and add `make
+precursor-picture` and its picture. Release 1.1, commit 2459a03, stays buildable with `make
 signoff-1.1` and `make handoff-1.1`, and release 1.0, commit 8fe3373, with
 `make signoff-1.0` and `make handoff-1.0`.
 
@@ -66,7 +68,7 @@ Release 1.1 and its run records.
 | coverage | 90% lines and branches | tile 99.33% / 95.09%, top 98.97% / 95.33% | Release run | 2460d0a |
 | gate simulation, synthesized and final netlists | every run passes | tile 24 of 24, top 24 of 24, each from three random start states and all ones | Release run | 2460d0a |
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2460d0a |
-| signed off | SIGNOFF PASS at both levels | tile PASS (28 checks), top PASS (30 checks), nothing pending; `--release`: in progress at this commit | Release run | 2460d0a |
+| signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), `record` 17 of 17 at each level, nothing pending; `--release`: PASS at both levels on the clean clone's build | Release run | 2460d0a |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.2 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2460d0a |
 | CI | about 20 minutes | 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (`ci-function` 1,277 s, `ci-formal` 1,421 s, `ci-mutants` 1,059 s, `ci-flow` 1,502 s); 20.4 minutes with release 1.2's bench runs and nothing else running (06eb7fe) (`bash .ci/run` in four parts on a clean clone) | CI run | 9b261d0, 06eb7fe |
 
@@ -187,12 +189,12 @@ adds only the top's record rows, before its first sign-off step.
 | releases 1.0 and 1.1 rebuilt: tile and top flows, register link ECO | router 0 violations; 1.1's tile and top databases as recorded |
 | precursor ECO of the tile, GDS, views | router 0 violations; abstract equal to release 1.1's |
 | merge of the patched tiles into release 1.1's top, views | no cell added or removed |
-| `signoff run` of the tile's ECO configuration | SIGNOFF PASS, 28 checks (this machine's build; the clean-clone run is in progress at this commit) |
-| `signoff run` of the top's ECO configuration | SIGNOFF PASS, 30 checks (this machine's build; the clean-clone run is in progress at this commit) |
-| flat timing, flat IR with the per-instance map, n-well taps, scan shift, four-state reset, tile utilization, SLVT share, `make handoff` | all pass (this machine's build; the clean-clone run is in progress at this commit) |
-| whole `make signoff` | this machine's build; the clean-clone run is in progress at this commit |
-| `signoff run --release`, tile | this machine's build; the clean-clone run is in progress at this commit |
-| `signoff run --release`, top | this machine's build; the clean-clone run is in progress at this commit |
+| `signoff run` of the tile's ECO configuration | SIGNOFF PASS, 29 checks, `record` 17 of 17; every figure equal to the recorded run's but the RTL simulation's wall time |
+| `signoff run` of the top's ECO configuration | SIGNOFF PASS, 31 checks, `record` 17 of 17; every figure equal to the recorded run's but the RTL simulation's wall time |
+| flat timing, flat IR with the per-instance map, n-well taps, scan shift, four-state reset, tile utilization, SLVT share, `make handoff` | all pass; flat timing summary, scan table, per-instance IR map and utilization report equal byte for byte to the recorded build's |
+| whole `make signoff` | exit status 0, `signoff: every step passed`, 2 h 30 min at eight threads (495% CPU); databases, netlists, LEF and Liberty views equal byte for byte to the recorded build's, GDS and SPEF apart from their dates |
+| `signoff run --release`, tile | SIGNOFF PASS, 29 checks, marked as a release run (24 minutes at four threads) |
+| `signoff run --release`, top | SIGNOFF PASS, 31 checks, marked as a release run (23 minutes at eight threads) |
 
 ![patched tile placement by unit](runs/rxeq_lane_precursor_units.png)
 
