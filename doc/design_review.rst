@@ -801,7 +801,9 @@ lock, for faults in normal operation, at resets, retries and mode changes,
 and against the timing, run-time and simulation budgets. The plan was
 changed as the fix column says. The reader also asked that each candidate
 be judged on the slack of its own cones, and that the acquisition grid hold
-both noise levels, which the lane model had to gain.
+both noise levels, which the lane model had to gain. Findings 39 and 40
+came later from the ECO's own checks, and finding 41 from the closed-loop
+runs of the adapt sweep's end states.
 
 .. list-table::
    :header-rows: 1
@@ -856,8 +858,9 @@ both noise levels, which the lane model had to gain.
        seed. A tile change also shows by the adapt sweep that no second
        stable point remains.
      - ``make lock-heldout`` (3,000 starts a pulse, seed recorded);
-       ``make lock-sweep``.
-     - open: the adapt sweep
+       ``make lock-sweep``; ``make lock-escape``.
+     - held-out set met; open: the adapt sweep, whose skewed points hold
+       in closed loop (finding 41)
    * - 37
      - Retries start from states that the grid never covers. After a false
        lock ``freq`` stays near its rail or at about -143,000 with ``TAP2``
@@ -919,3 +922,24 @@ both noise levels, which the lane model had to gain.
        precursor-core-wires-check`` fails 0.2 um inside the core's edges,
        as it must (run Precursor ECO of the tile, section Abstract).
      - fixed
+   * - 41
+     - The adapt sweep's weak stable points on the skewed pulse hold in
+       closed loop. A release 1.2 lane moved 28 to 50 codes late with the
+       taps that LMS finds while the loop is held there stays 44 to 46
+       codes late with ``TAP2`` -8 to -10, and every decision is wrong.
+       No start, tracking run or phase step with settled taps reaches it;
+       taps that LMS found with the loop stopped at a late phase, or taps
+       written there, lead to it once the loop runs.
+     - high
+     - A tile change that removes the point, shown by the sweep and by
+       the sweep's end states in closed loop on every pulse. Until then
+       the integration notes keep LMS to a running loop and taps to their
+       reset values (section Changes in release 1.2).
+     - ``make lock-escape`` (fails on release 1.2: 213 of 256 skewed end
+       states come back, all of the study and negative pulses); ``make
+       lock-escape-settled`` (phase steps over the whole range with
+       settled taps, 128 of 128 on each pulse; release 1.1 fails, ``make
+       lock-escape-settled-1.1``). Three model candidates leave the point
+       (run Clock recovery on any data, section Adapt sweep in closed
+       loop).
+     - open

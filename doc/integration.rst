@@ -1079,6 +1079,18 @@ integrator:
   first pre-cursor differs from ``h1``, the taps no longer settle at the
   pulse's cursors. On a pulse without a first pre-cursor, ``TAP1`` settles
   near two thirds of ``h1``. Adapt with the loop running.
+- Release 1.2 keeps a second stable point on the skewed pulse (design
+  review, finding 41). A lane whose taps adapted while its loop was stopped
+  28 to 50 codes late, or whose taps were written to such values there
+  (``TAP2`` -3 to -10 in the runs), settles 44 to 46 codes late with every
+  decision wrong, and does not come back. Run LMS only while the loop runs
+  (``CONTROL`` bit ``cdr_run`` at 1 whenever ``lms_run`` is), and leave ``TAP1``,
+  ``TAP2`` and ``LEVEL`` to LMS, apart from the ``LEVEL`` write of the
+  sequence. No start of the sequence, no tracking run and no ``PHASE``
+  step of any size with the taps as LMS settled them reached that point
+  on the lane model (run Clock recovery on any data, section Adapt sweep
+  in closed loop). A lane in it is brought back by its reset and the
+  sequence; no other way was run.
 - The lane locks within 6 codes of its lock point with every decision
   right by cycle 1,524 on the lane model, over 3,000 starts on each named
   pulse (run Clock recovery on any data).

@@ -6,7 +6,8 @@ LOCK := $(PYTHON) model/lock.py
 LOCK_COMPARE_SEED := 1
 LOCK_HELDOUT_SEED := 20261223
 
-.PHONY: lock-compare lock-compare-1.1 lock-heldout lock-track lock-track-1.1 lock-late lock-sweep lock-shifts
+.PHONY: lock-compare lock-compare-1.1 lock-heldout lock-track lock-track-1.1 lock-late lock-sweep lock-shifts \
+	lock-escape lock-escape-settled lock-escape-settled-1.1
 
 # comparison set, 1,000 starts a pulse
 lock-compare:
@@ -33,6 +34,19 @@ lock-track-1.1:
 # the detector's adapt sweep over the whole phase range
 lock-sweep:
 	$(LOCK) sweep --variant 1.2 --step 2 --taps 0,0,12 0,0,16 --noise 0 0.5 --processes $(LOCK_PROCESSES)
+
+# the adapt sweep's end states in closed loop: the lane is moved to each
+# offset of the sweep with the taps that LMS found there, and must come back
+lock-escape:
+	$(LOCK) escape --variant 1.2 --step 2 --taps 0,0,12 0,0,16 --noise 0 0.5 --processes $(LOCK_PROCESSES)
+
+# phase steps over the whole range from the lock point, taps as settled
+lock-escape-settled:
+	$(LOCK) escape --settled --variant 1.2 --step 2 --count 2 --processes $(LOCK_PROCESSES)
+
+# release 1.1 on the same steps, a run that must fail
+lock-escape-settled-1.1:
+	$(LOCK) escape --settled --variant 1.1 --step 2 --count 2 --processes $(LOCK_PROCESSES); test $$? = 3
 
 # the tile bench's acquisition cases at 21 alignments of its data
 lock-shifts:

@@ -6,6 +6,7 @@ any data), with noise and a PRBS31 start state of its own.
     python model/lock.py starts --seed S --count N [--pulse P ...] [--variant V] [--sequence Q]
     python model/lock.py grid --states S1,S2,... [--pulse P ...] [--variant V] [--sequence Q]
     python model/lock.py track [--pulse P ...] [--variant V]
+    python model/lock.py escape [--pulse P ...] [--variant V] [--settled]
     python model/lock.py run --pulse P --state S --ppm F --start C --noise N [--variant V]
 
 Every set prints one line per failing start and a summary line. It exits 3
@@ -195,15 +196,19 @@ VARIANTS = {
     "tap2_floor": None,
     "tap2_slow": None,
     "tap2_frozen": None,
+    "1.2_phase_without_tap2": lambda tap2: 0,
+    "1.2_phase_tap2_floor": lambda tap2: max(tap2, -4),
+    "1.2_tap2_floor": None,
 }
 
 TAP2_RULES = {
     "tap2_floor": lambda old, new: max(new, -4 << 16),
     "tap2_slow": lambda old, new: old + ((new - old) >> 4),
     "tap2_frozen": lambda old, new: old,
+    "1.2_tap2_floor": lambda old, new: max(new, -4 << 16),
 }
 
-PRECURSOR = {"1.2"}
+PRECURSOR = {"1.2", "1.2_phase_without_tap2", "1.2_phase_tap2_floor", "1.2_tap2_floor"}
 
 
 # lane edges from the capture of a word to its decisions on dec_data
@@ -457,6 +462,80 @@ def sweep_command(args):
     return status
 
 
+ESCAPE_RETURN = 10000
+
+
+def escape_case(arguments):
+    """A start acquired with the writes of the integration notes; at cycle
+    TRACK_FROM the taps and level that the adapt sweep ended with at `offset`
+    are written, then PHASE `offset` codes away, and the loop runs closed for
+    ESCAPE_RETURN + CHECK_CYCLES cycles. Returns the cycles after the step
+    from which the phase stays within LOCK_BOUND codes with right decisions,
+    or None."""
+    pulse, variant, state, ppm, start, noise, offset, taps = arguments
+    writes = list(SEQUENCES["notes"])
+    if taps is not None:
+        tap1, tap2, level = taps
+        writes = sorted(writes + [(TRACK_FROM, "TAP1", tap1 & 0x3F), (TRACK_FROM, "TAP2", tap2 & 0x3F),
+                                  (TRACK_FROM, "LEVEL", level & 0x3F)])
+    cycles = TRACK_FROM + ESCAPE_RETURN + CHECK_CYCLES
+    errors, wrong, last = simulate(pulse, state, ppm, start, noise, writes, cycles, variant,
+                                   phase_writes={TRACK_FROM: offset})
+    before = float(np.max(np.abs(errors[TRACK_FROM - 1000:TRACK_FROM])))
+    moved = float(errors[TRACK_FROM + 100])
+    after = slice(TRACK_FROM + 100, cycles)
+    acquired, phase_from, decision_from = judge(errors[after], wrong[after], cycles - TRACK_FROM - 100,
+                                                bound=ESCAPE_RETURN)
+    back = acquired + 100 if acquired is not None else None
+    return {"pulse": pulse, "offset": offset, "noise": noise, "taps": taps, "state": state, "ppm": ppm,
+            "start": start, "before": before, "moved": moved, "back": back,
+            "final_error": float(errors[-1]), **last}
+
+
+def escape_command(args):
+    """The adapt sweep's end states in closed loop: for each offset of the
+    sweep and each of its runs, the lane is moved there with the sweep's
+    taps and must come back to its lock point. With --settled, the taps are
+    left as LMS found them at the lock point, and each start (drawn with its
+    noise level) is moved by one offset: a phase step over the whole range."""
+    offsets = list(range(-64, 64, args.step))
+    status = 0
+    with Pool(args.processes) as pool:
+        for pulse in args.pulse:
+            cases = []
+            if args.settled:
+                starts = draw_starts(args.seed, len(offsets) * args.count)
+                for index, (state, ppm, start, noise) in enumerate(starts):
+                    cases.append((pulse, args.variant, state, ppm, start, noise, offsets[index % len(offsets)], None))
+            else:
+                starts = draw_starts(args.seed, len(offsets) * len(args.taps) * len(args.noise))
+                runs = [(taps, noise) for taps in args.taps for noise in args.noise]
+                sweeps = pool.map(sweep_case, [(pulse, args.variant, offset,
+                                                tuple(int(v) for v in taps.split(",")), noise, args.cycles_sweep)
+                                               for taps, noise in runs for offset in offsets])
+                for index, (offset, _, tap1, tap2, level) in enumerate(sweeps):
+                    noise = runs[index // len(offsets)][1]
+                    state, ppm, start, _ = starts[index]
+                    cases.append((pulse, args.variant, state, ppm, start, noise, offset, (tap1, tap2, level)))
+            results = pool.map(escape_case, cases, chunksize=1)
+            bad = [result for result in results if result["back"] is None or result["before"] > LOCK_BOUND]
+            for result in bad:
+                taps = "as settled" if result["taps"] is None else "/".join(str(v) for v in result["taps"])
+                print(f"  {pulse} offset {result['offset']:+d} noise {result['noise']} taps"
+                      f" {taps}, state {result['state']:#010x}"
+                      f" {result['ppm']:+.0f} ppm start {result['start']}: locked before within"
+                      f" {result['before']:.1f} codes, moved to {result['moved']:+.1f}, not back; final error"
+                      f" {result['final_error']:+.1f}, TAP1 {result['tap1']} TAP2 {result['tap2']}"
+                      f" LEVEL {result['level']}")
+            good = [result["back"] for result in results if result not in bad]
+            what = "phase steps from the lock point" if args.settled else "end states of the adapt sweep"
+            print(f"escape: variant {args.variant}, {pulse} pulse, {len(results) - len(bad)} of {len(results)}"
+                  f" {what} back within {LOCK_BOUND} codes with right decisions,"
+                  f" latest {max(good) if good else None} cycles after the step", flush=True)
+            status |= bool(bad)
+    return MISSED if status else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -468,6 +547,17 @@ def main():
     sweep.add_argument("--step", type=int, default=4)
     sweep.add_argument("--cycles", type=int, default=3000)
     sweep.add_argument("--processes", type=int, default=12)
+    escape = commands.add_parser("escape")
+    escape.add_argument("--pulse", nargs="+", default=list(PULSES), choices=list(PULSES))
+    escape.add_argument("--variant", default="1.1", choices=list(VARIANTS))
+    escape.add_argument("--taps", nargs="+", default=["0,0,12", "0,0,16"], help="TAP1,TAP2,LEVEL that LMS starts from")
+    escape.add_argument("--noise", nargs="+", type=float, default=[0.0, 0.5])
+    escape.add_argument("--step", type=int, default=2)
+    escape.add_argument("--cycles-sweep", type=int, default=3000)
+    escape.add_argument("--seed", type=int, default=36)
+    escape.add_argument("--settled", action="store_true", help="phase steps with the taps left as settled")
+    escape.add_argument("--count", type=int, default=2, help="with --settled, starts at each offset")
+    escape.add_argument("--processes", type=int, default=12)
     track = commands.add_parser("track")
     track.add_argument("--pulse", nargs="+", default=list(PULSES), choices=list(PULSES))
     track.add_argument("--variant", default="1.1", choices=list(VARIANTS))
@@ -498,7 +588,8 @@ def main():
         else:
             command.add_argument("--states", required=True)
     args = parser.parse_args()
-    return {"starts": starts_command, "grid": grid_command, "sweep": sweep_command, "track": track_command, "shifts": shifts_command}[args.command](args)
+    return {"starts": starts_command, "grid": grid_command, "sweep": sweep_command, "track": track_command, "shifts": shifts_command,
+            "escape": escape_command}[args.command](args)
 
 
 if __name__ == "__main__":

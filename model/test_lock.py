@@ -56,3 +56,15 @@ def test_judge_sees_a_late_wrong_word():
     acquired, _, decisions = lock.judge(lock.np.array(errors), lock.np.array(wrong), 8000)
     assert decisions == 7001
     assert acquired is None
+
+
+def test_escape_judges_a_phase_step_and_the_skewed_false_lock():
+    # a 40-code step with the taps as settled comes back; with the taps that
+    # LMS finds when the loop is held 40 codes late, release 1.2 stays at the
+    # skewed pulse's second stable point (design review, finding 41)
+    case = ("skew", "1.2", 0x788BD672, 50.0, 24, 0.0, 40)
+    settled = lock.escape_case(case + (None,))
+    assert settled["back"] is not None and settled["back"] < 1000
+    held = lock.escape_case(case + ((4, -7, 13),))
+    assert held["back"] is None
+    assert held["final_error"] > 40.0 and held["tap2"] <= -8

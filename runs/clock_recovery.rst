@@ -248,6 +248,101 @@ They are far outside the 16-code phase step, and no start of the
 comparison or held-out sets, and no tracking run, came near them. This
 item of the plan is not met and stays open.
 
+Adapt sweep in closed loop
+--------------------------
+
+The sweep holds the loop, so it cannot tell a weak stable point from one
+that the closed loop keeps. Two further runs of ``model/lock.py escape``
+close the loop. They were run with the lane model and ``model/lock.py``
+of the commit that adds this section, whose lane model is that of the runs
+above, at ten and four processes:
+
+- ``make lock-escape`` takes each end state of the four sweep runs of each
+  pulse (the offset and the ``TAP1``, ``TAP2`` and ``LEVEL`` that LMS ended
+  with there) into closed loop. A start drawn from seed 36 acquires with
+  the writes of the integration notes; at cycle 4,000 the sweep's taps and
+  level are written and ``PHASE`` is moved by the offset. The lane must be
+  within 6 codes of its lock point with every decision right within
+  10,000 cycles of the step, and stay so for 2,000 more.
+- ``make lock-escape-settled`` moves the lane by each even offset from -64
+  to 62 codes with the taps as LMS settled them at the lock point, two
+  starts an offset, with the same rule: a phase step over the whole range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - study
+     - skewed
+     - negative post-cursor
+   * - sweep end states in closed loop, 256 a pulse (``make lock-escape``)
+     - 256, latest 9,113 cycles after the step
+     - 213
+     - 256, latest 690
+   * - phase steps over the whole range, 128 a pulse (``make
+       lock-escape-settled``)
+     - 128, latest 302
+     - 128, latest 257
+     - 128, latest 384
+   * - the same steps on release 1.1, a run that must fail (``make
+       lock-escape-settled-1.1``)
+     - 126
+     - 125
+     - 128
+
+The 43 skewed end states that stay come from offsets +28 to +50. 41 of them
+end 43.6 to 46.6 codes late with ``TAP1`` 2 or 3, ``TAP2`` -8 to -10 and
+``LEVEL`` 13 or 14; the two from +28 were still 29.6 and 33.6 codes late at
+the end of the run, with ``TAP2`` -3 and -4. In the case traced by hand
+(offset +40, state 0x14950126, -50 ppm, start phase 40, no noise) 3,999 of
+the last 4,000 decision words are wrong. The skewed pulse's weak stable
+points are therefore a second stable point of the closed loop, a false lock
+of release 1.2 (design review, finding 41). The lane reaches it only with
+taps that adapted while the phase sat 28 or more codes late: no start of
+the comparison, held-out or late-write sets, no tracking run and no phase
+step over the whole range with settled taps ended there. On the study and
+negative pulses every end state comes back, the negative pulse's weak
+point of the sweep included. ``model/test_lock.py`` runs one settled step
+and one held end state of the skewed pulse in CI.
+
+Release 1.1 fails the settled steps with wrong decisions near its lock
+point (study pulse, offsets -6 and +6) and with three skewed starts that
+were not within 6 codes before the step, as in its tracking runs.
+
+Three candidates on release 1.2's LMS were screened by the sweep and the
+escape runs on the lane model (``--variant`` of ``model/lock.py``). None
+removes the point, and none is built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - sweep: stable points more than 8 codes from the lock point
+     - skewed end states back, of 256
+   * - release 1.2
+     - skewed 32 to 34 (two runs) and 42 to 46 (three); negative 26 to 28
+       (one)
+     - 213; the rest 44 to 46 codes late
+   * - phase detector without ``TAP2`` (``1.2_phase_without_tap2``)
+     - negative: -14 to -10 in all four runs, where its lock now sits, and
+       26 to 28 in one; the skewed pulse's only crossing 6 to 10 codes late
+     - not run: the lock point of the negative pulse moves 12 codes
+   * - ``TAP2`` held at -4 or above in LMS (``1.2_tap2_floor``)
+     - skewed 28 to 30 (one run); negative 26 to 28 (one)
+     - 238; the rest 30 to 34 codes late at ``TAP2`` -4
+   * - the phase detector's copy of ``TAP2`` held at -4 or above
+       (``1.2_phase_tap2_floor``)
+     - negative 26 to 28 (one run); none on the skewed pulse
+     - 214; the rest 25 to 34 codes late
+
+The last candidate passes the skewed sweep but not its escape run, so the
+sweep alone does not show that no second stable point remains; the escape
+run is the stricter test. On the study and negative pulses all 256 end
+states of both ``TAP2`` candidates come back. A fix that removes the point
+is not known; a lock detector in the tile or a phase detector whose zero
+does not follow the adapted taps are the directions that the screen leaves
+open.
+
 Tile bench at RTL
 -----------------
 

@@ -30,7 +30,10 @@ checks, top 31, `record` 17 of 17 at each level, nothing pending), every
 own check passes, and `signoff run --release` on that build gives SIGNOFF
 PASS at both levels (run Release 1.2 from a clean checkout). The commits
 after 2460d0a change only run records and documents, and add `make
-precursor-picture` and its picture. Release 1.1, commit 2459a03, stays buildable with `make
+precursor-picture` and its picture and the closed-loop runs of the lane
+model's lock study (`make lock-escape` and `make lock-escape-settled`,
+with their candidates in `model/lock.py`); no file that `make signoff`
+reads has changed. Release 1.1, commit 2459a03, stays buildable with `make
 signoff-1.1` and `make handoff-1.1`, and release 1.0, commit 8fe3373, with
 `make signoff-1.0` and `make handoff-1.0`.
 
@@ -63,7 +66,7 @@ Release 1.1 and its run records.
 | ECO of the top (release 1.2) | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2460d0a |
 | symbols per cycle | at least 24 | 24 (both levels) | Release run | 2460d0a |
 | sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2460d0a |
-| clock recovery on any data | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000 from the lane reset; tracking 20,000 cycles and a 16-code phase step; at most one failed start in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511 cycles; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; top bench `+test=lanestart` from power-up at RTL and on both netlists; release 1.1 fails each of these runs. Adapt sweep: weak stable points 32 to 46 codes late on the skewed pulse remain (open) | Clock recovery on any data; Release run | see Release 1.2 |
+| clock recovery on any data | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000 from the lane reset; tracking 20,000 cycles and a 16-code phase step; at most one failed start in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511 cycles; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; top bench `+test=lanestart` from power-up at RTL and on both netlists; release 1.1 fails each of these runs. Phase steps over the whole range with settled taps: 128 of 128 a pulse (`make lock-escape-settled`). Open: a second stable point on the skewed pulse, 44 to 46 codes late with every decision wrong, which 43 of 256 end states of the adapt sweep keep in closed loop (`make lock-escape`, finding 41) | Clock recovery on any data; Release run | see Release 1.2 |
 | mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2460d0a |
 | coverage | 90% lines and branches | tile 99.33% / 95.09%, top 98.97% / 95.33% | Release run | 2460d0a |
 | gate simulation, synthesized and final netlists | every run passes | tile 24 of 24, top 24 of 24, each from three random start states and all ones | Release run | 2460d0a |
@@ -107,7 +110,9 @@ Closed:
   (`eco/precursor/rtl.patch`) meets the specification's acquisition,
   tracking and failure-rate requirement on the three named pulses on the
   lane model, and the tile and top benches at RTL and on the netlists; the
-  runs that fail on release 1.1 pass on it (section Release 1.2).
+  runs that fail on release 1.1 pass on it (section Release 1.2). The
+  second stable point on the skewed pulse (finding 41) stays open, under
+  Open below.
 - The clock recovery ECO of the tile (`precursor`): routed with 0
   violations, abstract equal to release 1.1's (finding 40), the top with
   the patched tiles merged in, both ECO configurations signed off (SIGNOFF
@@ -129,12 +134,22 @@ Open:
   `lane_entered_before` held low (`make link-proof`, liveness with the
   ratio model); run Register link proof, section Survivors of the top's
   mutants.
-- Release 1.2's adapt sweep (finding 36): the detector's sweep over the
-  whole phase range still shows weak stable points 32 to 46 codes late on
-  the skewed pulse (and one at 26 to 28 codes on the negative post-cursor
-  pulse from one start), so "no second stable point" is not shown. No start
-  of the comparison, held-out or late-write sets and no tracking run ended
-  there (run Clock recovery on any data).
+- Release 1.2's second stable point (findings 36 and 41): the detector's
+  sweep over the whole phase range still shows weak stable points 32 to 46
+  codes late on the skewed pulse (and one at 26 to 28 codes on the
+  negative post-cursor pulse from one start), so "no second stable point"
+  is not shown. In closed loop the skewed points hold: 43 of 256 end
+  states of the sweep, taken into a running lane with their taps, stay, 41
+  of them 44 to 46 codes late with `TAP2` -8 to -10 and every decision
+  wrong (`make lock-escape` fails on 1.2, a listed miss; the study and
+  negative pulses' end states all come back). No start of the comparison,
+  held-out or late-write sets, no tracking run and no phase step over the
+  whole range with settled taps ended there, and the integration notes
+  keep LMS to a running loop. Three candidates screened on the lane model
+  (the phase detector without `TAP2`, and `TAP2` held at -4 or above in LMS
+  or in the detector's copy) leave the point or move the negative pulse's
+  lock; no fix is known, and none is built (run Clock recovery on any
+  data, section Adapt sweep in closed loop).
 - Surviving mutants of release 1.2: the sign-off runs of 1.2 catch 29 of
   30 and 17 of 20 control mutants at each level, and every survivor is one
   of release 1.1's link survivors above (tile: `lane_awake` twice,
@@ -204,8 +219,11 @@ the release's build).
 
 The figures below are from the runs Clock recovery on any data (the lane
 model of commit 317a088 and the benches of commit d28e10e, on the first
-form of the patch, whose error bits the present form equals) and Precursor
-ECO of the tile (commits 1edb847 to 2460d0a).
+form of the patch, whose error bits the present form equals; the
+closed-loop runs of the sweep's end states and the phase steps over the
+whole range with that lane model and the `model/lock.py` of the commit
+that adds `make lock-escape`) and Precursor ECO of the tile (commits 1edb847
+to 2460d0a).
 
 | item | result |
 |---|---|
@@ -218,6 +236,8 @@ ECO of the tile (commits 1edb847 to 2460d0a).
 | benches of the ECO configurations at RTL (`make precursor-bench`) | tile 16 of 16 runs, top 23 of 23 with `+test=lanestart` from power-up, coverage passes |
 | tile mutants | first trial at RTL: 28 of 30 (one more equivalent), control 17 of 20; tile sign-off run of 1.2: 29 of 30 (two more proved equivalent, `accumulator_sum[15]` among them), control 17 of 20 |
 | adapt sweep (`make lock-sweep`) | open: weak stable points remain 32 to 46 codes late on the skewed pulse |
+| sweep end states in closed loop (`make lock-escape`) | open (finding 41): study 256 of 256, skewed 213 of 256 (the rest stay 44 to 46 codes late with every decision wrong, two still moving near 30), negative 256 of 256 |
+| phase steps over the whole range with settled taps (`make lock-escape-settled`) | 128 of 128 on each pulse, latest 384 cycles after the step; 1.1: 126, 125 and 128 (`make lock-escape-settled-1.1`) |
 | error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
 | present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
 | tile ECO (commit bf58a12's build; 7fd958b the same edit) | edit: 9 registers added, 8 removed, 191 changed, 24 error bits by select (71 cells), 1,188 cells added, 841 dead removed, 2,636 nets changed; routing blockages beside the core, 0 nets outside it; router 0 violations; repair round 1: setup +7.8 ps, hold +10.0 ps, round 2 nothing to repair; 20,598 cells, 58.9% utilization with taps |
