@@ -7,7 +7,8 @@ LOCK_COMPARE_SEED := 1
 LOCK_HELDOUT_SEED := 20261223
 
 .PHONY: lock-compare lock-compare-1.1 lock-heldout lock-track lock-track-1.1 lock-late lock-sweep lock-shifts \
-	lock-escape lock-escape-settled lock-escape-settled-1.1
+	lock-escape lock-escape-settled lock-escape-settled-1.1 lock-track-long \
+	lock-track-noise
 
 # comparison set, 1,000 starts a pulse
 lock-compare:
@@ -30,6 +31,15 @@ lock-track:
 
 lock-track-1.1:
 	$(LOCK) track --variant 1.1 --processes $(LOCK_PROCESSES); test $$? = 3
+
+# tracking ten times as long at the specification's noise levels, eight
+# starts a pulse
+lock-track-long:
+	$(LOCK) track --variant 1.2 --count 8 --cycles 200000 --noise 0 0.5 --processes $(LOCK_PROCESSES)
+
+# the same starts at twice the larger noise level, beyond the specification
+lock-track-noise:
+	$(LOCK) track --variant 1.2 --count 8 --cycles 200000 --noise 1.0 --processes $(LOCK_PROCESSES)
 
 # the detector's adapt sweep over the whole phase range
 lock-sweep:

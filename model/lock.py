@@ -275,8 +275,8 @@ def start_case(arguments):
 def track_case(arguments):
     """A start run on for TRACK_CYCLES past cycle TRACK_FROM, with PHASE written
     STEP_CODES late at TRACK_FROM when step is set."""
-    pulse, variant, sequence, state, ppm, start, noise, step = arguments
-    cycles = TRACK_FROM + (STEP_RETURN if step else 0) + TRACK_CYCLES
+    pulse, variant, sequence, state, ppm, start, noise, step, *length = arguments
+    cycles = TRACK_FROM + (STEP_RETURN if step else 0) + (length[0] if length else TRACK_CYCLES)
     phase_writes = {TRACK_FROM: STEP_CODES} if step else None
     errors, wrong, last = simulate(pulse, state, ppm, start, noise, SEQUENCES[sequence], cycles, variant,
                                    phase_writes=phase_writes)
@@ -292,25 +292,30 @@ def track_case(arguments):
 
 def track_command(args):
     starts = draw_starts(args.seed, args.count)
-    cases = [(pulse, args.variant, args.sequence, state, ppm, start, noise, step)
-             for pulse in args.pulse for state, ppm, start, noise in starts for step in (False, True)]
+    noises = args.noise if args.noise is not None else [None]
+    cases = [(pulse, args.variant, args.sequence, state, ppm, start, noise if level is None else level, step,
+              args.cycles)
+             for pulse in args.pulse for level in noises for state, ppm, start, noise in starts
+             for step in (False, True)]
     with Pool(args.processes) as pool:
         results = pool.map(track_case, cases, chunksize=1)
     status = 0
-    for pulse in args.pulse:
-        for step in (False, True):
-            mine = [result for result in results if result["pulse"] == pulse and result["step"] == step]
-            bad = [result for result in mine if result["worst"] > LOCK_BOUND or result["wrong"]]
-            for result in bad:
-                print(f"  {pulse} state {result['state']:#010x} {result['ppm']:+.0f} ppm start {result['start']:3d}"
-                      f" noise {result['noise']}: worst phase error {result['worst']:.1f} codes, {result['wrong']}"
-                      f" wrong words, TAP1 {result['tap1']} TAP2 {result['tap2']} LEVEL {result['level']}")
-            what = (f"PHASE written {STEP_CODES} codes late at cycle {TRACK_FROM}, judged from cycle"
-                    f" {TRACK_FROM + STEP_RETURN}" if step else f"from cycle {TRACK_FROM}")
-            print(f"track: variant {args.variant}, {pulse} pulse, {what} for {TRACK_CYCLES} cycles:"
-                  f" {len(mine) - len(bad)} of {len(mine)} runs within {LOCK_BOUND} codes with no wrong word,"
-                  f" worst {max(result['worst'] for result in mine):.1f} codes", flush=True)
-            status |= bool(bad)
+    for pulse, level, step in [(pulse, level, step) for pulse in args.pulse for level in noises
+                               for step in (False, True)]:
+        mine = [result for result in results if result["pulse"] == pulse and result["step"] == step
+                and (level is None or result["noise"] == level)]
+        bad = [result for result in mine if result["worst"] > LOCK_BOUND or result["wrong"]]
+        for result in bad:
+            print(f"  {pulse} state {result['state']:#010x} {result['ppm']:+.0f} ppm start {result['start']:3d}"
+                  f" noise {result['noise']}: worst phase error {result['worst']:.1f} codes, {result['wrong']}"
+                  f" wrong words, TAP1 {result['tap1']} TAP2 {result['tap2']} LEVEL {result['level']}")
+        what = (f"PHASE written {STEP_CODES} codes late at cycle {TRACK_FROM}, judged from cycle"
+                f" {TRACK_FROM + STEP_RETURN}" if step else f"from cycle {TRACK_FROM}")
+        noise = "" if level is None else f", noise {level}"
+        print(f"track: variant {args.variant}, {pulse} pulse{noise}, {what} for {args.cycles} cycles:"
+              f" {len(mine) - len(bad)} of {len(mine)} runs within {LOCK_BOUND} codes with no wrong word,"
+              f" worst {max(result['worst'] for result in mine):.1f} codes", flush=True)
+        status |= bool(bad)
     return MISSED if status else 0
 
 
@@ -565,6 +570,8 @@ def main():
     track.add_argument("--seed", type=int, default=20)
     track.add_argument("--count", type=int, default=16)
     track.add_argument("--processes", type=int, default=12)
+    track.add_argument("--cycles", type=int, default=TRACK_CYCLES, help="cycles judged after the start or step")
+    track.add_argument("--noise", nargs="+", type=float, help="noise levels in place of each start's own")
     moved = commands.add_parser("shifts")
     moved.add_argument("--shifts", default="0:5000:250", metavar="FIRST:LAST:STEP")
     moved.add_argument("--pulse", nargs="+", default=["study"], choices=list(PULSES))

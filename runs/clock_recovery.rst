@@ -343,6 +343,40 @@ is not known; a lock detector in the tile or a phase detector whose zero
 does not follow the adapted taps are the directions that the screen leaves
 open.
 
+Long tracking runs
+------------------
+
+``make lock-track-long`` runs eight starts a pulse (seed 20, the first
+eight of ``make lock-track``) for 200,000 cycles from cycle 4,000, with and
+without the 16-code phase step, at noise 0 and 0.5; ``make
+lock-track-noise`` runs the same starts at noise 1.0, twice the
+specification's larger level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - study
+     - skewed
+     - negative post-cursor
+   * - noise 0 and 0.5, 200,000 cycles, 32 runs a pulse (``make
+       lock-track-long``)
+     - 32, worst 4.1 codes
+     - 32, worst 2.5 codes
+     - 32, worst 2.7 codes
+   * - noise 1.0, 200,000 cycles, 16 runs a pulse (``make
+       lock-track-noise``)
+     - 13, worst 3.1 codes
+     - 16, worst 2.3 codes
+     - 16, worst 2.7 codes
+
+No run left 6 codes of the lock point, and none came near the skewed
+pulse's second stable point. At noise 1.0 three study runs (two starts)
+each make one wrong decision word in 200,000 cycles with the phase within
+3.1 codes, which is noise in the study pulse's eye and not a loss of lock;
+``make lock-track-noise`` fails on them and stays as a listed miss beyond
+the specification.
+
 Tile bench at RTL
 -----------------
 

@@ -30,9 +30,10 @@ checks, top 31, `record` 17 of 17 at each level, nothing pending), every
 own check passes, and `signoff run --release` on that build gives SIGNOFF
 PASS at both levels (run Release 1.2 from a clean checkout). The commits
 after 2460d0a change only run records and documents, and add `make
-precursor-picture` and its picture and the closed-loop runs of the lane
-model's lock study (`make lock-escape` and `make lock-escape-settled`,
-with their candidates in `model/lock.py`); no file that `make signoff`
+precursor-picture` and its picture and further runs of the lane model's
+lock study (`make lock-escape`, `make lock-escape-settled`, `make
+lock-track-long` and `make lock-track-noise`, with their candidates in
+`model/lock.py`); no file that `make signoff`
 reads has changed. Release 1.1, commit 2459a03, stays buildable with `make
 signoff-1.1` and `make handoff-1.1`, and release 1.0, commit 8fe3373, with
 `make signoff-1.0` and `make handoff-1.0`.
@@ -66,7 +67,7 @@ Release 1.1 and its run records.
 | ECO of the top (release 1.2) | no cell added or removed; ports, netlist and logic kept | 0 added, 0 removed, ports, netlist and logic unchanged | Release run | 2460d0a |
 | symbols per cycle | at least 24 | 24 (both levels) | Release run | 2460d0a |
 | sample to phase code | at most 11 cycles | 9 (both levels) | Release run | 2460d0a |
-| clock recovery on any data | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000 from the lane reset; tracking 20,000 cycles and a 16-code phase step; at most one failed start in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511 cycles; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; top bench `+test=lanestart` from power-up at RTL and on both netlists; release 1.1 fails each of these runs. Phase steps over the whole range with settled taps: 128 of 128 a pulse (`make lock-escape-settled`). Open: a second stable point on the skewed pulse, 44 to 46 codes late with every decision wrong, which 43 of 256 end states of the adapt sweep keep in closed loop (`make lock-escape`, finding 41) | Clock recovery on any data; Release run | see Release 1.2 |
+| clock recovery on any data | from every start, on each named pulse, within 6 codes with right decisions by cycle 10,000 from the lane reset; tracking 20,000 cycles and a 16-code phase step; at most one failed start in 1,000, judged on 3,000 starts a pulse | lane model, held-out set of 3,000 starts a pulse (seed 20261223): study, skewed and negative post-cursor pulses 3,000 of 3,000 each, latest 1,164, 1,524 and 1,511 cycles; writes 1,100 cycles late: 1,000 of 1,000 each, latest 2,623; tracking and phase step 16 of 16 each, worst 3.3 codes; tile bench at RTL: 1,024 of 1,024 cases at 8 alignments on time and late, 3 of 3 tracking runs; top bench `+test=lanestart` from power-up at RTL and on both netlists; release 1.1 fails each of these runs. Phase steps over the whole range with settled taps: 128 of 128 a pulse (`make lock-escape-settled`); tracking 200,000 cycles at noise 0 and 0.5: 32 of 32 runs a pulse, worst 4.1 codes (`make lock-track-long`). Open: a second stable point on the skewed pulse, 44 to 46 codes late with every decision wrong, which 43 of 256 end states of the adapt sweep keep in closed loop (`make lock-escape`, finding 41) | Clock recovery on any data; Release run | see Release 1.2 |
 | mutants | 85% and 70% control | tile 29 of 30 / 17 of 20, top 29 of 30 / 17 of 20 | Release run | 2460d0a |
 | coverage | 90% lines and branches | tile 99.33% / 95.09%, top 98.97% / 95.33% | Release run | 2460d0a |
 | gate simulation, synthesized and final netlists | every run passes | tile 24 of 24, top 24 of 24, each from three random start states and all ones | Release run | 2460d0a |
@@ -150,6 +151,11 @@ Open:
   or in the detector's copy) leave the point or move the negative pulse's
   lock; no fix is known, and none is built (run Clock recovery on any
   data, section Adapt sweep in closed loop).
+- `make lock-track-noise` fails, a listed miss beyond the specification:
+  at noise 1.0, twice the specification's larger level, three of 16
+  200,000-cycle study runs make one wrong decision word each with the
+  phase within 3.1 codes (run Clock recovery on any data, section Long
+  tracking runs).
 - Surviving mutants of release 1.2: the sign-off runs of 1.2 catch 29 of
   30 and 17 of 20 control mutants at each level, and every survivor is one
   of release 1.1's link survivors above (tile: `lane_awake` twice,
@@ -220,8 +226,8 @@ the release's build).
 The figures below are from the runs Clock recovery on any data (the lane
 model of commit 317a088 and the benches of commit d28e10e, on the first
 form of the patch, whose error bits the present form equals; the
-closed-loop runs of the sweep's end states and the phase steps over the
-whole range with that lane model and the `model/lock.py` of the commit
+closed-loop runs of the sweep's end states, the phase steps over the
+whole range and the 200,000-cycle tracking runs with that lane model and the `model/lock.py` of the commit
 that adds `make lock-escape`) and Precursor ECO of the tile (commits 1edb847
 to 2460d0a).
 
@@ -237,6 +243,8 @@ to 2460d0a).
 | tile mutants | first trial at RTL: 28 of 30 (one more equivalent), control 17 of 20; tile sign-off run of 1.2: 29 of 30 (two more proved equivalent, `accumulator_sum[15]` among them), control 17 of 20 |
 | adapt sweep (`make lock-sweep`) | open: weak stable points remain 32 to 46 codes late on the skewed pulse |
 | sweep end states in closed loop (`make lock-escape`) | open (finding 41): study 256 of 256, skewed 213 of 256 (the rest stay 44 to 46 codes late with every decision wrong, two still moving near 30), negative 256 of 256 |
+| tracking 200,000 cycles at noise 0 and 0.5, with and without the phase step, eight starts (`make lock-track-long`) | 32 of 32 runs on each pulse, worst 4.1, 2.5 and 2.7 codes |
+| the same at noise 1.0, beyond the specification (`make lock-track-noise`) | listed miss: study 13 of 16 (three runs with one wrong word each in 200,000 cycles, phase within 3.1 codes), skewed and negative 16 of 16 |
 | phase steps over the whole range with settled taps (`make lock-escape-settled`) | 128 of 128 on each pulse, latest 384 cycles after the step; 1.1: 126, 125 and 128 (`make lock-escape-settled-1.1`) |
 | error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
 | present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
