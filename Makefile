@@ -8,7 +8,7 @@ SIGNOFF := signoff
 
 LEVELS := rxeq_lane rxeq_top
 
-.PHONY: all ci ci-function ci-mutants ci-flow lint bench mutants model-test model-compare doc-check pictures early clean
+.PHONY: all ci ci-function ci-formal ci-mutants ci-flow ci-benches lint bench mutants model-test model-compare doc-check pictures early clean
 
 all: lane-place top-place
 
@@ -58,12 +58,15 @@ doc-check:
 # the own checks that read the placed tile
 scan-shift own-checks-test: lane-place
 
-# the checks that run on every landing, in four independent parts
-ci: ci-function ci-formal ci-mutants ci-flow
-ci-function: doc-check model-test model-compare bench reset-xprop linkfix-bench-lane linkfix-bench-top
+# the checks that run on every landing, in five independent parts; the
+# benches of releases 1.1 and 1.2 are a part of their own, which .ci/run
+# calls with three jobs
+ci: ci-function ci-formal ci-mutants ci-flow ci-benches
+ci-function: doc-check model-test model-compare bench reset-xprop
 ci-formal: link-proof link-review mutant-proofs
 ci-mutants: mutants
-ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test precursor-bench
+ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
+ci-benches: linkfix-bench-lane linkfix-bench-top precursor-bench
 
 # the top's constraints on its synthesized netlist, with the placed tile's views
 top-early-synth: lane-place

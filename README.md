@@ -20,7 +20,9 @@ outline).
 Release 1.2 is commit 2460d0a. It is release 1.1 with the clock recovery
 ECO of the tile (section Release 1.2): the LMS error also takes `h1` off
 for the next decision, so that the clock recovery locks on any data and
-stays locked (design review, finding 33). Pins, pin order, outline and
+stays locked (design review, finding 33). A second stable point on the
+skewed pulse remains, which no start or tracking run reaches but taps
+adapted at a late phase do (finding 41, under Open). Pins, pin order, outline and
 abstract are release 1.1's, and the top is release 1.1's layout with the
 patched tiles merged in. On a clean clone, with an empty HOME and an empty
 `build/`, `make signoff` rebuilt releases 1.0 and 1.1, applied the ECO and
