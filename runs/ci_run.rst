@@ -16,6 +16,27 @@ minutes since the split of commit 2f97a12) now in it; ``ci-formal``
 ``ci-mutants`` 1,029 s; ``ci-flow`` 488 s. Every link proof and review task
 ended as expected, the listed misses failing.
 
+Since commit 8a1f2ba ``.ci/run`` runs five parts: the benches of the
+register link ECO and of release 1.2 (``make linkfix-bench-lane``, ``make
+linkfix-bench-top``, ``make precursor-bench``) left ``ci-function`` and
+``ci-flow`` for ``make ci-benches``, which runs with three jobs of two
+threads, and ``ci-formal`` takes five jobs. This session's machine ran
+each part about twice as long as the previous one:
+
+- On a clean clone of commit f3d3edf with an empty HOME and nothing else
+  running, the four parts exited 0 after 3,235 s (54 min 12 s wall with
+  the install): ``ci-function`` 2,427 s, ``ci-formal`` 2,062 s,
+  ``ci-mutants`` 1,548 s, ``ci-flow`` 3,235 s, of which the tile's and the
+  top's release 1.2 benches took 12 and 16.5 minutes and the tile bench's
+  acquisition runs 8.5 minutes, one after another. A trial on commit
+  33cd5ad beside model runs on four to ten processes took 50.5 minutes.
+- On a clean clone of commit 8a1f2ba with an empty HOME and nothing else
+  running, the five parts exited 0 after 1,623 s (27 min 26 s wall with
+  the install): ``ci-function`` 1,370 s, ``ci-formal`` 1,318 s,
+  ``ci-mutants`` 1,623 s, ``ci-flow`` 1,099 s, ``ci-benches`` 1,429 s.
+  Every link proof and review task ended as expected, the listed misses
+  failing.
+
 On a clean clone of commit 9b261d0 (release 1.2's records and the edit
 stage's edge blockages) with an empty HOME, at a lower priority (``nice
 10``) beside the clean-clone ``make signoff`` of release 1.2 at eight

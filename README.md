@@ -76,7 +76,7 @@ Release 1.1 and its run records.
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2460d0a |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), `record` 17 of 17 at each level, nothing pending; `--release`: PASS at both levels on the clean clone's build | Release run | 2460d0a |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.2 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2460d0a |
-| CI | about 20 minutes | 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (`ci-function` 1,277 s, `ci-formal` 1,421 s, `ci-mutants` 1,059 s, `ci-flow` 1,502 s); 20.4 minutes with release 1.2's bench runs and nothing else running (06eb7fe) (`bash .ci/run` in four parts on a clean clone) | CI run | 9b261d0, 06eb7fe |
+| CI | about 20 minutes | 27.4 minutes in five parts with nothing else running on this session's machine (`ci-mutants` 1,623 s the longest); 54.2 minutes in four parts on the same machine (f3d3edf); on the previous machine 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (9b261d0) and 20.4 minutes alone (06eb7fe) (`bash .ci/run` on a clean clone) | CI run | 8a1f2ba, f3d3edf, 9b261d0, 06eb7fe |
 
 ## Status
 
@@ -381,23 +381,34 @@ What stays open in the ECO is listed under Status.
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs the Python packages that the
-model and the checks use into `build/venv`, then runs four parts side by
+model and the checks use into `build/venv`, then runs five parts side by
 side, each at a fixed thread count:
 
-- `make ci-function`: document check, model tests, model-to-RTL
-  comparison, `signoff run --only lock,design,bench,coverage` at both
-  levels of release 1.0 and of the register link ECO, and the four-state
-  reset simulation;
-- `make ci-formal`: the register link proof (`make link-proof`), the
-  review's probes (`make link-review`) and `make mutant-proofs`;
-- `make ci-mutants`: the mutants of release 1.0 at both levels;
-- `make ci-flow`: the tile flow through placement with
-  `scripts/check_floorplan.py`, `signoff run --early` on the placed tile
-  and on the top's synthesized netlist, the scan shift simulation of the
-  placed tile, the failing cases of the own checks, and `make
-  precursor-bench` (the benches of release 1.2's configurations at RTL and
-  the tile bench's acquisition and tracking runs of `tests/precursor`).
+- `make ci-function` (four threads): document check, model tests,
+  model-to-RTL comparison, `signoff run --only lock,design,bench,coverage`
+  at both levels of release 1.0, and the four-state reset simulation;
+- `make ci-formal` (five jobs): the register link proof (`make
+  link-proof`), the review's probes (`make link-review`) and `make
+  mutant-proofs`;
+- `make ci-mutants` (four): the mutants of release 1.0 at both levels;
+- `make ci-flow` (three, four for the flow's stages): the tile flow
+  through placement with `scripts/check_floorplan.py`, `signoff run
+  --early` on the placed tile and on the top's synthesized netlist, the
+  scan shift simulation of the placed tile and the failing cases of the
+  own checks;
+- `make ci-benches` (three jobs of two threads): `signoff run --only
+  lock,design,bench,coverage` at both levels of the register link ECO and
+  of release 1.2 (`make linkfix-bench-lane`, `make linkfix-bench-top`,
+  `make precursor-bench`), and the tile bench's acquisition and tracking
+  runs of `tests/precursor`.
 
+On a clean clone of commit 8a1f2ba with an empty HOME and nothing else
+running it passed in 27.4 minutes (`ci-function` 1,370 s, `ci-formal`
+1,318 s, `ci-mutants` 1,623 s, `ci-flow` 1,099 s, `ci-benches` 1,429 s).
+In four parts, on commit f3d3edf, it had passed in 54.2 minutes on the
+same machine with nothing else running (`ci-function` 2,427 s, `ci-flow`
+3,235 s), about twice the times of the machine of the runs below (run CI
+run).
 On a clean clone of commit 9b261d0 it passed in 25.2 minutes at a lower
 priority beside the clean-clone `make signoff` of release 1.2 (`ci-function`
 1,277 s, `ci-formal` 1,421 s, `ci-mutants` 1,059 s, `ci-flow` 1,502 s).
