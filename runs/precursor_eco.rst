@@ -762,10 +762,10 @@ Each at four threads (``PRECURSOR_THREADS``), from the project's root::
   make precursor-edits
   make precursor-lane
   make precursor-synth-named
-  rsync -rl --exclude pending ../shared/lock/ .
   signoff run signoff/rxeq_lane_precursor.toml --out build/checks/rxeq_lane_precursor -j 4
 
-``make precursor-lane`` was stopped in the route stage, as above. The stages
+The locked sign-off limits were copied into ``signoff/`` before the
+sign-off run. ``make precursor-lane`` was stopped in the route stage, as above. The stages
 after it are ``precursor-lane-gds``, ``precursor-lane-views``,
 ``precursor-abstract``, ``precursor-top``, ``precursor-top-views`` and
 ``precursor-top-report``, and each stage reruns only when the content of
