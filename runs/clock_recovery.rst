@@ -295,7 +295,10 @@ end 43.6 to 46.6 codes late with ``TAP1`` 2 or 3, ``TAP2`` -8 to -10 and
 ``LEVEL`` 13 or 14; the two from +28 were still 29.6 and 33.6 codes late at
 the end of the run, with ``TAP2`` -3 and -4. In the case traced by hand
 (offset +40, state 0x14950126, -50 ppm, start phase 40, no noise) 3,999 of
-the last 4,000 decision words are wrong. The skewed pulse's weak stable
+the last 4,000 decision words are wrong. Over its last 2,000 words, 25.0%
+of the decision bits differ from the symbols sent, and 25.0% from the
+symbols one position later (37% to 50% at other shifts), so the lane is not
+locked one symbol away (a one-off comparison script, not kept). The skewed pulse's weak stable
 points are therefore a second stable point of the closed loop, a false lock
 of release 1.2 (design review, finding 41). The lane reaches it only with
 taps that adapted while the phase sat 28 or more codes late: no start of
