@@ -934,12 +934,15 @@ runs of the adapt sweep's end states.
      - A tile change that removes the point, shown by the sweep and by
        the sweep's end states in closed loop on every pulse. Until then
        the integration notes keep LMS to a running loop and taps to their
-       reset values (section Changes in release 1.2).
+       reset values, and give a retry: the start-up sequence again with
+       ``TAP1`` and ``TAP2`` written to 0 (section Changes in release
+       1.2).
      - ``make lock-escape`` (fails on release 1.2: 213 of 256 skewed end
        states come back, all of the study and negative pulses); ``make
        lock-escape-settled`` (phase steps over the whole range with
        settled taps, 128 of 128 on each pulse; release 1.1 fails, ``make
-       lock-escape-settled-1.1``). Three model candidates leave the point
-       (run Clock recovery on any data, section Adapt sweep in closed
-       loop).
-     - open
+       lock-escape-settled-1.1``); ``make lock-escape-retry`` (every end
+       state back within 1,518 cycles of the retry, lane model only).
+       Three model candidates leave the point (run Clock recovery on any
+       data, section Adapt sweep in closed loop).
+     - open; the retry passes on the lane model

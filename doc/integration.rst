@@ -1089,8 +1089,15 @@ integrator:
   sequence. No start of the sequence, no tracking run and no ``PHASE``
   step of any size with the taps as LMS settled them reached that point
   on the lane model (run Clock recovery on any data, section Adapt sweep
-  in closed loop). A lane in it is brought back by its reset and the
-  sequence; no other way was run.
+  in closed loop). No rule on the registers tells that state from a true
+  lock with margin on every named pulse. If the host finds a lane's data
+  wrong after its start-up, run the sequence of section Clock recovery
+  start-up again on that lane, from its current state, with ``TAP1`` 0 and
+  ``TAP2`` 0 written after ``CONTROL`` 0x1 and the other writes at the
+  same cycles counted from that ``CONTROL`` write. On the lane model this
+  retry brought every lane back, the false locks included, within 1,518
+  cycles, with no lane reset (``make lock-escape-retry``); it was not run
+  at RTL.
 - The lane locks within 6 codes of its lock point with every decision
   right by cycle 1,524 on the lane model, over 3,000 starts on each named
   pulse (run Clock recovery on any data).

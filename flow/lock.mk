@@ -8,7 +8,7 @@ LOCK_HELDOUT_SEED := 20261223
 
 .PHONY: lock-compare lock-compare-1.1 lock-heldout lock-track lock-track-1.1 lock-late lock-sweep lock-shifts \
 	lock-escape lock-escape-settled lock-escape-settled-1.1 lock-track-long \
-	lock-track-noise
+	lock-track-noise lock-escape-retry
 
 # comparison set, 1,000 starts a pulse
 lock-compare:
@@ -49,6 +49,11 @@ lock-sweep:
 # offset of the sweep with the taps that LMS found there, and must come back
 lock-escape:
 	$(LOCK) escape --variant 1.2 --step 2 --taps 0,0,12 0,0,16 --noise 0 0.5 --processes $(LOCK_PROCESSES)
+
+# the same end states, each followed by the start-up sequence again with
+# the taps written to 0 first, judged as a start from the retry
+lock-escape-retry:
+	$(LOCK) escape --retry --variant 1.2 --step 2 --taps 0,0,12 0,0,16 --noise 0 0.5 --processes $(LOCK_PROCESSES)
 
 # phase steps over the whole range from the lock point, taps as settled
 lock-escape-settled:

@@ -469,6 +469,13 @@ def sweep_command(args):
 
 ESCAPE_RETURN = 10000
 
+# the start-up sequence of the integration notes again, with LMS stopped
+# and the taps written to 0 first: a retry from wherever the lane stands,
+# judged as a start over RETRY_CYCLES from its first write
+RETRY = [(0, "CONTROL", 0x1), (0, "TAP1", 0), (0, "TAP2", 0), (0, "LEVEL", 12), (0, "CDR_GAIN", 0x77),
+         (1000, "LMS_STEP", 0x88), (1000, "CONTROL", 0x3), (1500, "CDR_GAIN", 0x36), (2500, "LMS_STEP", 0x66)]
+RETRY_CYCLES = 12000
+
 
 def escape_case(arguments):
     """A start acquired with the writes of the integration notes; at cycle
@@ -477,21 +484,31 @@ def escape_case(arguments):
     ESCAPE_RETURN + CHECK_CYCLES cycles. Returns the cycles after the step
     from which the phase stays within LOCK_BOUND codes with right decisions,
     or None."""
-    pulse, variant, state, ppm, start, noise, offset, taps = arguments
+    pulse, variant, state, ppm, start, noise, offset, taps, *retry = arguments
     writes = list(SEQUENCES["notes"])
     if taps is not None:
         tap1, tap2, level = taps
         writes = sorted(writes + [(TRACK_FROM, "TAP1", tap1 & 0x3F), (TRACK_FROM, "TAP2", tap2 & 0x3F),
                                   (TRACK_FROM, "LEVEL", level & 0x3F)])
     cycles = TRACK_FROM + ESCAPE_RETURN + CHECK_CYCLES
+    retry = retry and retry[0]
+    if retry:
+        writes += [(cycles + cycle, name, value) for cycle, name, value in RETRY]
+        cycles += RETRY_CYCLES
     errors, wrong, last = simulate(pulse, state, ppm, start, noise, writes, cycles, variant,
                                    phase_writes={TRACK_FROM: offset})
     before = float(np.max(np.abs(errors[TRACK_FROM - 1000:TRACK_FROM])))
     moved = float(errors[TRACK_FROM + 100])
-    after = slice(TRACK_FROM + 100, cycles)
-    acquired, phase_from, decision_from = judge(errors[after], wrong[after], cycles - TRACK_FROM - 100,
-                                                bound=ESCAPE_RETURN)
-    back = acquired + 100 if acquired is not None else None
+    if retry:
+        # judged from the retry's first write, as a new start
+        after = slice(cycles - RETRY_CYCLES, cycles)
+        acquired, phase_from, decision_from = judge(errors[after], wrong[after], RETRY_CYCLES)
+        back = acquired
+    else:
+        after = slice(TRACK_FROM + 100, cycles)
+        acquired, phase_from, decision_from = judge(errors[after], wrong[after], cycles - TRACK_FROM - 100,
+                                                    bound=ESCAPE_RETURN)
+        back = acquired + 100 if acquired is not None else None
     return {"pulse": pulse, "offset": offset, "noise": noise, "taps": taps, "state": state, "ppm": ppm,
             "start": start, "before": before, "moved": moved, "back": back,
             "final_error": float(errors[-1]), **last}
@@ -511,7 +528,8 @@ def escape_command(args):
             if args.settled:
                 starts = draw_starts(args.seed, len(offsets) * args.count)
                 for index, (state, ppm, start, noise) in enumerate(starts):
-                    cases.append((pulse, args.variant, state, ppm, start, noise, offsets[index % len(offsets)], None))
+                    cases.append((pulse, args.variant, state, ppm, start, noise, offsets[index % len(offsets)], None,
+                                  args.retry))
             else:
                 starts = draw_starts(args.seed, len(offsets) * len(args.taps) * len(args.noise))
                 runs = [(taps, noise) for taps in args.taps for noise in args.noise]
@@ -521,7 +539,8 @@ def escape_command(args):
                 for index, (offset, _, tap1, tap2, level) in enumerate(sweeps):
                     noise = runs[index // len(offsets)][1]
                     state, ppm, start, _ = starts[index]
-                    cases.append((pulse, args.variant, state, ppm, start, noise, offset, (tap1, tap2, level)))
+                    cases.append((pulse, args.variant, state, ppm, start, noise, offset, (tap1, tap2, level),
+                                  args.retry))
             results = pool.map(escape_case, cases, chunksize=1)
             bad = [result for result in results if result["back"] is None or result["before"] > LOCK_BOUND]
             for result in bad:
@@ -534,9 +553,12 @@ def escape_command(args):
                       f" LEVEL {result['level']}")
             good = [result["back"] for result in results if result not in bad]
             what = "phase steps from the lock point" if args.settled else "end states of the adapt sweep"
+            if args.retry:
+                what += ", then the start-up sequence again with the taps cleared,"
             print(f"escape: variant {args.variant}, {pulse} pulse, {len(results) - len(bad)} of {len(results)}"
                   f" {what} back within {LOCK_BOUND} codes with right decisions,"
-                  f" latest {max(good) if good else None} cycles after the step", flush=True)
+                  f" latest {max(good) if good else None} cycles after the {'retry' if args.retry else 'step'}",
+                  flush=True)
             status |= bool(bad)
     return MISSED if status else 0
 
@@ -561,6 +583,8 @@ def main():
     escape.add_argument("--cycles-sweep", type=int, default=3000)
     escape.add_argument("--seed", type=int, default=36)
     escape.add_argument("--settled", action="store_true", help="phase steps with the taps left as settled")
+    escape.add_argument("--retry", action="store_true",
+                        help="then the start-up sequence again with the taps cleared, judged as a start")
     escape.add_argument("--count", type=int, default=2, help="with --settled, starts at each offset")
     escape.add_argument("--processes", type=int, default=12)
     track = commands.add_parser("track")

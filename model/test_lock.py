@@ -68,3 +68,7 @@ def test_escape_judges_a_phase_step_and_the_skewed_false_lock():
     held = lock.escape_case(case + ((4, -7, 13),))
     assert held["back"] is None
     assert held["final_error"] > 40.0 and held["tap2"] <= -8
+    # the start-up sequence again, with the taps written to 0 first, brings it back
+    retried = lock.escape_case(case + ((4, -7, 13), True))
+    assert retried["back"] is not None and retried["back"] < 2000
+    assert abs(retried["final_error"]) < 3.0

@@ -279,6 +279,12 @@ above, at ten and four processes:
      - 256, latest 9,113 cycles after the step
      - 213
      - 256, latest 690
+   * - the same end states, then the start-up sequence again with
+       ``TAP1`` and ``TAP2`` written to 0 after ``CONTROL`` 0x1, judged as
+       a start from the retry (``make lock-escape-retry``)
+     - 256, latest 1,131 cycles after the retry
+     - 256, latest 1,518
+     - 256, latest 1,064
    * - phase steps over the whole range, 128 a pulse (``make
        lock-escape-settled``)
      - 128, latest 302
@@ -305,8 +311,17 @@ taps that adapted while the phase sat 28 or more codes late: no start of
 the comparison, held-out or late-write sets, no tracking run and no phase
 step over the whole range with settled taps ended there. On the study and
 negative pulses every end state comes back, the negative pulse's weak
-point of the sweep included. ``model/test_lock.py`` runs one settled step
-and one held end state of the skewed pulse in CI.
+point of the sweep included. A retry leaves the false lock: the start-up
+sequence of the integration notes run again from wherever the lane stands,
+with ``TAP1`` and ``TAP2`` written to 0 after ``CONTROL`` 0x1, brings
+every end state of every pulse back within 1,518 cycles, the 43 skewed
+false locks among them. It needs no lane reset. No rule on the registers
+that tells the false lock from a true one with margin on all three pulses
+is known (``TAP2`` -8 to -10 there, -4 at the negative pulse's true
+lock), so a controller would retry when the host finds the lane's data
+wrong. The retry was run on the lane model only. ``model/test_lock.py``
+runs one settled step, one held end state of the skewed pulse and its
+retry in CI.
 
 Release 1.1 fails the settled steps with wrong decisions near its lock
 point (study pulse, offsets -6 and +6) and with three skewed starts that

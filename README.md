@@ -33,10 +33,12 @@ own check passes, and `signoff run --release` on that build gives SIGNOFF
 PASS at both levels (run Release 1.2 from a clean checkout). The commits
 after 2460d0a change only run records and documents, and add `make
 precursor-picture` and its picture and further runs of the lane model's
-lock study (`make lock-escape`, `make lock-escape-settled`, `make
-lock-track-long` and `make lock-track-noise`, with their candidates in
-`model/lock.py`); no file that `make signoff`
-reads has changed. Release 1.1, commit 2459a03, stays buildable with `make
+lock study (`make lock-escape`, `make lock-escape-retry`, `make
+lock-escape-settled`, `make lock-track-long` and `make lock-track-noise`,
+with their candidates in `model/lock.py`), the retry in the integration
+notes and the parts of CI (the `ci` targets of the `Makefile`); no
+design, layout flow, bench or sign-off file that `make signoff` reads has
+changed. Release 1.1, commit 2459a03, stays buildable with `make
 signoff-1.1` and `make handoff-1.1`, and release 1.0, commit 8fe3373, with
 `make signoff-1.0` and `make handoff-1.0`.
 
@@ -148,7 +150,12 @@ Open:
   negative pulses' end states all come back). No start of the comparison,
   held-out or late-write sets, no tracking run and no phase step over the
   whole range with settled taps ended there, and the integration notes
-  keep LMS to a running loop. Three candidates screened on the lane model
+  keep LMS to a running loop. The start-up sequence run again with
+  `TAP1` and `TAP2` written to 0 brings every end state back within 1,518
+  cycles on the lane model (`make lock-escape-retry`, not run at RTL); the
+  integration notes give it as the retry when the host finds a lane's data
+  wrong, since no register rule tells the false lock apart with margin.
+  Three candidates screened on the lane model
   (the phase detector without `TAP2`, and `TAP2` held at -4 or above in LMS
   or in the detector's copy) leave the point or move the negative pulse's
   lock; no fix is known, and none is built (run Clock recovery on any
@@ -247,6 +254,7 @@ to 2460d0a).
 | sweep end states in closed loop (`make lock-escape`) | open (finding 41): study 256 of 256, skewed 213 of 256 (the rest stay 44 to 46 codes late with every decision wrong, two still moving near 30), negative 256 of 256 |
 | tracking 200,000 cycles at noise 0 and 0.5, with and without the phase step, eight starts (`make lock-track-long`) | 32 of 32 runs on each pulse, worst 4.1, 2.5 and 2.7 codes |
 | the same at noise 1.0, beyond the specification (`make lock-track-noise`) | listed miss: study 13 of 16 (three runs with one wrong word each in 200,000 cycles, phase within 3.1 codes), skewed and negative 16 of 16 |
+| the same end states, then the start-up sequence again with the taps written to 0 (`make lock-escape-retry`) | 256 of 256 on each pulse, latest 1,518 cycles after the retry (lane model only) |
 | phase steps over the whole range with settled taps (`make lock-escape-settled`) | 128 of 128 on each pulse, latest 384 cycles after the step; 1.1: 126, 125 and 128 (`make lock-escape-settled-1.1`) |
 | error bits against the specification (`make precursor-error-proof`) | 24 of 24 symbols proved; release 1.1's units fail at symbols 5 and 23, as they must |
 | present form against the lane model (`tests/model_compare` with the patched files) | equal on 6,000 edges in both reset orders with `--lms-precursor`; tile bench 1,024 of 1,024 and 3 of 3 tracking runs; `make precursor-bench` tile 16 of 16, top 23 of 23 |
