@@ -36,6 +36,14 @@ each part about twice as long as the previous one:
   ``ci-mutants`` 1,623 s, ``ci-flow`` 1,099 s, ``ci-benches`` 1,429 s.
   Every link proof and review task ended as expected, the listed misses
   failing.
+- On a clean clone of commit 0374bbc (the lock study's retry, with its
+  case in the model tests) the same way, the five parts exited 0 after
+  2,524 s (42 min 21 s wall with the install): ``ci-function`` 1,327 s,
+  ``ci-formal`` 2,524 s, ``ci-mutants`` 1,613 s, ``ci-flow`` 1,117 s,
+  ``ci-benches`` 1,590 s. The link proof's task ``live_ratio3_patch`` ran
+  from 06:46 to 07:23, about 36 minutes, with the same inputs that took
+  ``ci-formal`` under 22 minutes in all on 8a1f2ba; why its time varies
+  this much was not looked into.
 
 On a clean clone of commit 9b261d0 (release 1.2's records and the edit
 stage's edge blockages) with an empty HOME, at a lower priority (``nice

@@ -78,7 +78,7 @@ Release 1.1 and its run records.
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2460d0a |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), `record` 17 of 17 at each level, nothing pending; `--release`: PASS at both levels on the clean clone's build | Release run | 2460d0a |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.2 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2460d0a |
-| CI | about 20 minutes | 27.4 minutes in five parts with nothing else running on this session's machine (`ci-mutants` 1,623 s the longest); 54.2 minutes in four parts on the same machine (f3d3edf); on the previous machine 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (9b261d0) and 20.4 minutes alone (06eb7fe) (`bash .ci/run` on a clean clone) | CI run | 8a1f2ba, f3d3edf, 9b261d0, 06eb7fe |
+| CI | about 20 minutes | 27.4 minutes in five parts with nothing else running on this session's machine (`ci-mutants` 1,623 s the longest), and 42.3 minutes on 0374bbc, where the proof task `live_ratio3_patch` alone took 36 minutes (`ci-formal` 2,524 s); 54.2 minutes in four parts on the same machine (f3d3edf); on the previous machine 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (9b261d0) and 20.4 minutes alone (06eb7fe) (`bash .ci/run` on a clean clone) | CI run | 8a1f2ba, 0374bbc, f3d3edf, 9b261d0, 06eb7fe |
 
 ## Status
 
@@ -413,6 +413,10 @@ side, each at a fixed thread count:
 On a clean clone of commit 8a1f2ba with an empty HOME and nothing else
 running it passed in 27.4 minutes (`ci-function` 1,370 s, `ci-formal`
 1,318 s, `ci-mutants` 1,623 s, `ci-flow` 1,099 s, `ci-benches` 1,429 s).
+On commit 0374bbc, the same way, it passed in 42.3 minutes (`ci-function`
+1,327 s, `ci-formal` 2,524 s, `ci-mutants` 1,613 s, `ci-flow` 1,117 s,
+`ci-benches` 1,590 s): the link proof's task `live_ratio3_patch` took 36
+minutes of it, against under 22 for the whole of `ci-formal` on 8a1f2ba.
 In four parts, on commit f3d3edf, it had passed in 54.2 minutes on the
 same machine with nothing else running (`ci-function` 2,427 s, `ci-flow`
 3,235 s), about twice the times of the machine of the runs below (run CI
