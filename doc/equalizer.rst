@@ -105,8 +105,9 @@ one and ``s`` rises by 4096. The residue then takes ``s`` saturated to -4096
 and 4095. The code therefore moves at most one step a cycle. ``phy_phase`` is
 the code register.
 
-While ``cdr_run`` is 0, ``freq``, ``residue`` and ``code`` hold. A write of
-register ``PHASE`` sets the code and clears the residue.
+While ``cdr_run`` is 0, ``freq``, ``residue`` and ``code`` hold, and
+``proportional`` still takes ``P << kp`` every cycle. A write of register
+``PHASE`` sets the code and clears the residue.
 
 With 128 codes a unit interval and 24 unit intervals a cycle, the code can
 follow a frequency offset of at most 1 / (128 * 24), about 325 ppm.
@@ -173,8 +174,10 @@ settling time. If the link still holds the previous result, the monitor waits
 at the finished point until the link takes the new one. After point
 (63, 63) the sweep starts again at (0, 0).
 
-Setting ``eye_run`` to 1 starts the sweep at (0, 0). Setting it to 0 stops the
-sweep at once, and the dwell in progress is dropped.
+A change of ``eye_run`` from 0 to 1 starts the sweep at (0, 0); a write that
+keeps it at 1 leaves the sweep running. Setting it to 0 stops the sweep at
+once, and the dwell in progress is dropped. A write of ``EYE_CONFIG`` during
+a sweep applies from the next point.
 
 Pipeline
 --------

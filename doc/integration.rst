@@ -627,10 +627,11 @@ Bring-up
 ~~~~~~~~
 
 1. Start ``clk_core`` and release ``rst_core_n``.
-2. Send one no-op packet, a header of 0 with ``mgmt_in_last``. After a core
-   reset the parser discards input up to and including the first word with
-   ``mgmt_in_last``, so the no-op gets no response and no real packet is
-   lost. Send it after every core reset.
+2. Send one no-op packet, a header of 0 with ``mgmt_in_last``, after every
+   core reset, and no sooner than the fifth ``clk_core`` edge after
+   ``rst_core_n`` is released (section Management packets of the interface
+   chapter). The parser discards it, so it gets no response, and no real
+   packet is lost.
 3. Read ``TOP_ID`` to check the stream.
 4. Start the lane clocks, release the lane resets, and read ``LANE_RESET``
    until the lanes' bits are 0.
@@ -1069,8 +1070,10 @@ integrator:
   no ``HIST`` read and no clear or BIST command, and keeps at most one
   access for each lane in the management stream. A write then waits behind
   at most seven accesses to other lanes. Each access is answered within 20
-  core cycles with the clocks running, or fails after the parser's timeout
-  of 64 core cycles, and its packet takes a few more. Eight accesses of at
+  core cycles of its acceptance by the link while neither clock's period is
+  more than three times the other's (rule 3 of section Register link of
+  the interface chapter), or fails after the parser's timeout of 64 core
+  cycles, and its packet takes a few more. Eight accesses of at
   most 68 core cycles are 544 core cycles, 1,088 lane cycles at the
   nominal clocks, which gives the latest landing of 1,100 lane cycles. A
   ``HIST`` read that waits on a clear or BIST holds the stream for

@@ -229,7 +229,8 @@ read sign-extended to 32 bits.
    * - 0x0B
      - ``EYE_POINT``
      - RO
-     - 5:0 offset, 13:8 phase, 16 sweep running
+     - 5:0 offset, 13:8 phase, 16 sweep running; phase and offset of the
+       last point once the sweep has stopped
      - 0
 
 A read of a tap, the level, ``PHASE`` or ``FREQ`` returns the live value, which
@@ -314,11 +315,13 @@ Eye result stream
 The tile offers each eye result on ``eye_valid`` with ``eye_phase``,
 ``eye_offset`` and ``eye_count``. A result, once offered, stays offered until
 it is taken, across a lane reset too. A reset of the core side withdraws the
-offer, and that result is lost. No result is ever offered twice. While
+offer, and that result is lost, and so is the next one if the lane had
+already finished it. No result is ever offered twice. While
 ``eye_ready`` is low the monitor waits at its finished point, so the top's
 back-pressure slows the sweep and loses nothing.
 
-These rules hold with no reset after power-up. Around a lane reset the
+With no lane reset after power-up, all of these rules hold, across resets
+of the core side too, with the loss above. Around a lane reset the
 stream can lose a result, offer one twice or take one while it is
 reloaded, in release 1.0 and in release 1.1 alike (finding 30 of the design
 review, tasks ``eye``, ``eye_open`` and ``data`` of ``make link-review``).
@@ -416,13 +419,13 @@ A packet is a header word, followed by data words for a write. The word with
      - 0 no-op, 1 write, 2 read
    * - 27:24
      - target
-     - 0 to 7 lane, 8 all lanes (write only), 15 top registers
+     - 0 to 7 lane, 8 all lanes (write or no-op), 15 top registers
    * - 23:16
      - count
-     - registers to access, 1 to 255 (0 for a no-op)
+     - registers to access, 1 to 255, ignored for a no-op
    * - 15:0
      - address
-     - first register, incremented for each word
+     - first register, incremented modulo 2^16 for each word
 
 A no-op and a read are the header alone, with ``mgmt_in_last``. A write
 carries exactly ``count`` data words, the last with ``mgmt_in_last``. A lane
@@ -461,7 +464,8 @@ through the next ``mgmt_in_last``. The faults are: an unknown opcode or
 target, a read or write with count 0, a broadcast read, a no-op or read
 without ``mgmt_in_last`` on its header, and a write whose ``mgmt_in_last``
 comes before or after its ``count``-th data word. Data words of a write are
-carried out as they arrive, so words before the fault have been written.
+carried out as they arrive, so the words before the fault have been written
+and the word at which it shows has not.
 
 A broadcast write presents each data word to all eight lanes at once and
 waits until every lane has answered or failed before the next word. A lane in
@@ -469,7 +473,12 @@ reset fails at once and counts as one failed access.
 
 After a core reset the parser discards input up to and including the first
 word with ``mgmt_in_last``. A controller should therefore open with a no-op
-packet, which gets no response.
+packet, which gets no response. The controller sends the no-op no sooner
+than the fifth ``clk_core`` edge after ``rst_core_n`` is released, because a
+reset pulse shorter than a core cycle acts only after its release: the
+parser's internal reset can rise as late as the second edge after it, and
+a no-op taken before then is a transfer in flight that the reset drops
+(section Resets).
 
 ``mgmt_in_ready`` is low while the parser waits for an access to complete and
 while the output stream holds a word that has not been taken. A stalled
@@ -501,13 +510,14 @@ Target 15. Unused bits read as 0.
    * - 0x0002
      - ``HIST_COMMAND``
      - WO, reads 0
-     - 0 start a clear, 1 start BIST
+     - 0 start a clear, 1 start BIST; with both bits set, BIST alone runs
      -
    * - 0x0003
      - ``HIST_STATUS``
      - RO
      - 0 clear running, 1 BIST running, 2 BIST done, 7:4 BIST failed, one bit
-       for each SRAM
+       for each SRAM; BIST done and BIST failed hold until the next BIST
+       starts
      - 0
    * - 0x0004 to 0x0007
      - ``BIST_FAIL0`` to ``BIST_FAIL3``
