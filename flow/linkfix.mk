@@ -7,7 +7,9 @@ LINKFIX_PATCHES := $(sort $(wildcard eco/linkfix/*.patch))
 .PHONY: linkfix-src
 
 # Each call patches in a folder of its own, so that parts of CI that call it
-# side by side don't share one; rsync -c then writes only changed files.
+# side by side don't share one; rsync -c then writes only changed files. The
+# rsync holds a lock on the folder: two of them into one folder at once delete
+# each other's temporary files and fail (rsync exit 24).
 linkfix-src:
 	@mkdir -p $(LINKFIX_DIR) $(LINKFIX_SRC)
 	@set -e; new=$$(mktemp -d $(LINKFIX_DIR)/src.new.XXXXXX); trap 'rm -rf "$$new"' EXIT; \
@@ -17,7 +19,7 @@ linkfix-src:
 	done; \
 	sed 's#^rtl/#$(LINKFIX_SRC)/rtl/#' rtl/files_lane.f > $$new/files_lane.f; \
 	sed 's#^rtl/#$(LINKFIX_SRC)/rtl/#' rtl/files_top.f > $$new/files_top.f; \
-	rsync -rc --delete $$new/ $(LINKFIX_SRC)/
+	flock $(LINKFIX_DIR)/src.lock rsync -rc --delete $$new/ $(LINKFIX_SRC)/
 
 # synthesis of the patched tile with the release's settings
 LINKFIX_LANE_WORK := $(LINKFIX_DIR)/rxeq_lane

@@ -8,6 +8,7 @@ PRECURSOR_THREADS ?= 4
 
 .PHONY: precursor-src precursor-synth
 
+# patched as linkfix-src is, with the same lock on the rsync
 precursor-src:
 	@mkdir -p $(PRECURSOR_DIR) $(PRECURSOR_SRC)
 	@set -e; new=$$(mktemp -d $(PRECURSOR_DIR)/src.new.XXXXXX); trap 'rm -rf "$$new"' EXIT; \
@@ -17,7 +18,7 @@ precursor-src:
 	done; \
 	sed 's#^rtl/#$(PRECURSOR_SRC)/rtl/#' rtl/files_lane.f > $$new/files_lane.f; \
 	sed 's#^rtl/#$(PRECURSOR_SRC)/rtl/#' rtl/files_top.f > $$new/files_top.f; \
-	rsync -rc --delete $$new/ $(PRECURSOR_SRC)/
+	flock $(PRECURSOR_DIR)/src.lock rsync -rc --delete $$new/ $(PRECURSOR_SRC)/
 
 # synthesis of the patched tile with the release's settings
 PRECURSOR_LANE_WORK := $(PRECURSOR_DIR)/rxeq_lane
