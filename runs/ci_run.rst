@@ -44,6 +44,31 @@ each part about twice as long as the previous one:
   from 06:46 to 07:23, about 36 minutes, with the same inputs that took
   ``ci-formal`` under 22 minutes in all on 8a1f2ba; why its time varies
   this much was not looked into.
+- CI on commit 4eccde7 (documents only) failed after 1,656 s. Its printed
+  tail held the logs of ``ci-flow`` and ``ci-benches``, both with exit 0,
+  and not the part that failed. Two clean-clone trials of the same commit
+  on this machine passed (36.2 minutes wall, and 1,694 s for the five parts
+  in the second). The parts start side by
+  side, and ``ci-formal`` (``make link-proof``) and ``ci-benches`` (``make
+  linkfix-bench-lane``) both begin with ``make linkfix-src``. Each call
+  patches in a folder of its own, then rsyncs it into ``build/linkfix/src``.
+  Two rsyncs into that folder at once delete each other's temporary files.
+  Two calls of ``make linkfix-src`` started together into an empty folder
+  failed with rsync exit 24 ("file has vanished") in 20 of 80 calls over
+  40 trials. Since commit e634b2c the rsync of ``linkfix-src`` and of
+  ``precursor-src`` holds a lock on the folder (``flock``), and three calls
+  started together failed in 0 of 60 calls over 20 trials. The failed
+  part's own log is lost, so that this race caused the failure is the one
+  cause found, not a shown one. ``.ci/run`` now prints the logs of the
+  parts that failed after those that passed, then each part's exit line
+  and the list of failed parts, so that the printed tail names a failure.
+- On a clean clone of commit e634b2c the same way, the five parts exited
+  0 after 2,223 s (37 min 25 s wall with the install): ``ci-function``
+  1,362 s, ``ci-formal`` 2,223 s, ``ci-mutants`` 1,611 s, ``ci-flow``
+  1,246 s, ``ci-benches`` 1,656 s. ``live_ratio3_patch`` took 28.5
+  minutes, then ``make link-review`` and ``make mutant-proofs`` 8 more.
+  Every link proof and review task ended as expected, the listed misses
+  failing.
 
 On a clean clone of commit 9b261d0 (release 1.2's records and the edit
 stage's edge blockages) with an empty HOME, at a lower priority (``nice
