@@ -60,10 +60,22 @@ scan-shift own-checks-test: lane-place
 
 # the checks that run on every landing, in five independent parts; the
 # benches of releases 1.1 and 1.2 are a part of their own, which .ci/run
-# calls with three jobs
+# calls with three jobs, and ci-formal runs two branches side by side
 ci: ci-function ci-formal ci-mutants ci-flow ci-benches
 ci-function: doc-check model-test model-compare bench reset-xprop
-ci-formal: link-proof link-review mutant-proofs
+# ci-formal: link-proof, and beside it link-review and then mutant-proofs at
+# FORMAL_REST_JOBS, each branch a make of its own (so that each sby keeps its
+# own job count) with its output printed when both have ended
+FORMAL_REST_JOBS ?= 3
+ci-formal: linkfix-src link-mutants
+	@mkdir -p build/formal
+	@status=0; \
+	$(MAKE) --no-print-directory link-proof > build/formal/ci_proof.log 2>&1 & proof=$$!; \
+	{ $(MAKE) --no-print-directory link-review FORMAL_JOBS=$(FORMAL_REST_JOBS) && \
+	  $(MAKE) --no-print-directory mutant-proofs FORMAL_JOBS=$(FORMAL_REST_JOBS); } > build/formal/ci_rest.log 2>&1 || status=1; \
+	wait $$proof || status=1; \
+	cat build/formal/ci_proof.log build/formal/ci_rest.log; \
+	exit $$status
 ci-mutants: mutants
 ci-flow: lane-check lane-early top-early-synth scan-shift own-checks-test
 ci-benches: linkfix-bench-lane linkfix-bench-top precursor-bench

@@ -105,14 +105,18 @@ LINK_MUTANTS := chosen_kept ready_refuse episode_kept acknowledge_kept entered_b
 
 .PHONY: link-review link-mutants
 
-# the mutant copies of lane_link.sv, read by link-review and link-proof
+# the mutant copies of lane_link.sv, read by link-review and link-proof;
+# written as linkfix-src writes its folder (a folder of each call's own, then
+# rsync under a lock), since ci-formal's two branches call it side by side
 link-mutants: linkfix-src
-	rm -rf $(LINK_REVIEW_MUTANTS)
+	@mkdir -p $(dir $(LINK_REVIEW_MUTANTS)) $(LINK_REVIEW_MUTANTS)
+	@set -e; new=$$(mktemp -d $(LINK_REVIEW_MUTANTS).new.XXXXXX); trap 'rm -rf "$$new"' EXIT; \
 	for mutant in $(LINK_MUTANTS); do \
-		mkdir -p $(LINK_REVIEW_MUTANTS)/$$mutant && \
+		mkdir -p $$new/$$mutant; \
 		patch -s -F 0 -o - $(LINKFIX_SRC)/rtl/lane_link.sv formal/link_mutants/$$mutant.patch \
-			> $(LINK_REVIEW_MUTANTS)/$$mutant/lane_link.sv || exit 1; \
-	done
+			> $$new/$$mutant/lane_link.sv || { echo "link-mutants: $$mutant.patch does not apply"; exit 1; }; \
+	done; \
+	flock $(LINK_REVIEW_MUTANTS).lock rsync -rc --delete $$new/ $(LINK_REVIEW_MUTANTS)/
 
 link-review: linkfix-src link-mutants
 	$(call link_proof_run,$(LINK_REVIEW),$(LINK_REVIEW_TASKS),formal/link_review.sby)

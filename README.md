@@ -397,9 +397,9 @@ side, each at a fixed thread count:
 - `make ci-function` (four threads): document check, model tests,
   model-to-RTL comparison, `signoff run --only lock,design,bench,coverage`
   at both levels of release 1.0, and the four-state reset simulation;
-- `make ci-formal` (five jobs): the register link proof (`make
-  link-proof`), the review's probes (`make link-review`) and `make
-  mutant-proofs`;
+- `make ci-formal`: the register link proof (`make link-proof`, five
+  jobs), and beside it the review's probes (`make link-review`) and then
+  `make mutant-proofs`, at three jobs each;
 - `make ci-mutants` (four): the mutants of release 1.0 at both levels;
 - `make ci-flow` (three, four for the flow's stages): the tile flow
   through placement with `scripts/check_floorplan.py`, `signoff run
