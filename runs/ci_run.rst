@@ -69,6 +69,18 @@ each part about twice as long as the previous one:
   minutes, then ``make link-review`` and ``make mutant-proofs`` 8 more.
   Every link proof and review task ended as expected, the listed misses
   failing.
+- Since commit 28d7784 ``make ci-formal`` runs ``make link-proof`` (five
+  jobs) and beside it ``make link-review`` and then ``make mutant-proofs``
+  (three jobs each), each branch a make of its own so that each sby keeps
+  its own job count; ``make link-mutants``, which both branches call,
+  writes its folder under a lock as ``make linkfix-src`` does. On a clean
+  clone of 28d7784 the same way, the five parts exited 0 after 1,819 s
+  (30 min 43 s wall with the install): ``ci-function`` 1,519 s,
+  ``ci-formal`` 1,578 s (``live_ratio3_patch`` about 26 minutes, the other
+  branch ended after 11), ``ci-mutants`` 1,753 s, ``ci-flow`` 1,323 s,
+  ``ci-benches`` 1,819 s, the longest now. Every link proof and review task
+  ended as expected, the listed misses failing, and the mutants' survivors
+  are the six listed below.
 
 On a clean clone of commit 9b261d0 (release 1.2's records and the edit
 stage's edge blockages) with an empty HOME, at a lower priority (``nice

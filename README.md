@@ -80,7 +80,7 @@ Release 1.1 and its run records.
 | DRC, LVS | clean | 0 and pass at both levels, `wells` included | Release run | 2460d0a |
 | signed off | SIGNOFF PASS at both levels | tile PASS (29 checks), top PASS (31 checks), `record` 17 of 17 at each level, nothing pending; `--release`: PASS at both levels on the clean clone's build | Release run | 2460d0a |
 | own checks on the final databases | every check passes | scan shift (5 tile and 36 top chains, 1.2 lengths), four-state reset, n-well taps, flat timing, flat IR, tile utilization, SLVT share: all pass | Release run | 2460d0a |
-| CI | about 20 minutes | 37.4 minutes in five parts with nothing else running on e634b2c (`ci-formal` 2,223 s the longest, its task `live_ratio3_patch` 28.5 minutes); 27.4 minutes on 8a1f2ba (`ci-mutants` 1,623 s the longest), and 42.3 minutes on 0374bbc, where the proof task `live_ratio3_patch` alone took 36 minutes (`ci-formal` 2,524 s); 54.2 minutes in four parts on the same machine (f3d3edf); on the previous machine 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (9b261d0) and 20.4 minutes alone (06eb7fe) (`bash .ci/run` on a clean clone) | CI run | e634b2c, 8a1f2ba, 0374bbc, f3d3edf, 9b261d0, 06eb7fe |
+| CI | about 20 minutes | 30.7 minutes in five parts with nothing else running on 28d7784 (`ci-benches` 1,819 s the longest); 37.4 minutes on e634b2c, before `ci-formal` ran its branches side by side (`ci-formal` 2,223 s, its task `live_ratio3_patch` 28.5 minutes); 27.4 minutes on 8a1f2ba (`ci-mutants` 1,623 s the longest), and 42.3 minutes on 0374bbc, where the proof task `live_ratio3_patch` alone took 36 minutes (`ci-formal` 2,524 s); 54.2 minutes in four parts on the same machine (f3d3edf); on the previous machine 25.2 minutes at a lower priority beside the clean-clone `make signoff` of release 1.2 (9b261d0) and 20.4 minutes alone (06eb7fe) (`bash .ci/run` on a clean clone) | CI run | 28d7784, e634b2c, 8a1f2ba, 0374bbc, f3d3edf, 9b261d0, 06eb7fe |
 
 ## Status
 
@@ -416,8 +416,11 @@ The parts print their logs when all have ended, those that failed last,
 then each part's exit line. `make linkfix-src` and `make precursor-src`,
 which parts call side by side, write their shared folder under a lock:
 without it, two calls at once can fail (run CI run).
-On a clean clone of commit e634b2c with an empty HOME and nothing else
-running it passed in 37.4 minutes (`ci-function` 1,362 s, `ci-formal`
+On a clean clone of commit 28d7784 with an empty HOME and nothing else
+running it passed in 30.7 minutes (`ci-function` 1,519 s, `ci-formal`
+1,578 s, `ci-mutants` 1,753 s, `ci-flow` 1,323 s, `ci-benches` 1,819 s).
+On e634b2c, before `ci-formal` ran its two branches side by side, it passed
+in 37.4 minutes (`ci-function` 1,362 s, `ci-formal`
 2,223 s, `ci-mutants` 1,611 s, `ci-flow` 1,246 s, `ci-benches` 1,656 s).
 On a clean clone of commit 8a1f2ba with an empty HOME and nothing else
 running it passed in 27.4 minutes (`ci-function` 1,370 s, `ci-formal`
